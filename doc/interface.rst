@@ -1,0 +1,446 @@
+..
+   ==========================================================================
+   interface.rst : Marlin-IWB ports, protocols and registers
+   ==========================================================================
+
+=====================================
+Marlin-IWB interface specification
+=====================================
+
+1 Overview
+==========
+
+Marlin-IWB takes eight 100GbE receive streams, each on its own MAC clock,
+packs their bytes into 64-byte cells with a 28-bit header, stages the cells in
+SRAM and writes them onto two 512-bit write buses toward the shared buffer.
+Everything seen at the ports of the top (``marlin_iwb``) and of the port
+partition (``iwb_port``) is specified here. Section and unit names follow the
+Marlin-IWB architecture plan.
+
+Times are given in cycles of the named clock. Cycle ``n`` of a clock is the
+interval between its rising edges ``n`` and ``n+1``. A signal "in cycle n" is
+driven after edge ``n`` and sampled at edge ``n+1``.
+
+2 Clocks and resets
+===================
+
+The clocks are listed in the following table.
+
+==============  ============  ===============================================
+clock           period        relation
+==============  ============  ===============================================
+``clk_core``    853.33 ps     main clock, 1.171875 GHz
+``clk_fab``     3413.33 ps    ``clk_core`` divided by 4, rising edges aligned
+``rx{p}_clk``   1279.87 ps    781.25 MHz +100 ppm, asynchronous to all others
+==============  ============  ===============================================
+
+Each clock domain has its own active-low reset port. A reset is asserted
+asynchronously and released through a two-stage synchronizer in its domain.
+The core reset is then carried to every core-domain unit through a pipeline of
+equal length, so every core register leaves reset in the same cycle.
+
+The minimum length of each reset is given in the following table. A shorter
+pulse is not supported.
+
+================  ==========================  ================================
+reset             minimum low time            clears
+================  ==========================  ================================
+``rst_core_n``    8 ``clk_core`` cycles       all core-domain state, the
+                                              partitions' core side, staging,
+                                              buses, counters, bank alignment
+``rst_fab_n``     4 ``clk_fab`` cycles        the AHB-Lite slave and the
+                                              configuration registers
+``rx{p}_rst_n``   8 ``rx{p}_clk`` cycles      the write side of port p
+================  ==========================  ================================
+
+2.1 Effect of one reset on the other domains
+---------------------------------------------
+
+``rx{p}_rst_n`` alone
+   The write side of port p's FIFO is cleared and ``rx{p}_pause`` is high.
+   After the release the write side and the core side clear both FIFO
+   pointers by a request and acknowledge (section 4.4). The core side closes a
+   packet that it had open with an error end of zero bytes. Other ports, the
+   staging, the buses and the registers keep running. Pause falls when the
+   port can accept beats again.
+
+``rst_core_n`` alone
+   All staged cells, the bus pipelines, the free-pointer alignment, the credit
+   counters and the counters are cleared. Every port's write side is asked to
+   clear its pointers through the same request and acknowledge, drops the
+   beats that arrive meanwhile without counting them, and holds pause high
+   until the acknowledge. The AHB-Lite slave keeps running. Configuration
+   registers keep their values. Counter accesses get the ERROR response while
+   the core is in reset.
+
+``rst_fab_n`` alone
+   The configuration registers return to their reset values, and the core
+   copies follow within 4 core cycles of the release. Traffic is not stopped.
+   The slave holds ``ahb_hreadyout`` low while its reset is active, which
+   includes the two ``clk_fab`` cycles of the synchronizer after
+   ``rst_fab_n`` rises.
+
+2.2 First accepted transfer after a reset
+------------------------------------------
+
+================  ===========================================================
+after             first transfer accepted
+================  ===========================================================
+``rx{p}_rst_n``   the first start-of-packet beat in the ``rx{p}_clk`` cycle
+                  after ``rx{p}_pause`` is low (section 4.4 gives the bound)
+``rst_core_n``    the same on every port; cells leave on the buses once the
+                  bank phase has been taken from ``fp_phase``
+``rst_fab_n``     the address phase in the first ``clk_fab`` cycle in which
+                  ``ahb_hreadyout`` is high
+================  ===========================================================
+
+3 Top ports
+===========
+
+The top ports are listed in the following table. Here p is 0 to 7 and b is 0
+or 1.
+
+===========================  =====  ===========  ============================
+port                         dir    clock        function
+===========================  =====  ===========  ============================
+``rx{p}_clk``                in                  MAC receive clock
+``rx{p}_rst_n``              in                  MAC side reset, active low
+``rx{p}_valid``              in     rx{p}_clk    beat valid
+``rx{p}_sop``                in     rx{p}_clk    first beat of a packet
+``rx{p}_eop``                in     rx{p}_clk    last beat of a packet
+``rx{p}_err``                in     rx{p}_clk    packet in error, read with eop
+``rx{p}_empty[3:0]``         in     rx{p}_clk    empty bytes, read with eop
+``rx{p}_data[127:0]``        in     rx{p}_clk    16 bytes, byte 0 in [7:0]
+``rx{p}_pause``              out    rx{p}_clk    stop starting packets
+``wb{b}_valid``              out    clk_core     write bus cell valid
+``wb{b}_bank[2:0]``          out    clk_core     bank of the cell
+``wb{b}_row[12:0]``          out    clk_core     row from the free pointer
+``wb{b}_hdr[27:0]``          out    clk_core     cell header (section 6)
+``wb{b}_data[511:0]``        out    clk_core     cell, byte i in [8i+7:8i]
+``fp{b}_valid``              in     clk_core     free-pointer offer valid
+``fp{b}_row[12:0]``          in     clk_core     offered row
+``fp{b}_used``               out    clk_core     offer taken (section 7)
+``fp_phase``                 in     clk_core     bank phase reference
+``ahb_*``                    in/out clk_fab      AHB-Lite slave (section 8)
+``clk_core``, ``rst_core_n`` in                  core clock and reset
+``clk_fab``, ``rst_fab_n``   in                  fabric clock and HRESETn
+``scan_en``, ``scan_mode``   in                  scan controls
+``scan_in[131:0]``           in                  scan chain inputs
+``scan_out[131:0]``          out                 scan chain outputs
+===========================  =====  ===========  ============================
+
+In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. ``scan_out`` is driven
+low until the chains are stitched.
+
+4 MAC receive and pause
+=======================
+
+4.1 Beats
+---------
+
+A beat is transferred in every ``rx{p}_clk`` cycle with ``rx{p}_valid`` high.
+A packet is one or more beats from a beat with ``sop`` to a beat with
+``eop``. A beat with both carries a whole packet. Every beat but the last
+carries 16 bytes. The last carries ``16 - empty`` bytes, in bytes 0 upward.
+``err`` and ``empty`` are read only on a beat with ``eop``.
+
+A beat is dropped, and counted as a drop (section 9), when it arrives with no
+packet open and without ``sop``. A beat with ``sop`` while a packet is open
+ends the open packet with an error end of zero bytes and then starts the new
+packet.
+
+4.2 Pause
+---------
+
+``rx{p}_pause`` is a registered output. A MAC that honours pause starts no
+packet while pause is high and may finish the packet that it is sending. Pause
+is high:
+
+* while the port's credit-low flag (section 5.3) is set, with a delay of at
+  most 4 ``rx{p}_clk`` cycles for the crossing;
+* from the assertion of any reset that clears the port until the port accepts
+  beats again;
+* while the port is disabled (``CTRL``).
+
+4.3 Overflow and drops
+----------------------
+
+Each port's FIFO holds 16 beats. A beat is written only while at least two
+entries are free. The last free entry is kept for an abort word, an error end
+of zero bytes. At the first beat that cannot be written, the abort word is
+written if a packet is open, and the port drops every beat up to the next
+start of packet. Each dropped beat is counted. A start of packet is accepted
+again only when two entries are free, else it is dropped as well.
+
+The packet that the abort word closes leaves with an error end. No part of a
+dropped packet is passed on, and no packet is spliced to another.
+
+4.4 Acceptance after a reset or enable
+--------------------------------------
+
+The write side accepts beats only after the FIFO pointers have been cleared
+on both sides by the request and acknowledge of section 2.1, and only from
+the next beat with ``sop``. Beats that arrive while the port is in reset or
+clearing are discarded without a count. Beats without ``sop`` that arrive
+after the clear and before the first start of packet are dropped and
+counted. The same holds after the port's enable bit rises.
+
+``rx{p}_pause`` falls at most 24 ``rx{p}_clk`` cycles after ``rx{p}_rst_n``
+rises, and at most 40 ``rx{p}_clk`` cycles after the core reset ends. Its fall
+is the signal that the port accepts.
+
+When the port is disabled with a packet open, the open packet is closed with
+an abort word.
+
+5 Partition ``iwb_port``
+========================
+
+5.1 Ports
+---------
+
+The partition has the MAC ports of one port without the number, and the
+following ports toward the top.
+
+=======================  =====  ==========  ================================
+port                     dir    clock       function
+=======================  =====  ==========  ================================
+``clk_core``             in                 core clock
+``core_rst``             in     clk_core    synchronous reset, active high
+``cell_valid``           out    clk_core    a cell beat is offered
+``cell_last``            out    clk_core    the beat is the cell's second
+``cell_data[255:0]``     out    clk_core    32 bytes of the cell
+``cell_hdr[27:0]``       out    clk_core    header, held for both beats
+``cell_ready``           in     clk_core    the top takes the beat
+``credit_ret``           in     clk_core    one staging entry freed
+``cfg_enable``           in     clk_core    port enabled
+``cfg_xoff[6:0]``        in     clk_core    credit-low set level
+``cfg_xon[6:0]``         in     clk_core    credit-low clear level
+``cfg_merge_wait[7:0]``  in     clk_core    merge wait in core cycles
+``evt_packet``           out    clk_core    one packet end packed
+``evt_error``            out    clk_core    that end is in error
+``evt_pad``              out    clk_core    one cell closed with padding
+``evt_drop``             out    clk_core    one beat dropped
+``evt_pause``            out    clk_core    credit-low flag, a level
+``scan_en``              in                 scan shift enable
+``scan_mode``            in                 scan mode
+``scan_in[15:0]``        in                 scan chain inputs
+``scan_out[15:0]``       out                scan chain outputs
+=======================  =====  ==========  ================================
+
+All outputs toward the top are driven by registers. ``evt_*`` are one-cycle
+pulses but ``evt_pause``.
+
+5.2 Cell transfer
+-----------------
+
+A cell moves to the top as two 256-bit beats, bytes 0 to 31 and then bytes 32
+to 63 with ``cell_last`` high. A beat moves in every cycle with both
+``cell_valid`` and ``cell_ready`` high. ``cell_hdr`` is valid and constant for
+both beats. The partition starts a cell only with a credit, and takes the
+credit with the first beat. The second beat follows in the next cycle in which
+``cell_ready`` is high.
+
+The top drives ``cell_ready`` low in the port's staging read cycle (section
+7) and high in the other three cycles of every four. The partition holds two
+finished cells.
+
+5.3 Credit and pause
+--------------------
+
+The credit counter starts at 64 after the core reset. It falls by one with the
+first beat of each cell and rises by one in the cycle after each
+``credit_ret`` pulse. A return and a first beat in the same cycle leave it
+unchanged. The credit-low flag is set in a cycle in which credit is at most
+``cfg_xoff``, and cleared in a cycle in which credit is at least ``cfg_xon``,
+using the values of that cycle. Between the two it holds. A watermark change
+while the flag is set therefore takes effect at the next comparison.
+
+5.4 Packing
+-----------
+
+The packer takes at most one beat per core cycle. Bytes of a beat are written
+into the open cell from its write offset upward and run on into the next cell
+where they pass byte 63. After a packet's end at byte offset ``e`` (the count
+of cell bytes up to and including its last byte), the next packet's head
+starts at ``e`` rounded up to a multiple of ``MERGE_ALIGN`` bytes (1, 2 or 4).
+If that is 64, the cell closes full.
+
+Otherwise the cell waits for the next head. If the next start-of-packet beat
+is taken by the packer within ``cfg_merge_wait`` core cycles of the end, the
+head is merged into the cell. Else the cell closes with the rest padded with
+zero bytes. A ``cfg_merge_wait`` of 0 pads at once.
+
+A cell holds at most two packet ends. When a second end falls in a cell, the
+cell closes with padding after it.
+
+An abort word, or a start of packet while a packet is open, ends the open
+packet with an error at the current write offset. If that offset is 0 (the
+packet's bytes ended exactly at a cell boundary), the end is recorded in the
+next cell at position 0.
+
+6 Cell header
+=============
+
+The 28-bit header is given in the following table. Positions count bytes from
+byte 0 of the cell.
+
+==========  ===========  ====================================================
+bits        field        meaning
+==========  ===========  ====================================================
+[27:20]     ``seq``      the port's cell number, from 0 after the core reset,
+                         modulo 256. On the write bus [27:25] carry the port
+                         number instead, and [24:20] the low bits of seq.
+[19]        ``head``     byte 0 is the first byte of a packet
+[18]        ``end0``     the packet in bytes 0 upward ends in this cell
+[17:11]     ``end0_pos`` count of that packet's bytes in this cell, 0 to 64
+[10]        ``end0_err`` that packet ends in error
+[9]         ``end1``     a second packet ends in this cell
+[8:2]       ``end1_pos`` byte position just past that packet's last byte
+[1]         ``end1_err`` that packet ends in error
+[0]         ``pad``      bytes from the last end rounded up to 63 are zero
+==========  ===========  ====================================================
+
+With ``end0`` set and ``pad`` clear, the next packet starts at ``end0_pos``
+rounded up to ``MERGE_ALIGN`` and runs into the next cell. With no end, every
+byte belongs to one packet. A packet that starts behind ``end0`` and ends in
+the same cell is ``end1``.
+
+7 Staging, schedule and write buses
+===================================
+
+7.1 Staging
+-----------
+
+Each port has 64 staging entries in one ``fakeram7_64x256`` for beat 0, one
+for beat 1 and one ``fakeram7_64x28`` for the header. Beats are written in the
+cycle they are taken. The entry becomes readable in the cycle after its second
+beat is written.
+
+7.2 Schedule
+------------
+
+The slot counter steps every core cycle through slots 0 to 3. In slot s, bus 0
+serves the port that ``SLOT`` gives for (s, 0), one of ports 0 to 3, and bus 1
+the port for (s, 1), one of ports 4 to 7. A port is read in its slot when its
+staging holds a cell and the bus holds an offer for that cycle. A write to
+``SLOT`` takes effect at the first slot 0 that starts at least 8 core cycles
+after the write completes.
+
+7.3 Pipeline from offer to bus
+------------------------------
+
+The following table gives the pipeline for an offer on bus b in core cycle c.
+
+=========  ================================================================
+cycle      step
+=========  ================================================================
+c          ``fp{b}_valid`` and ``fp{b}_row`` at the pins
+c+1        offer registered, slot decision
+c+2        staging read (SRAM clock edge at the end of c+2), ``fp{b}_used``
+           at the pin, ``cell_ready`` low at the served port
+c+3        SRAM data, four-way select, bus register; ``credit_ret`` to the
+           port
+c+4, c+5   pipeline stages along the inner band
+c+6        ``wb{b}_*`` at the pins
+=========  ================================================================
+
+``fp{b}_used`` in cycle c+2 is high exactly when the offer of cycle c is
+taken, and then the cell appears on ``wb{b}`` in cycle c+6 with
+``wb{b}_row`` equal to the offered row. A cell never appears without an
+offer. An offer with ``fp{b}_valid`` low, an offer in a slot whose port has no
+cell, and any offer before the bank phase is known are not used.
+
+7.4 Banks and phase
+-------------------
+
+Bus b writes bank (t + 4b) mod 8 in bus cycle t, counted from the bank phase.
+``fp_phase`` is high in each core cycle c whose offer on bus 0 is for bank 0,
+so the cell of such an offer shows ``wb0_bank`` = 0 and ``wb1_bank`` = 4. The
+buffer manager drives it every 8 cycles. After the core reset no offer is used
+until ``fp_phase`` has been seen once. Each later ``fp_phase`` reloads the
+bank counter. ``wb{b}_bank`` always gives the bank of the offer that the cell
+uses.
+
+8 AHB-Lite slave
+================
+
+8.1 Transfers
+-------------
+
+The slave is an AHB-Lite slave on ``clk_fab`` with 12 address bits. A
+transfer is taken in a cycle with ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` high. Only word transfers (``ahb_hsize`` = 2) are
+supported. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored.
+Reads and unchecked writes have no wait state. Writes to ``SLOT`` and
+``WATERMARK`` take one wait state, after which the slave gives OKAY, or the
+two-cycle ERROR response and keeps the old value.
+
+The ERROR response is given to a transfer to an unmapped address, of another
+size, a write to a read-only register, a refused checked write, and any
+access to a counter while the core is in reset.
+
+8.2 Registers
+-------------
+
+The registers are given in the following table. Unused bits read 0.
+
+==============  ======  ========  =========  ==================================
+address         name    access    reset      function
+==============  ======  ========  =========  ==================================
+0x000           CTRL    RW        0x000000FF [7:0] port enable
+0x004           SLOT    RW, chk   0x0000E4E4 [2s+1:2s] bus 0 port of slot s,
+                                             [2s+9:2s+8] bus 1 port 4+value
+0x008           WATER   RW, chk   0x00003020 [6:0] xoff, [14:8] xon
+0x00C           MERGE   RW        0x00000020 [7:0] merge wait, core cycles
+0x010           STATUS  RO        0x00000001 [0] core in reset, [1] bank
+                                             phase known
+0x100 + 32p+4k  COUNT   RW, clr   0          port p counter k
+==============  ======  ========  =========  ==================================
+
+``SLOT`` is refused unless the four bus 0 fields, and the four bus 1 fields,
+are each a permutation of 0 to 3. ``WATER`` is refused unless xoff < xon and
+xon <= 64.
+
+8.3 Counters
+------------
+
+Each port has six 32-bit counters in ``clk_core``, which wrap. They are
+listed in the following table.
+
+=====  ===========  =======================================================
+k      counter      counts
+=====  ===========  =======================================================
+0      cells        cells taken from the port into staging
+1      packets      packet ends packed, errors included
+2      errors       packet ends in error, aborts included
+3      pads         cells closed with padding
+4      drops        beats dropped
+5      pause        core cycles with the credit-low flag set
+=====  ===========  =======================================================
+
+A write of any value clears the counter in the core cycle that ends at the
+``clk_fab`` edge closing the data phase. An increment in that same core cycle
+is kept, so the counter then reads 1. A read returns the value at the
+``clk_fab`` edge that closes the address phase.
+
+9 Requests that meet
+====================
+
+The outcome is given for every case in which two requests meet on one
+resource.
+
+=======================================  ====================================
+case                                     outcome
+=======================================  ====================================
+AHB write to a counter as it increments  the increment is kept (section 8.3)
+``SLOT`` write mid-round                 old table to the end of the round,
+                                         new table from a later slot 0
+watermark change while paused            applies at the next comparison
+credit return and first beat together    credit unchanged
+write beat in the port's read slot       cannot happen: ``cell_ready`` low
+runt (under 64 bytes)                    packed like any packet, at most two
+                                         ends a cell
+packet in error                          passed on with its error end
+drops                                    counted per beat, no splicing
+MAC that ignores pause                   overflow of section 4.3
+=======================================  ====================================

@@ -1,0 +1,19 @@
+// ============================================================================
+// iwb_clock_gate.sv : integrated clock gate
+// ============================================================================
+
+module iwb_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R gate (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule
