@@ -74,66 +74,77 @@ reset             minimum low time            clears
    the core is in reset.
 
 ``rst_fab_n`` alone
-   The configuration registers return to their reset values, and the core
-   copies follow within 4 core cycles of the release. Traffic is not stopped.
-   The slave holds ``ahb_hreadyout`` low while its reset is active, which
-   includes the two ``clk_fab`` cycles of the synchronizer after
-   ``rst_fab_n`` rises.
+   The configuration registers take their reset values at the first
+   ``clk_fab`` edge after ``rst_fab_n`` falls (edge F). Their core copies
+   reach the partitions and the scheduler at core edge F+4, and a changed
+   slot table applies from the first slot 0 at or after core cycle F+8.
+   Traffic is not stopped. The slave holds ``ahb_hreadyout`` low while its
+   reset is active, which includes the two ``clk_fab`` cycles of the
+   synchronizer after ``rst_fab_n`` rises.
 
 2.2 First accepted transfer after a reset
 ------------------------------------------
 
+Let k be the first edge of the reset's clock that samples the reset port
+high. Every core register of both levels is reset up to core edge k+4 and
+runs from core cycle R = k+4. The first transfer that each interface accepts
+is given in the following table.
+
 ================  ===========================================================
 after             first transfer accepted
 ================  ===========================================================
-``rx{p}_rst_n``   the first start-of-packet beat in the ``rx{p}_clk`` cycle
-                  after ``rx{p}_pause`` is low (section 4.4 gives the bound)
-``rst_core_n``    the same on every port; cells leave on the buses once the
-                  bank phase has been taken from ``fp_phase``
-``rst_fab_n``     the address phase in the first ``clk_fab`` cycle in which
-                  ``ahb_hreadyout`` is high
+``rx{p}_rst_n``   a start-of-packet beat at the pins in an ``rx{p}_clk``
+                  cycle in which ``rx{p}_pause`` is low (section 4.4 gives
+                  the bound on the fall of pause)
+``rst_core_n``    the same on every port. Offers are used from the cycle
+                  after the first ``fp_phase`` seen in a cycle at or after R.
+``rst_fab_n``     the address phase in ``clk_fab`` cycle k+2, the first with
+                  ``ahb_hreadyout`` high
 ================  ===========================================================
 
+Counter accesses get the ERROR response from the third core edge after
+``rst_core_n`` falls until cycle R. ``STATUS[0]`` shows the same state.
+
 3 Top ports
-===========
+=============================
 
 The top ports are listed in the following table. Here p is 0 to 7 and b is 0
 or 1.
 
-===========================  =====  ===========  ============================
-port                         dir    clock        function
-===========================  =====  ===========  ============================
-``rx{p}_clk``                in                  MAC receive clock
-``rx{p}_rst_n``              in                  MAC side reset, active low
-``rx{p}_valid``              in     rx{p}_clk    beat valid
-``rx{p}_sop``                in     rx{p}_clk    first beat of a packet
-``rx{p}_eop``                in     rx{p}_clk    last beat of a packet
-``rx{p}_err``                in     rx{p}_clk    packet in error, read with eop
-``rx{p}_empty[3:0]``         in     rx{p}_clk    empty bytes, read with eop
-``rx{p}_data[127:0]``        in     rx{p}_clk    16 bytes, byte 0 in [7:0]
-``rx{p}_pause``              out    rx{p}_clk    stop starting packets
-``wb{b}_valid``              out    clk_core     write bus cell valid
-``wb{b}_bank[2:0]``          out    clk_core     bank of the cell
-``wb{b}_row[12:0]``          out    clk_core     row from the free pointer
-``wb{b}_hdr[27:0]``          out    clk_core     cell header (section 6)
-``wb{b}_data[511:0]``        out    clk_core     cell, byte i in [8i+7:8i]
-``fp{b}_valid``              in     clk_core     free-pointer offer valid
-``fp{b}_row[12:0]``          in     clk_core     offered row
-``fp{b}_used``               out    clk_core     offer taken (section 7)
-``fp_phase``                 in     clk_core     bank phase reference
-``ahb_*``                    in/out clk_fab      AHB-Lite slave (section 8)
-``clk_core``, ``rst_core_n`` in                  core clock and reset
-``clk_fab``, ``rst_fab_n``   in                  fabric clock and HRESETn
-``scan_en``, ``scan_mode``   in                  scan controls
-``scan_in[131:0]``           in                  scan chain inputs
-``scan_out[131:0]``          out                 scan chain outputs
-===========================  =====  ===========  ============================
+=============================  =====  ===========  ============================
+port                           dir    clock        function
+=============================  =====  ===========  ============================
+``rx{p}_clk``                  in                  MAC receive clock
+``rx{p}_rst_n``                in                  MAC side reset, active low
+``rx{p}_valid``                in     rx{p}_clk    beat valid
+``rx{p}_sop``                  in     rx{p}_clk    first beat of a packet
+``rx{p}_eop``                  in     rx{p}_clk    last beat of a packet
+``rx{p}_err``                  in     rx{p}_clk    packet in error, read with eop
+``rx{p}_empty[3:0]``           in     rx{p}_clk    empty bytes, read with eop
+``rx{p}_data[127:0]``          in     rx{p}_clk    16 bytes, byte 0 in [7:0]
+``rx{p}_pause``                out    rx{p}_clk    stop starting packets
+``wb{b}_valid``                out    clk_core     write bus cell valid
+``wb{b}_bank[2:0]``            out    clk_core     bank of the cell
+``wb{b}_row[12:0]``            out    clk_core     row from the free pointer
+``wb{b}_hdr[27:0]``            out    clk_core     cell header (section 6)
+``wb{b}_data[511:0]``          out    clk_core     cell, byte i in [8i+7:8i]
+``fp{b}_valid``                in     clk_core     free-pointer offer valid
+``fp{b}_row[12:0]``            in     clk_core     offered row
+``fp{b}_used``                 out    clk_core     offer taken (section 7)
+``fp_phase``                   in     clk_core     bank phase reference
+``ahb_*``                      both   clk_fab      AHB-Lite slave (section 8)
+``clk_core``, ``rst_core_n``   in                  core clock and reset
+``clk_fab``, ``rst_fab_n``     in                  fabric clock and HRESETn
+``scan_en``, ``scan_mode``     in                  scan controls
+``scan_in[131:0]``             in                  scan chain inputs
+``scan_out[131:0]``            out                 scan chain outputs
+=============================  =====  ===========  ============================
 
 In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. ``scan_out`` is driven
 low until the chains are stitched.
 
 4 MAC receive and pause
-=======================
+=============================
 
 4.1 Beats
 ---------
@@ -144,7 +155,7 @@ A packet is one or more beats from a beat with ``sop`` to a beat with
 carries 16 bytes. The last carries ``16 - empty`` bytes, in bytes 0 upward.
 ``err`` and ``empty`` are read only on a beat with ``eop``.
 
-A beat is dropped, and counted as a drop (section 9), when it arrives with no
+A beat is dropped, and counted as a drop (section 8.3), when it arrives with no
 packet open and without ``sop``. A beat with ``sop`` while a packet is open
 ends the open packet with an error end of zero bytes and then starts the new
 packet.
@@ -180,17 +191,32 @@ dropped packet is passed on, and no packet is spliced to another.
 
 The write side accepts beats only after the FIFO pointers have been cleared
 on both sides by the request and acknowledge of section 2.1, and only from
-the next beat with ``sop``. Beats that arrive while the port is in reset or
-clearing are discarded without a count. Beats without ``sop`` that arrive
-after the clear and before the first start of packet are dropped and
-counted. The same holds after the port's enable bit rises.
+the next beat with ``sop``. A beat is accepted exactly when ``rx{p}_pause``
+was low in the cycle in which the beat is at the pins. Beats that arrive
+while the port is in reset or clearing are discarded without a count. Beats
+without ``sop`` that arrive after the clear and before the first start of
+packet are dropped and counted.
 
 ``rx{p}_pause`` falls at most 24 ``rx{p}_clk`` cycles after ``rx{p}_rst_n``
 rises, and at most 40 ``rx{p}_clk`` cycles after the core reset ends. Its fall
 is the signal that the port accepts.
 
-When the port is disabled with a packet open, the open packet is closed with
-an abort word.
+The clear runs as follows. Either reset puts the write side into a wait
+state in which pause is high and beats are discarded. A core reset also
+raises a hold request toward the write side. Once the write side sees the
+acknowledge low, it raises its request. The core side then zeroes its read
+pointer, closes a packet left open with an error end of zero bytes, and
+raises the acknowledge. The write side zeroes its pointer and drops the
+request. The core side drops the acknowledge only when the request is low
+and both synchronized pointers read zero, so a reset in the middle of the
+handshake cannot leave a stale pointer. The write side then lowers pause.
+
+Disabling a port (``CTRL``) closes an open packet with an abort word, and
+the port then discards beats without counting them. The FIFO is not
+cleared. After the enable bit rises the port accepts from the next start of
+packet, and beats without ``sop`` before it are dropped and counted. Pause
+follows the enable bit within one core cycle and four ``rx{p}_clk``
+cycles.
 
 5 Partition ``iwb_port``
 ========================
@@ -240,9 +266,11 @@ both beats. The partition starts a cell only with a credit, and takes the
 credit with the first beat. The second beat follows in the next cycle in which
 ``cell_ready`` is high.
 
-The top drives ``cell_ready`` low in the port's staging read cycle (section
-7) and high in the other three cycles of every four. The partition holds two
-finished cells.
+The top drives ``cell_ready`` low in the port's staging read cycles (section
+7.2) and high otherwise. In steady state that is one cycle in four. It is
+high in the first three cycles after the core reset. Across a slot-table
+change a port can see two low cycles in a row, or a gap of up to seven
+cycles. The partition holds two finished cells.
 
 5.3 Credit and pause
 --------------------
@@ -250,10 +278,11 @@ finished cells.
 The credit counter starts at 64 after the core reset. It falls by one with the
 first beat of each cell and rises by one in the cycle after each
 ``credit_ret`` pulse. A return and a first beat in the same cycle leave it
-unchanged. The credit-low flag is set in a cycle in which credit is at most
-``cfg_xoff``, and cleared in a cycle in which credit is at least ``cfg_xon``,
-using the values of that cycle. Between the two it holds. A watermark change
-while the flag is set therefore takes effect at the next comparison.
+unchanged. The credit-low flag is set in cycle n+1 when credit in cycle n is
+at most ``cfg_xoff``, and cleared in cycle n+1 when credit in cycle n is at
+least ``cfg_xon``, with the watermarks of cycle n. Between the two it holds.
+A watermark change while the flag is set therefore takes effect at the next
+comparison. ``evt_pause`` is the flag.
 
 5.4 Packing
 -----------
@@ -268,7 +297,9 @@ If that is 64, the cell closes full.
 Otherwise the cell waits for the next head. If the next start-of-packet beat
 is taken by the packer within ``cfg_merge_wait`` core cycles of the end, the
 head is merged into the cell. Else the cell closes with the rest padded with
-zero bytes. A ``cfg_merge_wait`` of 0 pads at once.
+zero bytes. The wait is loaded at each end, so a new ``cfg_merge_wait``
+applies from the next end. A value of 0 closes the cell in the cycle after
+the end.
 
 A cell holds at most two packet ends. When a second end falls in a cell, the
 cell closes with padding after it.
@@ -284,21 +315,23 @@ next cell at position 0.
 The 28-bit header is given in the following table. Positions count bytes from
 byte 0 of the cell.
 
-==========  ===========  ====================================================
-bits        field        meaning
-==========  ===========  ====================================================
-[27:20]     ``seq``      the port's cell number, from 0 after the core reset,
-                         modulo 256. On the write bus [27:25] carry the port
-                         number instead, and [24:20] the low bits of seq.
-[19]        ``head``     byte 0 is the first byte of a packet
-[18]        ``end0``     the packet in bytes 0 upward ends in this cell
-[17:11]     ``end0_pos`` count of that packet's bytes in this cell, 0 to 64
-[10]        ``end0_err`` that packet ends in error
-[9]         ``end1``     a second packet ends in this cell
-[8:2]       ``end1_pos`` byte position just past that packet's last byte
-[1]         ``end1_err`` that packet ends in error
-[0]         ``pad``      bytes from the last end rounded up to 63 are zero
-==========  ===========  ====================================================
+==========  =============  ==================================================
+bits        field          meaning
+==========  =============  ==================================================
+[27:20]     ``seq``        the port's cell number, from 0 after the core
+                           reset, modulo 256. On the write bus [27:25]
+                           carry the port number instead, and [24:20] the
+                           low bits of seq.
+[19]        ``head``       byte 0 is the first byte of a packet
+[18]        ``end0``       the packet in bytes 0 upward ends in this cell
+[17:11]     ``end0_pos``   count of that packet's bytes in this cell, 0 to 64
+[10]        ``end0_err``   that packet ends in error
+[9]         ``end1``       a second packet ends in this cell
+[8:2]       ``end1_pos``   byte position just past that packet's last byte
+[1]         ``end1_err``   that packet ends in error
+[0]         ``pad``        bytes from the last end, rounded up, to 63 are
+                           zero
+==========  =============  ==================================================
 
 With ``end0`` set and ``pad`` clear, the next packet starts at ``end0_pos``
 rounded up to ``MERGE_ALIGN`` and runs into the next cell. With no end, every
@@ -313,18 +346,19 @@ the same cell is ``end1``.
 
 Each port has 64 staging entries in one ``fakeram7_64x256`` for beat 0, one
 for beat 1 and one ``fakeram7_64x28`` for the header. Beats are written in the
-cycle they are taken. The entry becomes readable in the cycle after its second
-beat is written.
+cycle they are taken. An offer in cycle c can take a cell whose second beat
+was taken in cycle c or earlier.
 
 7.2 Schedule
 ------------
 
-The slot counter steps every core cycle through slots 0 to 3. In slot s, bus 0
-serves the port that ``SLOT`` gives for (s, 0), one of ports 0 to 3, and bus 1
-the port for (s, 1), one of ports 4 to 7. A port is read in its slot when its
-staging holds a cell and the bus holds an offer for that cycle. A write to
-``SLOT`` takes effect at the first slot 0 that starts at least 8 core cycles
-after the write completes.
+The slot counter steps every core cycle through slots 0 to 3. The offer of
+core cycle c serves slot (c - R - 1) mod 4, with R from section 2.2. In slot
+s, bus 0 serves the port that ``SLOT`` gives for (s, 0), one of ports 0 to
+3, and bus 1 the port for (s, 1), one of ports 4 to 7. A port is read in
+its slot when its staging holds a cell and the bus holds an offer for that
+cycle. A new table applies from the first slot-0 read cycle at or after
+core cycle E+8, where E is the ``clk_fab`` edge that closes the write.
 
 7.3 Pipeline from offer to bus
 ------------------------------
@@ -369,33 +403,39 @@ uses.
 
 The slave is an AHB-Lite slave on ``clk_fab`` with 12 address bits. A
 transfer is taken in a cycle with ``ahb_hsel``, ``ahb_hready`` and
-``ahb_htrans[1]`` high. Only word transfers (``ahb_hsize`` = 2) are
-supported. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored.
+``ahb_htrans[1]`` high. Only aligned word transfers (``ahb_hsize`` = 2,
+``ahb_haddr[1:0]`` = 0) are supported. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored.
 Reads and unchecked writes have no wait state. Writes to ``SLOT`` and
 ``WATERMARK`` take one wait state, after which the slave gives OKAY, or the
 two-cycle ERROR response and keeps the old value.
 
-The ERROR response is given to a transfer to an unmapped address, of another
-size, a write to a read-only register, a refused checked write, and any
-access to a counter while the core is in reset.
+The ERROR response is given to a transfer to an unmapped or unaligned
+address or of another size, a write to a read-only register, a refused
+checked write, and any access to a counter while the core is in reset.
+Unmapped addresses are 0x014 to 0x0FF, counters 6 and 7 of each port's
+block, and 0x200 upward. A response other than a checked write's has no
+wait state.
 
 8.2 Registers
 -------------
 
 The registers are given in the following table. Unused bits read 0.
 
-==============  ======  ========  =========  ==================================
-address         name    access    reset      function
-==============  ======  ========  =========  ==================================
-0x000           CTRL    RW        0x000000FF [7:0] port enable
-0x004           SLOT    RW, chk   0x0000E4E4 [2s+1:2s] bus 0 port of slot s,
-                                             [2s+9:2s+8] bus 1 port 4+value
-0x008           WATER   RW, chk   0x00003020 [6:0] xoff, [14:8] xon
-0x00C           MERGE   RW        0x00000020 [7:0] merge wait, core cycles
-0x010           STATUS  RO        0x00000001 [0] core in reset, [1] bank
-                                             phase known
-0x100 + 32p+4k  COUNT   RW, clr   0          port p counter k
-==============  ======  ========  =========  ==================================
+==============  ======  ========  ============  ==============================
+address         name    access    reset         function
+==============  ======  ========  ============  ==============================
+0x000           CTRL    RW        0x000000FF    [7:0] port enable
+0x004           SLOT    RW, chk   0x0000E4E4    [2s+1:2s] bus 0 port of slot
+                                                s, [2s+9:2s+8] bus 1 port
+                                                4+value
+0x008           WATER   RW, chk   0x00003020    [6:0] xoff, [14:8] xon
+0x00C           MERGE   RW        0x00000020    [7:0] merge wait in core
+                                                cycles
+0x010           STATUS  RO        0x00000001    [0] core in reset, [1] bank
+                                                phase known, one core cycle
+                                                late
+0x100+32p+4k    COUNT   RW, clr   0x00000000    port p counter k
+==============  ======  ========  ============  ==============================
 
 ``SLOT`` is refused unless the four bus 0 fields, and the four bus 1 fields,
 are each a permutation of 0 to 3. ``WATER`` is refused unless xoff < xon and
@@ -418,10 +458,11 @@ k      counter      counts
 5      pause        core cycles with the credit-low flag set
 =====  ===========  =======================================================
 
-A write of any value clears the counter in the core cycle that ends at the
-``clk_fab`` edge closing the data phase. An increment in that same core cycle
-is kept, so the counter then reads 1. A read returns the value at the
-``clk_fab`` edge that closes the address phase.
+A partition event in core cycle x is counted from cycle x+3. A write of any
+value clears the counter in every core cycle of the data phase, keeping that
+cycle's increment, so after the edge D that closes the data phase the
+counter holds only the increment of cycle D-1. A read whose address phase
+closes at edge A returns the events up to cycle A-4.
 
 9 Requests that meet
 ====================
@@ -433,6 +474,8 @@ resource.
 case                                     outcome
 =======================================  ====================================
 AHB write to a counter as it increments  the increment is kept (section 8.3)
+read in the data phase of a write to     the old value
+the same register
 ``SLOT`` write mid-round                 old table to the end of the round,
                                          new table from a later slot 0
 watermark change while paused            applies at the next comparison
