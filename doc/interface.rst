@@ -14,8 +14,8 @@ Marlin-IWB takes eight 100GbE receive streams, each on its own MAC clock,
 packs their bytes into 64-byte cells with a 28-bit header, stages the cells in
 SRAM and writes them onto two 512-bit write buses toward the shared buffer.
 Everything seen at the ports of the top (``marlin_iwb``) and of the port
-partition (``iwb_port``) is specified here. Section and unit names follow the
-Marlin-IWB architecture plan.
+partition (``iwb_port``) is specified here. Unit names are those of the Marlin-IWB design
+specification.
 
 Times are given in cycles of the named clock. Cycle ``n`` of a clock is the
 interval between its rising edges ``n`` and ``n+1``. A signal "in cycle n" is

@@ -1,0 +1,217 @@
+..
+   ==========================================================================
+   integration.rst : Marlin-IWB notes for chip integration
+   ==========================================================================
+
+==============================
+Marlin-IWB integration notes
+==============================
+
+1 The block on the die
+======================
+
+Marlin-IWB is the ingress side of one switch slice. It takes the eight MAC
+receive streams of the slice and writes their cells onto two 512-bit write
+buses into the slice's shared buffer, at rows that the slice's buffer manager
+offers. The die carries eight slices, so the block is placed eight times,
+each copy with its own MACs, buffer manager and shared buffer. The ports,
+protocols and registers are given in the Marlin-IWB interface specification,
+and the design and floorplan in the Marlin-IWB design specification.
+
+The outline is a square of side S without its north-east quarter, and the
+buffer manager sits in that notch. S is 462.24 um in the present estimate
+(design specification, section 7.3). It is final only when the routed
+partition has been measured. The block uses M1 to M7, so the chip may route
+over it on M8 and above.
+
+The block is characterized in R0. Any placement that keeps the cell rows
+horizontal (R0, MX, MY or R180) is legal, and the pin sides and the notch move
+with it. A 90 degree rotation is not legal, because it would turn the rows and
+the layer directions of the kit.
+
+Because the block repeats eight times on a fixed die, its hold buffers are
+held to 8% of the cell area in a partition and 10% at the top, and every copy
+draws the same power. Each copy's supply is fed where the chip's M8 straps,
+at a planned pitch of 40 um, cross the block's M7 straps. The block's own
+share of the static drop is 3% of VDD, 1% in the partition and 2% at the top.
+
+2 Hand-off views
+================
+
+Each level is handed off with the views in the following table. The partition
+views describe one ``iwb_port``, which the top instantiates eight times.
+
+===========  ===============================  ===============================
+view         ``iwb_port``                     ``marlin_iwb``
+===========  ===============================  ===============================
+GDS          routed layout                    routed layout, partitions and
+                                              SRAMs merged
+LEF          abstract, signal pins on M4 and  abstract, signal pins on M4 and
+             M5, supply pins on M5,           M5, supply pins on M7,
+             obstructions on M1 to M5         obstructions on M1 to M7
+Liberty      SS, TT and FF                    SS, TT and FF
+netlist      final Verilog with scan and      final Verilog of the top's own
+             hold buffers                     cells, partitions as instances
+SPEF         one, from the kit's single set   one, top level only
+             of extraction rules
+SDC          ``func`` and ``shift``           ``func`` and ``shift``
+===========  ===============================  ===============================
+
+Each Liberty view is written in a session that holds its corner alone. With
+several corners loaded, the fast view would get the slow clock to output and
+would hide hold misses at the next level. The SRAMs are described by the kit's
+typical views only, so every figure that passes through an SRAM is an estimate
+and carries the 10% derate of the sign-off timing.
+
+3 Pins
+======
+
+3.1 Edges
+---------
+
+The pins are grouped by edge, as in the following table. Each group is spread
+evenly over its span, and a bus runs from bit 0 upward in the direction given.
+Pins on horizontal edges (south, north and the notch's south side) are on M5,
+and pins on vertical edges on M4.
+
+===========================  ====================================  ==========================
+group                        edge and span                         order
+===========================  ====================================  ==========================
+MAC ports 0 to 3             south edge, west to east, each port   by port, then as below
+                             centred on the channel west of its
+                             partition
+MAC ports 4 to 7             west edge, south to north, each port  by port, then as below
+                             centred on the lower half of its
+                             partition
+AHB-Lite                     north edge of the west leg, west to   by name
+                             east, above port 7
+write buses                  east edge of the south leg, south to  bus 0, then bus 1
+                             north
+free pointers, ``fp_phase``  notch, south side, the last 48 um     ``fp0``, ``fp1``, then
+                             before the east margin                ``fp_phase``
+``clk_core``,                notch, south side, at the inner       as listed
+``rst_core_n``               corner
+``clk_fab``, ``rst_fab_n``   notch, west side, at the inner        as listed
+                             corner
+scan                         notch, west side, from 24 um north    ``scan_en``,
+                             of the corner                         ``scan_mode``, then the
+                                                                   chains
+===========================  ====================================  ==========================
+
+Each MAC port's pins lie together, two M5 tracks apart, in the order
+``rx{p}_clk``, ``rx{p}_rst_n``, ``rx{p}_valid``, ``rx{p}_sop``,
+``rx{p}_eop``, ``rx{p}_err``, ``rx{p}_empty``, ``rx{p}_data``,
+``rx{p}_pause``. Each write bus runs ``wb{b}_valid``, ``wb{b}_bank``,
+``wb{b}_row``, ``wb{b}_hdr``, ``wb{b}_data``, and each free-pointer group
+``fp{b}_valid``, ``fp{b}_row``, ``fp{b}_used``. The pin coordinates of the
+hand-off LEF are binding.
+
+3.2 Timing at the pins
+----------------------
+
+The external delays that the block allows are given in the following table.
+They count from the mean clock arrival at the block's registers. Every input is
+taken as driven by ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF.
+
+=================================  ==========  =========  ===================
+ports                              clock       direction  external delay
+=================================  ==========  =========  ===================
+``rx{p}_valid`` to ``rx{p}_data``  rx{p}_clk   in         576 ps
+``rx{p}_pause``                    rx{p}_clk   out        576 ps
+``wb{b}_*``                        clk_core    out        427 ps
+``fp{b}_valid``, ``fp{b}_row``,    clk_core    in         341 ps
+``fp_phase``
+``fp{b}_used``                     clk_core    out        341 ps
+``ahb_*``                          clk_fab     in, out    1.7 ns
+``scan_in``, ``scan_out``          all         in, out    30% of 10 ns, in
+                                                          ``shift`` only
+=================================  ==========  =========  ===================
+
+4 Clocks and resets
+===================
+
+The clocks are connected as in the following table.
+
+================  ==============================================================
+clock             connection
+================  ==============================================================
+``clk_core``      chip PLL, 1.171875 GHz. Insertion inside the block is at most
+                  595 ps from the pin, equal to the shared buffer's, so the chip
+                  delivers the edge to both pins at one time.
+``clk_fab``       the same PLL divided by 4, with its rising edges aligned to
+                  ``clk_core`` at the block's pins. Paths between the two are
+                  timed inside the block as single core cycles.
+``rx{p}_clk``     MAC p's receive clock, 781.25 MHz within 100 ppm,
+                  asynchronous to every other clock
+================  ==============================================================
+
+Every reset is active low and may be asserted at any time, without regard to
+its clock. The block synchronizes the release in each domain itself. Each
+reset must stay low for at least its minimum length, given in the interface
+specification, section 2, and a reset of one domain alone has the effects given
+in its section 2.1. Port p signals that it accepts beats again by lowering
+``rx{p}_pause``.
+
+In functional use ``scan_mode`` and ``scan_en`` are tied to 0. In ``shift``
+both are 1 and every clock port carries the 100 MHz test clock. The block has
+132 chains on ``scan_in[131:0]`` and ``scan_out[131:0]``. Each scan flop has
+only an inverted output, so a chain inverts at every flop, and the test
+program must allow for the number of flops in each chain.
+
+5 Buffer manager
+================
+
+The buffer manager must meet the obligations in the following table for the
+cells to land in the right bank and row. The interface specification,
+sections 7.3 and 7.4, gives the full protocol.
+
+=================  ==========================================================
+obligation         rule
+=================  ==========================================================
+offer lead         An offer on ``fp{b}`` in core cycle c is answered by
+                   ``fp{b}_used`` in cycle c+2. If it is used, the cell is on
+                   ``wb{b}`` in cycle c+6 with ``wb{b}_row`` equal to the
+                   offered row, so offers lead the write by 6 cycles. A row
+                   whose offer is not used stays with the buffer manager.
+bank rule          The row offered on bus b in cycle c must belong to bank
+                   (c - c0 + 4b) mod 8, where c0 is the last cycle with
+                   ``fp_phase`` high. Bus 0 and bus 1 are then 4 banks apart
+                   and never meet in one bank.
+``fp_phase``       High for one cycle in every 8, in each cycle whose bus 0
+                   offer is for bank 0. After the block's core reset the
+                   first offer that can be used is the one in the cycle after
+                   the first ``fp_phase``, and every later pulse reloads the
+                   block's bank counter.
+timing             ``fp{b}_valid``, ``fp{b}_row`` and ``fp_phase`` arrive
+                   at most 341 ps after the mean clock arrival at the block's
+                   registers. ``fp{b}_used`` is valid at most 512 ps after
+                   it, which leaves the buffer manager 341 ps (section 3.2).
+=================  ==========================================================
+
+6 Register map
+==============
+
+The AHB-Lite slave decodes 12 address bits, a window of 4 KB that the chip's
+fabric selects with ``ahb_hsel``. Only word transfers are supported. Writes
+to the slot table and the watermarks take one wait state and are refused with
+an ERROR response when they break their rule. The registers and counters are
+given in the interface specification, sections 8.2 and 8.3.
+
+7 Hold buffers and worst hold slack
+===================================
+
+The hold-buffer area of each level and its worst hold slack at each corner are
+given in the following table. The area is the share of the level's own cell
+area in HB cells. The slack is taken from flat timing with each level's final
+netlist and parasitics, in the worse of the two modes. The table is filled
+from the sign-off run, and stays empty until a routed database of that level
+exists.
+
+===========  ==================  =====  ============  ============  ============
+level        hold-buffer area    limit  slack at SS   slack at TT   slack at FF
+===========  ==================  =====  ============  ============  ============
+iwb_port     not yet measured    8%     not yet       not yet       not yet
+                                        measured      measured      measured
+marlin_iwb   not yet measured    10%    not yet       not yet       not yet
+                                        measured      measured      measured
+===========  ==================  =====  ============  ============  ============
