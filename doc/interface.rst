@@ -215,8 +215,9 @@ Disabling a port (``CTRL``) closes an open packet with an abort word, and
 the port then discards beats without counting them. The FIFO is not
 cleared. After the enable bit rises the port accepts from the next start of
 packet, and beats without ``sop`` before it are dropped and counted. Pause
-follows the enable bit within one core cycle and four ``rx{p}_clk``
-cycles.
+follows a change of ``cfg_enable`` at the partition pin within one core
+cycle and four ``rx{p}_clk`` cycles. The pin follows a ``CTRL`` write at
+core edge E+4, with E the ``clk_fab`` edge that closes the write.
 
 5 Partition ``iwb_port``
 ========================
@@ -406,7 +407,7 @@ transfer is taken in a cycle with ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` high. Only aligned word transfers (``ahb_hsize`` = 2,
 ``ahb_haddr[1:0]`` = 0) are supported. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored.
 Reads and unchecked writes have no wait state. Writes to ``SLOT`` and
-``WATERMARK`` take one wait state, after which the slave gives OKAY, or the
+``WATER`` take one wait state, after which the slave gives OKAY, or the
 two-cycle ERROR response and keeps the old value.
 
 The ERROR response is given to a transfer to an unmapped or unaligned
