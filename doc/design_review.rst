@@ -18,79 +18,92 @@ and 1518-byte packets, a packet that ends on a cell boundary, steady-state
 credit, the bank stepping, and the MAC, write-bus and free-pointer budgets.
 The faults found, and their fixes, are given in the following table. Every fix
 is carried in the design and interface specifications. A finding is closed
-when the test or run in the last column passes.
+when the test or run in the last column passes, and the column says plainly
+what is not yet covered. The testbench runs named there pass on the RTL, and
+in the partition's sign-off run they also passed with the partition's
+synthesized and final netlists. Runs named by record are those of the table of
+runs, and every top figure so far is from placement with ideal clocks.
 
 =====  ==============================  ========  ==============================  ==============================
 ref    failing case                    severity  fix                             covered by
 =====  ==============================  ========  ==============================  ==============================
-R1     An rx reset alone clears the    high      The FIFO is one reset unit.     rx_reset and core_reset runs:
-       FIFO's write pointer while the            Both pointers are cleared by    each reset alone in
-       read side runs, so three Gray             request and acknowledge, the    mid-traffic and at minimum
-       bits change at once and stale             write side drops beats and      length, with the scoreboard
-       entries are read. A core reset            holds pause until then, and     failing on a stale,
-       alone re-reads old entries and            the core closes an open         duplicated or spliced packet
-       forwards a packet twice.                  packet with an error.
-R2     The slot-table check needs      high      Checked writes take one wait    registers run: a
+R1     An rx reset alone clears the    high      The FIFO is one reset unit.     Bench rx_reset, core_reset,
+       FIFO's write pointer while the            Both pointers are cleared by    all_resets_1 and all_resets_2
+       read side runs, so three Gray             request and acknowledge, the    pass. They reset each domain
+       bits change at once and stale             write side drops beats and      alone in mid-traffic and at
+       entries are read. A core reset            holds pause until then, and     minimum length, and all
+       alone re-reads old entries and            the core closes an open packet  together, and the scoreboard
+       forwards a packet twice.                  with an error.                  fails on a stale, duplicated
+                                                                                 or spliced packet.
+R2     The slot-table check needs      high      Checked writes take one wait    Bench registers passes. A
        ``ahb_hwdata`` in the cycle               state, and OKAY or the error    non-permutation slot table in
        that must already give the                comes from the registered       mid-traffic gets the error,
        error, which leaves -89 ps                check.                          the old table stays and
-       before any logic.                                                         traffic is unchanged. Setup
-                                                                                 in ``func`` at SS on the AHB
-                                                                                 ports.
-R3     A transfer in the first cycles  high      The slave holds                 rx_reset, core_reset and
-       after a reset is lost or                  ``ahb_hreadyout`` low until     fab_reset runs: an access in
-       answered from registers still             its reset has released.         the first accepted cycle
-       in reset (AHB write, start of             Core registers answer with an   after each reset (AHB, MAC
-       packet, counter read during a             error while the core is in      beat, counter read) and
-       core reset).                              reset. The first accepted       counter reads during a core
-                                                 beat after each reset is        reset
-                                                 specified, with pause high
-                                                 until then.
-R4     With pause ignored and no       high      The last free entry is kept     overflow run: packet A ends
-       offers the full FIFO drops                for an abort word, written at   in error, no packet is
+       before any logic.                                                         traffic is unchanged. In
+                                                                                 top_first_placement
+                                                                                 ``clk_fab`` setup at SS is
+                                                                                 +290.8 ps. Setup on the routed
+                                                                                 top is not yet covered.
+R3     A transfer in the first cycles  high      The slave holds                 Bench rx_reset, core_reset and
+       after a reset is lost or                  ``ahb_hreadyout`` low until     fab_reset pass, with an access
+       answered from registers still             its reset has released. Core    in the first accepted cycle
+       in reset (AHB write, start of             registers answer with an error  after each reset (AHB, MAC
+       packet, counter read during a             while the core is in reset.     beat, counter read) and
+       core reset).                              The first accepted beat after   counter reads during a core
+                                                 each reset is specified, with   reset.
+                                                 pause high until then.
+R4     With pause ignored and no       high      The last free entry is kept     Bench overflow passes. Packet
+       offers the full FIFO drops                for an abort word, written at   A ends in error, no packet is
        packet A's end and B's start,             the first drop. Beats are       spliced, and the drop count
-       so part of B is forwarded                 dropped up to the next start    matches the model
+       so part of B is forwarded                 dropped up to the next start    matches the model.
        inside A without an error.                of packet and counted.
-R5     7-bit watermarks allow values   medium    A watermark write without       registers run: such pairs get
-       that a credit of at most 64               xoff < xon <= 64 is refused     the error and pause behaves
-       never reaches, so pause never             with the error and keeps the    as before
+R5     7-bit watermarks allow values   medium    A watermark write without       Bench registers passes. Such
+       that a credit of at most 64               xoff < xon <= 64 is refused     pairs get the error and pause
+       never reaches, so pause never             with the error and keeps the    behaves as before.
        releases or an idle port is               old values.
        paused.
-R6     The pause-cycle counter at the  medium    ``evt_pause`` (the core-domain  pause run: the counter
-       top had no source, since                  credit-low flag) joins the      against the model
-       pause and the credit counter              partition's events, and the
-       live in the partition.                    counter counts core cycles
+R6     The pause-cycle counter at the  medium    ``evt_pause`` (the core-domain  Bench pause passes, with the
+       top had no source, since pause            credit-low flag) joins the      counter equal to the model on
+       and the credit counter live in            partition's events, and the     every port.
+       the partition.                            counter counts core cycles
                                                  with it set.
-R7     The south row filled 438 of     medium    S is about 5P + 72 um, with a   placement runs of the top,
-       440 um. Port 3 was 2 um from              margin at each end and a        the floorplan check in CI
-       the block edge and port 4 had             channel east of port 3. P is    (channels at most 12 um,
-       no room for its buffers, with             measured with growth            margins, no overlap) and the
-       8 to 24% growth still to come.            included.                       layout picture
-R8     SRAM groups of ports 0 and 5    high      Explicit slots. Ports 0 to 3    top macro placement run with
-       overlapped by 55 x 27.6 um at             take a row north of the south   the floorplan check, and
-       the corner of the L, port 4's             row, and the west leg's slots   placed timing of the
-       group had no room, and no                 start north of it. Each group   partition-to-SRAM and
-       south-row SRAM could face its             has a pin channel that the      SRAM-to-bus paths
-       partition or the inner band.              partition and the bus select
-                                                 both reach.
-R9     An 80 ps SRAM clock lead made   high      The lead is stated at SS and    flat timing at FF (hold on
-       of tree delay is about 43 ps              FF (about 60 and 30 ps), SRAM   SRAM inputs), the skew script
-       at FF, so hold on SRAM inputs             pins count in skew, launching   with SRAM pins, and the
-       is about 0 ps for a register              registers sit late in the       hold-buffer table
-       at the mean and -28 ps for an             window, and what is left is
-       early one.                                fixed with HB cells inside
-                                                 the 10% limit.
-R10    "Nearest 20,000" kept 1 byte    medium    1 byte unless the partition     the first synthesis record,
-       at 21,000 cells against                   runs over 20,000 cells, then    with the count for each value
-       18,500 at 2 bytes, though the             whichever of 2 and 4 comes      tried
-       partition ran over.                       nearest 20,000. The planned
-                                                 size is corrected to the
+R7     The south row filled 438 of     medium    S is about 5P + 72 um, with a   top_first_placement places the
+       440 um. Port 3 was 2 um from              margin at each end and a        L with S = 5P + 72 um from the
+       the block edge and port 4 had             channel east of port 3. P is    measured P = 77.76 um, port 3
+       no room for its buffers, with             measured with growth included.  20.7 um from the east edge,
+       8 to 24% growth still to come.                                            and gives the layout picture.
+                                                                                 own_checks measured channels
+                                                                                 of 11.66 and 10.8 um. The
+                                                                                 floorplan check in CI holds
+                                                                                 only the partition, so the top
+                                                                                 is not yet covered there.
+R8     SRAM groups of ports 0 and 5    high      Explicit slots. Ports 0 to 3    top_first_placement places the
+       overlapped by 55 x 27.6 um at             take a row north of the south   slots with its overlap check.
+       the corner of the L, port 4's             row, and the west leg's slots   Placed at SS with ideal
+       group had no room, and no                 start north of it. Each group   clocks, partition to SRAM has
+       south-row SRAM could face its             has a pin channel that the      +157.5 ps and SRAM to bus
+       partition or the inner band.              partition and the bus select    +274.5 ps (estimates). The
+                                                 both reach.                     same paths with the top's
+                                                                                 clock tree and routing are not
+                                                                                 yet covered.
+R9     An 80 ps SRAM clock lead made   high      The lead is stated at SS and    Not yet covered. FF hold on
+       of tree delay is about 43 ps              FF (about 60 and 30 ps), SRAM   SRAM inputs needs the top's
+       at FF, so hold on SRAM inputs             pins count in skew, launching   clock tree and routed timing,
+       is about 0 ps for a register              registers sit late in the       and the skew script with SRAM
+       at the mean and -28 ps for an             window, and what is left is     pins and the hold-buffer table
+       early one.                                fixed with HB cells inside the  need the top's routed views.
+                                                 10% limit.
+R10    "Nearest 20,000" kept 1 byte    medium    1 byte unless the partition     port_first_synthesis counted
+       at 21,000 cells against 18,500            runs over 20,000 cells, then    16,948, 16,560 and 16,158
+       at 2 bytes, though the                    whichever of 2 and 4 comes      cells at 1, 2 and 4 bytes, so
+       partition ran over.                       nearest 20,000. The planned     1 byte stays and the planned
+                                                 size is corrected to the        size becomes 16,948. Covered.
                                                  count.
-R11    The kit gives both SRAM sizes   medium    The flow and sign-off read      the top's power and IR runs,
-       1.345 pJ a clock edge and                 run-time copies of the SRAM     whose per-instance power
-       128.9 uW, about 1.7 mW each,              views without power groups,     shows 1.6 and 0.4 mW for the
-       and ``power.macro_mw`` only               so each SRAM counts exactly     SRAMs
-       adds to Liberty. The 64x28                1.6 or 0.4 mW.
+R11    The kit gives both SRAM sizes   medium    The flow and sign-off read      Not yet covered, since the
+       1.345 pJ a clock edge and                 run-time copies of the SRAM     top's power and IR runs need
+       128.9 uW, about 1.7 mW each,              views without power groups, so  the routed top. The run-time
+       and ``power.macro_mw`` only               each SRAM counts exactly 1.6    SRAM views without power
+       adds to Liberty. The 64x28                or 0.4 mW.                      groups are in the flow.
        would count four times its
        0.4 mW.
 =====  ==============================  ========  ==============================  ==============================
@@ -106,21 +119,24 @@ following table.
 =====  ==============================  ========  ==============================  ==============================
 ref    failing case                    severity  fix                             covered by
 =====  ==============================  ========  ==============================  ==============================
-S1     The bank counter had no phase   high      The new input ``fp_phase``      core_reset run: the phase
-       reference shared with the                 marks the cycle whose bus 0     withheld after a reset. Every
-       buffer manager, so a reset                offer is for bank 0. No offer   run: the bank and row of each
-       could shift the bank by any               is used after a core reset      cell against its offer.
-       amount.                                   until it has been seen
+S1     The bank counter had no phase   high      The new input ``fp_phase``      Bench core_reset withholds the
+       reference shared with the                 marks the cycle whose bus 0     phase after a reset, and every
+       buffer manager, so a reset                offer is for bank 0. No offer   bench run checks the bank and
+       could shift the bank by any               is used after a core reset      row of each cell against its
+       amount.                                   until it has been seen          offer. All pass.
                                                  (interface specification,
                                                  section 7.4).
-S2     After a reset a port could      high      A port accepts beats only       rx_reset and core_reset runs:
-       accept the headless tail of a             from the next start of packet   resets in mid-packet.
-       packet in mid-packet.                     after any FIFO clear or         registers run: a port
-                                                 enable (interface               disabled and enabled in
-                                                 specification, section 4.4).    mid-packet.
-S3     The line-rate goal could pass   medium    The workload run fails on any   workload run
-       on a design that never                    pad or pause in its measured
-       merges, since pause held the              window and counts the offered
-       MAC back and the bytes it did             bytes at full line rate.
-       send were all accepted.
+S2     After a reset a port could      high      A port accepts beats only from  Bench rx_reset and core_reset
+       accept the headless tail of a             the next start of packet after  reset ports in mid-packet, and
+       packet in mid-packet.                     any FIFO clear or enable.       bench registers disables and
+                                                 Enabling does not clear the     enables port 3 in traffic. All
+                                                 FIFO, and disabling closes an   pass.
+                                                 open packet with an abort word
+                                                 (interface specification,
+                                                 section 4.4).
+S3     The line-rate goal could pass   medium    The workload run fails on any   Bench workload passes with
+       on a design that never merges,            pad or pause in its measured    ``line_rate_pct`` = 100.00 and
+       since pause held the MAC back             window and counts the offered   no pad or pause in its
+       and the bytes it did send were            bytes at full line rate.        measured window, also in the
+       all accepted.                                                             partition's sign-off run.
 =====  ==============================  ========  ==============================  ==============================

@@ -18,11 +18,11 @@ each copy with its own MACs, buffer manager and shared buffer. The ports,
 protocols and registers are given in the Marlin-IWB interface specification,
 and the design and floorplan in the Marlin-IWB design specification.
 
-The outline is a square of side S without its north-east quarter, and the
-buffer manager sits in that notch. S is 462.24 um in the present estimate
-(design specification, section 7.3). It is final only when the routed
-partition has been measured. The block uses M1 to M7, so the chip may route
-over it on M8 and above.
+The outline is a square of side S = 462.24 um without its north-east quarter,
+and the buffer manager sits in that notch, whose inner corner is at (231.12,
+231.12) um. S is derived from the side of the routed partition, P = 77.76 um
+(design specification, section 7.3). The block uses M1 to M7, so the chip may
+route over it on M8 and above.
 
 The block is characterized in R0. Any placement that keeps the cell rows
 horizontal (R0, MX, MY or R180) is legal, and the pin sides and the notch move
@@ -39,21 +39,25 @@ share of the static drop is 3% of VDD, 1% in the partition and 2% at the top.
 ================
 
 Each level is handed off with the views in the following table. The partition
-views describe one ``iwb_port``, which the top instantiates eight times.
+views describe one ``iwb_port``, which the top instantiates eight times. The
+partition's views are written from its routed database. The top's are not yet
+written, because the top is not yet routed.
 
 ===========  ===============================  ===============================
 view         ``iwb_port``                     ``marlin_iwb``
 ===========  ===============================  ===============================
 GDS          routed layout                    routed layout, partitions and
                                               SRAMs merged
-LEF          abstract, signal pins on M4 and  abstract, signal pins on M4 and
-             M5, supply pins on M5,           M5, supply pins on M7,
-             obstructions on M1 to M5         obstructions on M1 to M7
+LEF          abstract, 77.76 x 77.76 um,      abstract, signal pins on M4 and
+             signal pins on M4 and M5,        M5, supply pins on M7,
+             supply pins on M5,               obstructions on M1 to M7
+             obstructions on M1 to M5
 Liberty      SS, TT and FF                    SS, TT and FF
 netlist      final Verilog with scan and      final Verilog of the top's own
              hold buffers                     cells, partitions as instances
-SPEF         one, from the kit's single set   one, top level only
-             of extraction rules
+SPEF         one a corner, all three from     one a corner, top level only
+             the kit's single set of
+             extraction rules
 SDC          ``func`` and ``shift``           ``func`` and ``shift``
 ===========  ===============================  ===============================
 
@@ -69,20 +73,19 @@ and carries the 10% derate of the sign-off timing.
 3.1 Edges
 ---------
 
-The pins are grouped by edge, as in the following table. Each group is spread
-evenly over its span, and a bus runs from bit 0 upward in the direction given.
-Pins on horizontal edges (south, north and the notch's south side) are on M5,
-and pins on vertical edges on M4.
+The pins are grouped by edge, as in the following table. Each group other
+than the MAC ports is spread evenly over its span, and a bus runs from bit 0
+upward in the direction given. Pins on horizontal edges (south, north and the
+notch's south side) are on M5, and pins on vertical edges on M4.
 
 ===========================  ====================================  ==========================
 group                        edge and span                         order
 ===========================  ====================================  ==========================
-MAC ports 0 to 3             south edge, west to east, each port   by port, then as below
-                             centred on the channel west of its
-                             partition
-MAC ports 4 to 7             west edge, south to north, each port  by port, then as below
-                             centred on the lower half of its
-                             partition
+MAC ports 0 to 3             south edge, each port centred in the  by port, then by the
+                             channel west of its partition         height of the partition
+                                                                   pin, highest to the west
+MAC ports 4 to 7             west edge, each pin level with the    by port, then as the
+                             partition pin that it feeds           partition's pins
 AHB-Lite                     north edge of the west leg, west to   by name
                              east, above port 7
 write buses                  east edge of the south leg, south to  bus 0, then bus 1
@@ -98,13 +101,15 @@ scan                         notch, west side, from 24 um north    ``scan_en``,
                                                                    chains
 ===========================  ====================================  ==========================
 
-Each MAC port's pins lie together, two M5 tracks apart, in the order
-``rx{p}_clk``, ``rx{p}_rst_n``, ``rx{p}_valid``, ``rx{p}_sop``,
-``rx{p}_eop``, ``rx{p}_err``, ``rx{p}_empty``, ``rx{p}_data``,
-``rx{p}_pause``. Each write bus runs ``wb{b}_valid``, ``wb{b}_bank``,
-``wb{b}_row``, ``wb{b}_hdr``, ``wb{b}_data``, and each free-pointer group
-``fp{b}_valid``, ``fp{b}_row``, ``fp{b}_used``. The pin coordinates of the
-hand-off LEF are binding.
+Each MAC port's pins follow the partition's west edge, which holds from south
+to north ``rx_clk``, ``rx_rst_n``, ``rx_pause``, ``rx_valid``, ``rx_sop``,
+``rx_eop``, ``rx_err``, ``rx_empty`` and ``rx_data``, so that no two MAC wires
+cross in the channel. On the south edge a port's pins lie two M5 tracks apart,
+with ``rx{p}_data[127]`` furthest west and ``rx{p}_clk`` furthest east. On the
+west edge they run in the partition's order from south to north. Each write
+bus runs ``wb{b}_valid``, ``wb{b}_bank``, ``wb{b}_row``, ``wb{b}_hdr``,
+``wb{b}_data``, and each free-pointer group ``fp{b}_valid``, ``fp{b}_row``,
+``fp{b}_used``. The pin coordinates of the hand-off LEF are binding.
 
 3.2 Timing at the pins
 ----------------------
@@ -123,14 +128,16 @@ ports                              clock       direction  external delay
 ``fp_phase``
 ``fp{b}_used``                     clk_core    out        341 ps
 ``ahb_*``                          clk_fab     in, out    1.7 ns
-``scan_in``, ``scan_out``          all         in, out    30% of 10 ns, in
+``scan_in``, ``scan_out``          clk_test    in, out    30% of 10 ns, in
                                                           ``shift`` only
 =================================  ==========  =========  ===================
 
 4 Clocks and resets
 ===================
 
-The clocks are connected as in the following table.
+The clocks are connected as in the following table. In the ``func``
+constraints each clock is named after its port, and ``clk_fab`` is declared as
+generated from ``clk_core`` divided by 4.
 
 ================  ==============================================================
 clock             connection
@@ -153,10 +160,15 @@ in its section 2.1. Port p signals that it accepts beats again by lowering
 ``rx{p}_pause``.
 
 In functional use ``scan_mode`` and ``scan_en`` are tied to 0. In ``shift``
-both are 1 and every clock port carries the 100 MHz test clock. The block has
-132 chains on ``scan_in[131:0]`` and ``scan_out[131:0]``. Each scan flop has
-only an inverted output, so a chain inverts at every flop, and the test
-program must allow for the number of flops in each chain.
+both are 1 and every clock port carries the same 100 MHz test clock, which
+the ``shift`` constraints declare once, as ``clk_test``, on all ten clock
+ports. The block has 132 chains on ``scan_in[131:0]`` and ``scan_out[131:0]``.
+Chains 16p to 16p + 8 are port p's ``rx{p}_clk`` chains, chains 16p + 9 to
+16p + 15 its ``clk_core`` chains, which continue through the top's ``clk_core``
+flops, and chains 128 to 131 hold the ``clk_fab`` flops. No chain holds more
+than 600 flops. Each scan flop has only an inverted output, so a chain inverts
+at every flop, and the test program must allow for the number of flops in each
+chain.
 
 5 Buffer manager
 ================
@@ -201,17 +213,23 @@ given in the interface specification, sections 8.2 and 8.3.
 ===================================
 
 The hold-buffer area of each level and its worst hold slack at each corner are
-given in the following table. The area is the share of the level's own cell
-area in HB cells. The slack is taken from flat timing with each level's final
-netlist and parasitics, in the worse of the two modes. The table is filled
-from the sign-off run, and stays empty until a routed database of that level
-exists.
+given in the following table, for each mode. The area is the share of the
+level's own cell area in HB cells.
 
-===========  ==================  =====  ============  ============  ============
-level        hold-buffer area    limit  slack at SS   slack at TT   slack at FF
-===========  ==================  =====  ============  ============  ============
-iwb_port     not yet measured    8%     not yet       not yet       not yet
-                                        measured      measured      measured
-marlin_iwb   not yet measured    10%    not yet       not yet       not yet
-                                        measured      measured      measured
-===========  ==================  =====  ============  ============  ============
+The partition's rows come from the partition's sign-off run on its second
+routed database, which timed the partition alone with its own netlist and
+parasitics. Its hold-buffer area is the flow's final report of that database.
+The ``shift`` misses lie at scan inputs of FIFO entry registers, 7 of 4,406
+endpoints at SS and 8 at FF, and the sign-off run fails on them. The table is
+to hold in the end the slack of flat timing across the hierarchy, with each
+level's final netlist and parasitics. That needs the top's clock tree and
+routing, which are not complete, so the top's row is empty.
+
+===========  =========  ================  =====  ==========  ==========  ==========
+level        mode       hold-buffer area  limit  SS          TT          FF
+===========  =========  ================  =====  ==========  ==========  ==========
+iwb_port     ``func``   0.87%             8%     +25.0 ps    +12.5 ps    +3.7 ps
+iwb_port     ``shift``                           -30.2 ps    -26.8 ps    -25.2 ps
+marlin_iwb   both       not yet measured  10%    not yet     not yet     not yet
+                                                 measured    measured    measured
+===========  =========  ================  =====  ==========  ==========  ==========

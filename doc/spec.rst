@@ -22,18 +22,23 @@ the pins. This document gives the design behind those pins, its budgets and its
 floorplan.
 
 The block is built in ASAP7 as two levels, as the following table shows. The
-cell counts are the planned figures, and section 5.2 gives the partition's
-count at its first synthesis.
+cell counts are measured, and section 10.4 names their runs.
 
-==========  ===============  =========  =============  =======================
-level       module           instances  planned cells  macros
-==========  ===============  =========  =============  =======================
-partition   ``iwb_port``     8          20,000 each    none
-top         ``marlin_iwb``   1          17,000 own     24 SRAMs, 8 partitions
-==========  ===============  =========  =============  =======================
+==========  ===============  =========  ==========================  ======================
+level       module           instances  cells                       macros
+==========  ===============  =========  ==========================  ======================
+partition   ``iwb_port``     8          16,948 each at synthesis,   none
+                                        17,542 placed and routed
+top         ``marlin_iwb``   1          19,140 own at synthesis     24 SRAMs, 8 partitions
+==========  ===============  =========  ==========================  ======================
 
-The eight partitions are one layout. With the top's own cells the block holds
-about 177,000 placed cells.
+The plan's estimates were 20,000 cells a partition and 17,000 of the top's
+own. By the sizing rule of section 5.2 the partition's planned size is
+corrected to its measured count of 16,948. The top's own logic came out 13%
+over its estimate. The eight partitions are one layout. The requirements
+estimated about 177,000 placed cells for the block. The measured counts give
+140,336 placed cells in the eight partitions and 19,140 of the top's own at
+synthesis, about 159,500 in all before the top's scan, clock tree and repair.
 
 1.1 Data flow
 -------------
@@ -44,16 +49,20 @@ order in which a byte meets the units.
 ======  ======================  ==========  ==================================
 step    unit                    clock       function
 ======  ======================  ==========  ==================================
-1       ``iwb_rx_fifo``         ``rx_clk``  writes each MAC beat (16 bytes and
-                                            its controls) into a 16-entry FIFO
-2       ``iwb_rx_fifo``         core        reads the beat after the pointers
-                                            have crossed
-3       ``iwb_beat_decode``     core        counts valid bytes and aligns the
-                                            next head to ``MERGE_ALIGN``
-4       ``iwb_rotator``         core        rotates the beat to the write
-                                            offset of the open cell
-5       ``iwb_cell_asm``        core        merges the bytes into the current
-                                            and next cell and builds the header
+1       ``iwb_fifo_write``      ``rx_clk``  registers each MAC beat (16 bytes
+                                            and its controls) and writes it
+                                            into one of 16 FIFO entries
+2       ``iwb_fifo_read``       core        reads the beat once the write
+                                            pointer has crossed
+3       ``iwb_beat_decode``     core        counts valid bytes, finds the end
+                                            and aligns the next head to
+                                            ``MERGE_ALIGN``
+4       ``iwb_rotator``         core        turns the beat by the write offset
+                                            within its 16 bytes and masks each
+                                            byte into its 16-byte lane of the
+                                            open or the next cell
+5       ``iwb_cell_asm``        core        merges the masked bytes into the
+                                            open cell and builds the header
 6       ``iwb_cell_out``        core        queues two cells and sends each as
                                             two 256-bit beats under credit
 7       ``iwb_stage``           core        writes the beats and the header
@@ -64,9 +73,10 @@ step    unit                    clock       function
                                             carries the cell to the east edge
 ======  ======================  ==========  ==================================
 
-Steps 1 to 6 are in the partition, steps 7 to 9 at the top. A port gets one
-staging read every four core cycles. That is 292.97 Mcells/s, or 150 Gb/s for
-a 100 Gb/s line.
+Steps 1 to 6 are in the partition, where ``iwb_rx_fifo`` holds the two sides
+of the FIFO, and steps 7 to 9 are at the top. A port gets one staging read
+every four core cycles. That is 292.97 Mcells/s, or 150 Gb/s for a 100 Gb/s
+line.
 
 2 Clocks, modes and resets
 ==========================
@@ -74,9 +84,12 @@ a 100 Gb/s line.
 2.1 Clocks
 ----------
 
-The block has ten clocks, listed in the following table. Clock names in the
-constraints equal the port names. The setup uncertainty is 3% of the period,
-and the hold uncertainty is 10 ps for every clock.
+The block has ten clocks in ``func`` mode, listed in the following table. In
+the ``func`` constraints each clock has the name of its port, and ``clk_fab``
+is declared as a clock generated from ``clk_core`` divided by 4. The ``shift``
+constraints instead define one test clock on every clock port (section 2.2).
+The setup uncertainty is 3% of the period, and the hold uncertainty is 10 ps
+for every clock.
 
 ===================  ===========  ==============  ===========================
 clock                period       setup margin    source and relation
@@ -92,10 +105,11 @@ The core clock is 1.5 times the MAC clock, so a FIFO drains one beat per core
 cycle while the MAC fills it at two beats per three core cycles. With the MAC
 100 ppm fast the ratio is still 1.4998.
 
-The partition sees only ``clk_core`` and ``rx_clk``. Every ``clk_fab``
-register is at the top, at the north end of the west leg. Paths between
-``clk_core`` and ``clk_fab`` are timed in both directions. Because the rising
-edges are aligned, each such path is a single core cycle without an exception.
+The partition sees only ``clk_core`` and ``rx_clk``, and its ``func``
+constraints name its two clocks after these ports. Every ``clk_fab`` register
+is at the top, at the north end of the west leg. Paths between ``clk_core``
+and ``clk_fab`` are timed in both directions. Because the rising edges are
+aligned, each such path is a single core cycle without an exception.
 
 2.2 Modes
 ---------
@@ -106,11 +120,15 @@ The block is timed in two modes, given in the following table.
 mode        ``scan_mode``  ``scan_en``  clocks and timed paths
 ==========  =============  ===========  ====================================
 ``func``    0              0            as in section 2.1, all paths
-``shift``   1              1            10 ns on every clock port, shift
-                                        paths only
+``shift``   1              1            one 10 ns test clock,
+                                        ``clk_test``, on every clock port,
+                                        shift paths only
 ==========  =============  ===========  ====================================
 
-In ``shift`` the reset synchronizers are bypassed (``iwb_reset_sync`` holds its
+The tester drives the same clock into every clock port while the chains shift,
+so the ``shift`` constraints of both levels declare ``clk_test`` on all of
+them (ten ports at the top, ``clk_core`` and ``rx_clk`` in a partition). In
+``shift`` the reset synchronizers are bypassed (``iwb_reset_sync`` holds its
 output inactive while ``scan_mode`` is 1), so no reset acts while the chains
 shift.
 
@@ -171,11 +189,12 @@ The FIFO is the one unit that spans two domains, and it is one reset unit. A
 reset of either side starts a clear, in which the write side requests, the
 core side acknowledges, and both pointers are zeroed (interface
 specification, section 4.4). Until the clear ends the write side discards
-beats without counting them and holds pause high. The core side
-closes a packet that it had open with an error end. Port p then accepts beats
-only from the next start of packet (interface specification, section 4.4). The
-fabric reset stops no traffic, and the core reset leaves the configuration
-registers and the AHB-Lite slave running.
+beats without counting them and holds pause high. The core side closes a
+packet that it had open with an error end. Port p then accepts beats only from
+the next start of packet (interface specification, section 4.4). The fabric
+reset stops no traffic, and the core reset leaves the configuration registers
+and the AHB-Lite slave running. Enabling a port does not start a clear
+(section 3.3).
 
 3 Partition ``iwb_port``
 ========================
@@ -190,32 +209,62 @@ listed in the following table.
 unit                   function
 =====================  ======================================================
 ``iwb_rx_fifo``        asynchronous FIFO of 16 entries of 135 bits, in flops
-                       behind clock gates, with Gray pointers through
-                       ``iwb_sync``. The last free entry is kept for an abort
-                       word.
+                       behind one clock gate each. Its write side
+                       (``iwb_fifo_write``) and read side (``iwb_fifo_read``)
+                       hold the Gray pointers, which cross through
+                       ``iwb_sync``, and the clear handshake. The last free
+                       entry is kept for an abort word.
 ``iwb_pause``          ``rx_pause`` in the ``rx_clk`` domain from the
                        synchronized credit-low flag. High from any reset of
-                       the port until the port accepts beats. Registered.
+                       the port until the port accepts beats, and while the
+                       port is disabled. Registered.
 ``iwb_beat_decode``    valid byte count from ``empty``, start and end, and the
                        alignment of the next head to ``MERGE_ALIGN``
-``iwb_rotator``        rotates a 16-byte beat to the cell's write offset at
-                       ``MERGE_ALIGN`` granularity
-``iwb_cell_asm``       current and next cell buffers, byte merge, header, and
-                       padding after ``cfg_merge_wait`` cycles without a head
+``iwb_rotator``        turns a 16-byte beat by the write offset within the
+                       beat, at ``MERGE_ALIGN`` granularity, and registers it
+                       with byte masks for the four 16-byte lanes of the open
+                       cell and lane 0 of the next
+``iwb_cell_asm``       open cell buffer, byte merge under the masks, header,
+                       and padding after ``cfg_merge_wait`` cycles without a
+                       head
 ``iwb_cell_out``       two-cell output queue, credit counter of 64, credit-low
                        flag (also ``evt_pause``)
 =====================  ======================================================
 
-The rotator is the largest unit and sets the partition's area. The partition
-is wire-bound for the same reason, and is placed at 52% utilization.
+Byte b of a turned beat lands on byte b of some 16-byte lane, so one 16-byte
+rotation serves every lane, and there is no 512-bit rotate. The rotator is
+therefore one of the small units. A hierarchical trial synthesis, in which
+every unit kept its boundary, split the partition as given in the following
+table. It counted 17,482 cells in all, against 16,948 in the flat synthesis
+that the flow uses. The FIFO's entries and its 16-way read multiplexer of 135
+bits take about half of the partition, and the cell registers of the output
+queue about a quarter.
+
+=========================================  ======
+unit                                       cells
+=========================================  ======
+``iwb_rx_fifo``, entries                   4,322
+``iwb_fifo_read``                          3,621
+``iwb_fifo_write``                         426
+``iwb_cell_out``                           4,641
+``iwb_cell_asm``                           2,496
+``iwb_rotator``                            1,827
+decoder, pause, synchronizers and gates    149
+=========================================  ======
+
+The partition is planned at 52% utilization. The routed partition reached
+50.0% (section 10.4).
 
 3.2 Normal operation
 --------------------
 
 A MAC beat is written into the FIFO in its own clock. The core side takes at
-most one beat per cycle. The beat decoder gives the count of valid bytes, and
-the rotator moves them to the write offset of the open cell. Bytes that pass
-byte 63 run on into the next cell buffer. When a packet ends, the next head
+most one beat per cycle. The beat decoder gives the count of valid bytes and
+the end position. The rotator turns the beat to the write offset and marks
+where each byte lands, in a lane of the open cell or, past byte 63, in lane 0
+of the next cell. In the next cycle the masked bytes are merged into the open
+cell. When the cell closes, the bytes that ran past byte 63 start the next
+cell and every other byte of it is zero. When a packet ends, the next head
 starts at the end offset rounded up to ``MERGE_ALIGN`` bytes. The cell then
 waits for that head for up to ``cfg_merge_wait`` core cycles, and is padded
 with zero bytes only if the head comes later.
@@ -235,6 +284,13 @@ MAC that ignores pause are defined in the interface specification, sections
 error end is a packet end with its error bit, an abort word is an error end of
 zero bytes, and a runt is packed like any packet, with at most two ends a
 cell.
+
+Disabling a port (``CTRL``) closes an open packet with an abort word, and the
+port then discards beats without counting them while pause is high. The FIFO
+is not cleared, so the beats already written are still packed. Enabling the
+port starts no clear either. After the enable bit rises the port accepts beats
+from the next start of packet, and beats without ``sop`` before it are dropped
+and counted (interface specification, section 4.4).
 
 4 Top ``marlin_iwb``
 ====================
@@ -263,7 +319,15 @@ unit                      function
                           and their core copies
 ``iwb_counters``          six 32-bit counters a port in ``clk_core``, read
                           from ``clk_fab``
+``iwb_reset_pipe`` (10)   three-stage pipelines of the synchronized core
+                          reset, one for each port's partition and staging,
+                          one for the schedule, free pointers and buses, and
+                          one for the counters and register file
 ========================  ===================================================
+
+Synthesis keeps the ten reset pipelines and the eight ``iwb_stage`` units as
+modules. Flat synthesis would merge their equal registers into one flop, whose
+output would then drive all eight partitions across the die.
 
 Every cell-specific part stands behind a wrapper in ``rtl/lib``. These are
 ``iwb_stage_ram`` for the SRAMs, ``iwb_clock_gate`` for the ICG,
@@ -297,8 +361,8 @@ check works on registered write data (section 6.6).
 
 ``MERGE_ALIGN`` is the granularity of the rotator and of the next head's start
 offset. It may be 1, 2 or 4 bytes and is planned at 1. A coarser alignment
-makes the rotator smaller and costs cell rate, because up to
-``MERGE_ALIGN`` - 1 bytes a packet are left empty.
+removes rotator stages and costs cell rate, because up to ``MERGE_ALIGN`` - 1
+bytes a packet are left empty.
 
 The worst case is 65-byte packets at line rate, since each one just overflows
 a cell. With 20 bytes of preamble and inter-packet gap, a 100 Gb/s line
@@ -347,6 +411,10 @@ alignment    cells   area (um2)
 4 bytes      16,158  2,300
 ===========  ======  ===========
 
+A coarser alignment would save little, 790 cells at 4 bytes, because the
+rotator is a small unit at any alignment. After scan, clock tree, repair and
+routing the partition holds 17,542 cells (section 10.4).
+
 5.3 Merge wait
 --------------
 
@@ -368,7 +436,16 @@ is checked at SS, TT and FF in both modes, flat across the hierarchy. The
 SRAMs have only a typical view, so their delays carry a 10% derate. The
 budgets below are at SS unless a corner is named. Cell figures are the kit's
 (``SDFHx1`` clock to output 71 ps at SS and 35 ps at FF with a light load,
-and data setup about 35 ps at SS).
+and data setup about 35 ps at SS). Every slack on a path through an SRAM rests
+on the SRAM's typical view and is an estimate, measured or not.
+
+The top's figures below come from its first placement, with ideal clocks and
+the SRAM clock pins modelled 60 ps early (run ``top_first_placement``). The
+top's clock tree, routing and sign-off are not complete, so each top figure
+below is a placed figure. The worst setup slack of the top at SS was +27.4 ps,
+on the path from a configuration register to port 3's ``cfg_xon`` pin, and no
+SRAM path was the worst. The worst path of each budget below is given with its
+budget.
 
 6.2 Staging read
 ----------------
@@ -390,6 +467,10 @@ left for one select level and the wire     about 540
 SRAM clock lead at SS (section 6.3)        +60
 left with the lead                         about 600
 =========================================  ==========
+
+In ``top_first_placement`` the worst staging read ran from port 4's beat 0
+SRAM to bus 1's bus register in 530 ps, through two select levels, an
+inverter and a buffer, and had +274.5 ps of slack. That figure is an estimate.
 
 6.3 SRAM clock lead
 -------------------
@@ -414,7 +495,8 @@ The registers that launch SRAM inputs are placed late in the skew window, so
 that they gain the missing 12 ps at FF. What hold is then left on SRAM inputs
 is fixed with the kit's HB hold buffers, inside the top's 10% limit. SRAM clock
 pins count in the skew figures like any register, so the lead stays inside the
-100 ps window of section 6.7.
+100 ps window of section 6.7. The lead and the hold on SRAM inputs are not yet
+measured, because they need the top's clock tree and routed timing.
 
 The lead costs the partition-to-SRAM write path what it gives the staging
 read. That path has one cycle from the partition's output register to the
@@ -429,6 +511,10 @@ SRAM setup                                 -50
 SRAM clock lead at SS                      -60
 left from the launching clock to the pins  about 718
 =========================================  ==========
+
+In ``top_first_placement`` the worst such path ran from port 6's ``cell_last``
+to the write enable of its header SRAM and had +157.5 ps of slack, an
+estimate.
 
 6.4 Write-bus path of 4 cycles
 ------------------------------
@@ -450,9 +536,10 @@ Each stage has one core cycle for about 200 um of buffered wire. That leaves
 about 690 ps for the wire after 90 ps of loaded clock to output, the setup,
 the OCV and the uncertainty. Bus 1, whose groups are in the west leg, has the
 longer run, and bus 0 keeps the same stages so that both buses have the same
-latency. The output registers drive the pins
-directly, which leaves 853.3 - 427 - 25.6 = 400 ps for the clock to output and
-the pin buffer.
+latency. The output registers drive the pins directly, which leaves
+853.3 - 427 - 25.6 = 400 ps for the clock to output and the pin buffer. In
+``top_first_placement`` the worst output path took 205 ps, with +195.9 ps of
+slack.
 
 6.5 Credit path of 5 cycles
 ---------------------------
@@ -473,7 +560,9 @@ and the ``clk_fab`` tree is balanced against the ``clk_core`` tree at the
 register file. AHB-Lite ports have 1.7 ns outside the block, so a path from
 ``ahb_hwdata`` to ``ahb_hresp`` in one fabric cycle would have
 3413.3 - 1700 - 1700 - 102.4 = -89 ps. Checked writes therefore take one wait
-state, and the error response comes from the registered check.
+state, and the error response comes from the registered check. In
+``top_first_placement`` the worst ``clk_fab`` path, into a read data register
+of the slave, had +290.8 ps of slack.
 
 6.7 Clock insertion and skew
 ----------------------------
@@ -497,9 +586,21 @@ mean register arrival at SS. The registers must then lie within 40 ps of the
 mean on either side. A partition's own skew plus the spread of the top's
 delivery to the eight partition clock pins must therefore stay within 80 ps.
 The planned split is 60 ps for the partition's tree and 20 ps for the
-delivery. The 595 ps
-matches the shared buffer's insertion, so the top's own registers and SRAMs
-are balanced to the partitions and not to the shortest path.
+delivery. The 595 ps matches the shared buffer's insertion, so the top's own
+registers and SRAMs are balanced to the partitions and not to the shortest
+path.
+
+The routed partition's trees are measured at its register clock pins, as given
+in the following table for SS. The figures are the flow's final report of the
+database that the partition's sign-off run checked. The block's insertion and
+skew are not yet measured, since the top's clock tree is not complete.
+
+============  ===================  ==========  ==========
+clock         insertion, max       mean        skew
+============  ===================  ==========  ==========
+``clk_core``  163.7 ps             156.5 ps    15.9 ps
+``rx_clk``    239.6 ps             229.1 ps    29.2 ps
+============  ===================  ==========  ==========
 
 6.8 Partition port budgets
 --------------------------
@@ -537,6 +638,11 @@ left inside. ``rx_rst_n`` goes only to the partition's reset synchronizer and
 is bounded to one MAC period. ``scan_en`` and ``scan_mode`` are constant in
 each mode.
 
+The routed partition meets every budget in its sign-off run. Its worst setup
+path at SS runs from ``cell_ready`` to the output queue's ``cell_data``
+registers, with +59.3 ps of slack, and its worst output path ends at
+``evt_pause`` with +89.8 ps.
+
 7 Floorplan
 ===========
 
@@ -562,33 +668,42 @@ top's tracks. P is therefore a multiple of 2.16 um and S a multiple of
 A partition is a square of side P. The flow sizes its core from the
 synthesized cell area and the growth of the scan flops, adds 12% for the clock
 tree and repair, and divides by the planned utilization of 52%. A margin of
-1.08 um on each side then gives P, rounded up to the 2.16 um grid. Cell area
-grows by 8 to 24% from the scan netlist to routing in this kit, so P is
-measured on a routed partition and not taken from synthesis. The first
-estimate P = 78 um corresponds to 3,160 um2 of cells, or 0.158 um2 a cell at
-20,000 cells. The first synthesis (2,370 um2, 4,391 flops) gives a core of
-about 5,800 um2 once its flops become scan flops, and so P = 79.92 um. That
-figure is still an estimate until a routed partition is measured.
+1.08 um on each side then gives P, rounded to the nearest step of the 2.16 um
+grid. The plan's first estimate, P = 78 um, corresponded to 3,160 um2 of
+cells, or 0.158 um2 a cell at 20,000 cells.
+
+At the first placement (run ``port_first_placement``) the synthesized cells
+took 2,365.8 um2 and the scan flops added 317.3 um2, which sized the core at
+5,779 um2 and gave P = 77.76 um. A first run had rounded up, to 79.92 um, and
+left the placement at 44.3%, so the rounding was changed to the nearest step.
+The growth that the 12% was to cover came to less. The routed partition holds
+2,832.6 um2 of cells, 5.6% over the synthesized and scan area, and fills 50.0%
+of its core (section 10.4). P = 77.76 um is therefore kept.
 
 The partition's pins are placed on its edges by group, as in the following
 table. Pins on the east and west edges are on M4, pins on the north edge on
-M5. The fractions count from the south or west end of the edge.
+M5. The fractions count from the south or west end of the edge, and each
+group runs in the order of its ports in the table. On the west edge the MAC
+group starts with ``rx_clk``, ``rx_rst_n`` and ``rx_pause`` and ends with
+``rx_data[127]``.
 
 ==============  ===========================  =====  =================  =========
 group           ports                        count  edge               span
 ==============  ===========================  =====  =================  =========
 MAC             ``rx_*``, ``rx_pause``       139    west               3 to 47%
 configuration   ``cfg_*``, ``evt_*``         28     east               3 to 47%
-cells           ``cell_*``, ``cell_ready``,  288    east               52 to 93%
-                ``credit_ret``
-core clock      ``clk_core``, ``core_rst``   2      east               95 to 98%
-scan            ``scan_*``                   34     north              3 to 97%
+cells           ``credit_ret``,              288    east               52 to 93%
+                ``cell_ready``, ``cell_*``
+core clock      ``core_rst``, ``clk_core``   2      east               95 to 98%
+scan            ``scan_en``, ``scan_mode``,  34     north              3 to 97%
+                then ``scan_in`` and
+                ``scan_out`` alternating
 ==============  ===========================  =====  =================  =========
 
-The cell group takes 41% of the east edge, 32 um at P = 78 um, so each of its
-288 pins has about 0.11 um, or 2.3 M4 tracks. Bands of 2.16 um in front of the
-MAC and cell groups are held to half density, so that the router can reach
-the pins.
+The cell group takes 41% of the east edge, 31.9 um at P = 77.76 um, so each of
+its 288 pins has about 0.11 um, or 2.3 M4 tracks. Bands 2.16 um deep in front
+of the MAC and cell groups are kept free of cells, so that the router can
+reach the pins.
 
 7.3 Block side S
 ----------------
@@ -597,10 +712,14 @@ The south edge holds, from west to east, a margin for the port buffers, five
 partitions (port 4 at the corner, then ports 0 to 3), five channels of 12 um
 and a margin. Four channels separate the partitions and the fifth lies east of
 port 3. With 6 um for each margin this gives S = 5P + 72 um, rounded up to
-the 4.32 um grid, and S = 462.24 um at P = 78 um (475.2 um at the first
-synthesis's P = 79.92 um). Port 3's east edge is then about 19 um from the
-block edge, which leaves room for its buffers and for the write-bus output
-registers. S is derived again from the measured P before RTL freeze.
+the 4.32 um grid. At P = 77.76 um, S = 462.24 um, the plan's first estimate.
+
+The partitions step along the south edge by P + 12 um rounded down to the
+0.432 um grid, and up the west edge by the same rounded down to the 2.16 um
+grid. The channels are therefore 11.66 um on the south edge and 10.8 um on the
+west edge. Port 3's east edge lies 20.7 um from the block edge, which leaves
+room for its buffers and for the write-bus output registers. The notch's inner
+corner is at (231.12, 231.12) um.
 
 7.4 Rings
 ---------
@@ -629,35 +748,40 @@ wires cross the partitions on M6 and M7.
 A group is two ``fakeram7_64x256`` (33.25 x 46.8 um each) and one
 ``fakeram7_64x28`` (14.63 x 6.0 um). Every fakeram7 pin is on the macro's
 west edge, on M4, and the macros block M1 to M4 only. Beat 0's 64x256 is
-therefore mirrored (MY) to face beat 1's across a pin channel of 12 um, and
-the 64x28 sits above beat 1's macro with its pins on the same channel. The
-write data pins of the two 64x256 lie opposite each other, and the read data
-leaves the channel on M5 over the macros. A group is 78.6 x 53.5 um on the
-grid.
+therefore mirrored (MY) to face beat 1's across the group's pin channel, and
+the 64x28 sits above beat 1's macro with its pins on the same channel. Beat
+1's origin is 45.36 um east of beat 0's, the first step of the 0.432 um grid
+that leaves at least 12 um between them, so the channel is 12.11 um wide. The
+64x28 sits 47.52 um above the group's origin, the first step of the 2.16 um
+grid above the 64x256. The write data pins of the two 64x256 lie opposite each other, and the
+read data leaves the channel on M5 over the macros. A group is therefore
+78.61 x 53.52 um.
 
-The south row's slots lie 12 um north of their partitions, each ending at the
-east edge of the channel east of its partition. The west leg's slots start
-12 um north of the south row, with port 4 first, and share what is left of
-the leg up to its north margin, at most one partition pitch apart. The planned
-slots at P = 78 um are given in the following table. They move with P by the
-same rules.
+The south row's slots lie one channel north of their partitions, rounded up to
+the 2.16 um grid, each ending at the east edge of the channel east of its
+partition. The west leg's slots start one channel north of the south row,
+with port 4 first, and share what is left of the leg up to its north margin,
+at most one partition pitch apart. At P = 77.76 um that pitch is 77.76 um. The
+partitions and slots are placed as given in the following table, each range
+from the lower-left corner to the upper-right one.
 
-=====  ==================  ==================  ==============================
-port   x (um)              y (um)              place
-=====  ==================  ==================  ==============================
-0      107.1 to 185.7      97.2 to 150.7       above port 0 and its channel
-1      197.0 to 275.6      97.2 to 150.7       above port 1 and its channel
-2      286.8 to 365.5      97.2 to 150.7       above port 2 and its channel
-3      376.7 to 455.3      97.2 to 150.7       above port 3 and its channel
-4      95.9 to 174.5       164.2 to 217.7      first slot of the west leg
-5      95.9 to 174.5       241.9 to 295.4      next slot north
-6      95.9 to 174.5       319.7 to 373.2      next slot north
-7      95.9 to 174.5       397.4 to 451.0      next slot north
-=====  ==================  ==================  ==============================
+=====  ==================  ==================  ==================  ==================
+port   partition x (um)    partition y (um)    slot x (um)         slot y (um)
+=====  ==================  ==================  ==================  ==================
+0      95.47 to 173.23     6.48 to 84.24       106.27 to 184.88    97.20 to 150.72
+1      184.90 to 262.66    6.48 to 84.24       195.70 to 274.31    97.20 to 150.72
+2      274.32 to 352.08    6.48 to 84.24       285.12 to 363.73    97.20 to 150.72
+3      363.74 to 441.50    6.48 to 84.24       374.54 to 453.15    97.20 to 150.72
+4      6.05 to 83.81       6.48 to 84.24       95.47 to 174.08     164.16 to 217.68
+5      6.05 to 83.81       95.04 to 172.80     95.47 to 174.08     241.92 to 295.44
+6      6.05 to 83.81       183.60 to 261.36    95.47 to 174.08     319.68 to 373.20
+7      6.05 to 83.81       272.16 to 349.92    95.47 to 174.08     397.44 to 450.96
+=====  ==================  ==================  ==================  ==================
 
 The south row's slots never meet the west leg's, because the west leg's slots
-start north of the south row. Between the slots and the notch the inner band
-is 80 um deep in the south leg and 57 um wide in the west leg.
+start north of the south row. The placement stage checks that no two macros
+overlap and that each lies inside the L. Between the slots and the notch the
+inner band is 80.4 um deep in the south leg and 57.0 um wide in the west leg.
 
 8 Power
 =======
@@ -673,7 +797,7 @@ level      layer  width (um)  pitch (um)  function
 =========  =====  ==========  ==========  ====================================
 both       M1     0.018       0.54        rails along the rows
 both       M2     0.018       0.54        rails along the rows
-partition  M5     0.120       5.4         VDD and VSS pairs, the block pins
+partition  M5     0.120       2.7         VDD and VSS pairs, the block pins
 top        M5     0.120       4.32        core grid
 top        M5     0.120       2.16        over the SRAMs, across their M4
                                           rails
@@ -691,6 +815,15 @@ partition    1% of VDD    its M5 pins
 top          2% of VDD    the crossings of the parent's M8 with its M7
 ===========  ===========  =================================================
 
+The partition's M5 straps were first planned at a pitch of 5.4 um. A trial drop
+analysis at that pitch (run ``port_first_placement``) gave 0.68% on VDD, with
+the worst drop on the M2 rails under the FIFO's 16 clock gates midway between
+two straps. At 2.7 um it gave 0.28%, and the grid uses 2.7 um. Signal wires use
+little of M5, so the extra straps cost no routing. In the partition's sign-off
+run the static drop of the routed partition was 0.149% on VDD (1.04 mV) and
+0.114% on VSS, against its 1%. The top's drop is not yet measured, since the
+top is not routed.
+
 Each 64x256 draws 1.6 mW and each 64x28 0.4 mW, 28.8 mW for the 24 SRAMs.
 The kit's fakeram Liberty gives both sizes the same power (1.345 pJ a clock
 edge and 128.9 uW of leakage, about 1.7 mW at 1.17 GHz), which would put the
@@ -698,7 +831,11 @@ edge and 128.9 uW of leakage, about 1.7 mW at 1.17 GHz), which would put the
 copies of the two SRAM views without their power groups
 (``scripts/sram_views.tcl`` writes them under ``build/``), and the locked
 ``power.macro_mw`` adds exactly 1.6 or 0.4 mW to each instance. The logic's
-power comes from the activity of the workload run (section 10.1).
+power comes from the activity of the workload run (section 10.1). In the
+partition's sign-off run one partition drew 8.32 mW at TT on that activity,
+2.10 mW of it in the clock network. The activity comes from a simulation
+without cell delays, so glitch power is left out. The top's power is not yet
+measured.
 
 9 Scan and test
 ===============
@@ -712,23 +849,34 @@ path starts at a flop that may be metastable. The reset synchronizers' flops,
 the only ones with an asynchronous clear, have no scan twin and stay out as
 well.
 
-A partition has K = 16 chains. They are shared between ``rx_clk`` and
-``clk_core`` in proportion to each clock's scan flops, and each chain runs down
-one vertical strip of the partition and back, so that it starts and ends at
-the scan pins on the north edge. The FIFO storage alone is 2,160 ``rx_clk``
-flops, which needs at least 4 chains. A buffer drives each ``scan_out``.
+A partition has K = 16 chains, shared between ``rx_clk`` and ``clk_core`` in
+proportion to each clock's scan flops. The stitcher keeps the registers behind
+one clock gate together, walks each branch of the tree in columns and cuts the
+walk into chains, which start and end at the scan pins on the north edge. A
+first order in plain vertical strips mixed FIFO entries of different clock
+gates along each chain and needed 2,420 hold endpoints in a trial repair,
+against 447 in this order (run ``port_first_placement``). At the first
+placement 2,321 scan flops were on ``rx_clk``, in 9 chains of 257 or 258, and
+2,032 on ``clk_core``, in 7 chains of 290 or 291. Chains 0 to 8 are therefore
+the ``rx_clk`` chains and chains 9 to 15 the ``clk_core`` chains. A buffer
+drives each ``scan_out``.
 
 The top has N = 132 chains (``scan_in[131:0]`` in the interface specification,
 section 3). Chains 16p to 16p + 15 are port p's partition chains, and chains
-128 to 131 are the top's own. Partition chains join top chains only within
-``clk_core``. Where a ``clk_core`` chain leaves a partition and continues
-through top flops, a lockup latch (``DLLx1``) holds its data for half a shift
-cycle, so that a skew between the partition's tree and the top's cannot break
-shift hold. The top's own flops include 3,336 in the two bus pipelines and
-1,536 in the counters, more than four chains of 600 can hold, so most of them
-extend the partitions' ``clk_core`` chains. The four own chains take every
-``clk_fab`` flop and the rest. The scan ports have 30% of the 10 ns shift
-period outside the block.
+128 to 131 are the top's own. A partition's ``rx_clk`` chains run straight to
+the block's scan pins. Partition chains join top chains only within
+``clk_core``. Every top ``clk_core`` flop extends one of the partitions'
+``clk_core`` chains, in eight groups taken in order around the notch, so that
+each group lies near its partition. Where a chain leaves a partition it passes
+a lockup latch (``DLLx1``) beside its first top flop, which holds its data for
+half a shift cycle, so that a skew between the partition's tree and the top's
+cannot break shift hold. The placement stage fails if a chain exceeds 600 flops
+with the partition's 291 included. The four own chains take the ``clk_fab``
+flops. The scan ports have 30% of the 10 ns shift period outside the block.
+
+The first run of the scan shift simulation (run ``own_checks``) shifted all
+16 partition chains, and 128 of the 132 top chains, since the top's own chains
+were not yet stitched then.
 
 10 Verification and sign-off
 ============================
@@ -756,12 +904,12 @@ runts           packets in error, runts and a start of packet inside a
                 packet, from cases written by the model
 overflow        two MACs that ignore pause while offers are withheld, the
                 abort word and the drop count
-pause           credit, watermarks and pause on two ports, and the
+pause           credit, watermarks and pause on every port, and the
                 pause-cycle counter
 registers       the register map and reset values, transfer sizes, checked
                 writes with their wait state, refused watermarks and slot
                 tables, a slot table changed in traffic, a port disabled and
-                enabled, counter clears
+                enabled in traffic, counter clears
 rx_reset        each port's rx reset alone in mid-traffic at its minimum
                 length with a start of packet in the first accepted cycle, a
                 reset in each cycle of a clear, two ports at once
@@ -771,12 +919,16 @@ core_reset      core resets alone at the minimum length and longer, the bank
                 a slot-table copy
 fab_reset       fabric resets alone, the first access after one, resets in
                 each cycle of a checked write and of a slot-table copy
-all_resets      every reset at once from a random state, each released after
-                its own length
+all_resets_1,   every reset at once from a random state, each released after
+all_resets_2    its own length, with seeds 1 and 2
 ==============  ============================================================
 
 The buffer-manager model in the testbench checks the bank and row of every
-cell against its offer in every run.
+cell against its offer in every run. All eleven runs pass on the RTL. In the
+partition's sign-off run they also passed with the partition's synthesized
+and final netlists in place of its RTL, and the workload run gave
+``line_rate_pct`` = 100.00. Line and branch coverage of the partition was
+100%, and its mutants were caught at 96.7% (29 of 30).
 
 10.2 Sign-off
 -------------
@@ -788,6 +940,22 @@ the slow and fast corners, port budgets, slew, capacitance and fanout,
 placement, routing, the power grid and static drop, DRC and LVS. The design is
 signed off when one full run gives SIGNOFF PASS at every level and the
 project's own scripts below pass in that run.
+
+The state of each level is given in the following table. The design is not
+signed off.
+
+===========  ===========================================================
+level        sign-off so far
+===========  ===========================================================
+iwb_port     One whole run on the second routed database. Every check
+             passed except hold in ``shift``, which missed at 7 of 4,406
+             endpoints at SS (8 at FF), all scan inputs of FIFO entry
+             registers, the worst by -30.2 ps. The run record
+             ``port_route`` gives the cause and the fix.
+marlin_iwb   An early run on the placed database, with ideal clocks,
+             passed its constraint checks. The top's clock tree,
+             routing and whole sign-off run are not complete.
+===========  ===========================================================
 
 10.3 Project scripts
 --------------------
@@ -814,34 +982,65 @@ hold buffers           hold-buffer area and worst hold slack per level and
 SLVT share             at most 32% of cells at each level
 utilization, channels  52% in the partition, channels between partitions at
                        most 12 um
-floorplan, in CI       the placed design against utilization, keep-outs, pin
-                       sides, macro orientation, chains and routing layers
+floorplan, in CI       the placed partition against utilization, keep-outs,
+                       pin sides, chains and routing layers
 =====================  ======================================================
+
+Each script reads the final views of both levels and fails while one is
+missing. Their first run (run ``own_checks``) therefore passed only the
+four-state reset check. They cannot pass until the top is routed. The
+floorplan check in CI holds the partition only, and the top's floorplan is
+checked by its own placement stage (section 7.5).
 
 10.4 Planned and measured figures
 ---------------------------------
 
-The figures that runs will replace are given in the following table, with the
-planned value and the measured one. A figure not yet measured is marked so,
-and the planned value stands until it is.
+The figures of the plan and of the targets are given in the following table
+with the measured ones, each with its run. A run is a record in the table of
+runs, a testbench run, or the partition's sign-off run (``iwb_port sign-off``
+below). That sign-off run checked the partition's second routed database
+(record ``port_route``). The partition's insertion, skew, hold-buffer area and
+SLVT share are the flow's final report of that same database. Every top figure
+is from placement with ideal clocks. Figures marked as estimates rest on the
+typical-only SRAM views.
 
-============================  ===========================  ==================
-figure                        planned                      measured
-============================  ===========================  ==================
-partition cells               20,000                       16,948 at synthesis
-top's own cells               17,000                       not yet measured
-``MERGE_ALIGN``               1 byte                       1 byte
-P                             78 um (estimate)             79.92 um estimate
-                                                           from synthesis
-S                             462.24 um (estimate)         475.2 um estimate
-                                                           from synthesis
-SRAM clock lead, SS and FF    60 and 30 ps                 not yet measured
-clock skew, partition, block  60 and 100 ps                not yet measured
-clock insertion, block        595 ps at most               not yet measured
-``line_rate_pct``             100 at least (goal)          not yet measured
-hold-buffer area              8% and 10% at most           not yet measured
-SLVT share                    32% at most                  not yet measured
-============================  ===========================  ==================
+=============================  ===============  ==================================  ========================
+figure                         plan or limit    measured                            run
+=============================  ===============  ==================================  ========================
+partition cells                20,000 planned   16,948 synthesized                  ``port_first_synthesis``
+                                                17,542 placed, routed               ``iwb_port sign-off``
+top's own cells                17,000 planned   19,140 synthesized                  ``top_first_placement``
+``MERGE_ALIGN``                1 byte           1 byte                              ``port_first_synthesis``
+P                              78 um planned    77.76 um                            ``port_first_placement``
+S                              462.24 um        462.24 um from the measured P       ``top_first_placement``
+channels                       12 um at most    11.66 um south, 10.8 um west        ``own_checks``
+partition utilization          52%              50.0% routed                        ``iwb_port sign-off``
+partition setup, SS            0 at least       +59.3 ps                            ``iwb_port sign-off``
+partition hold, ``func``       0 at least       +25.0, +12.5 and +3.7 ps at SS, TT  ``iwb_port sign-off``
+                                                and FF
+partition hold, ``shift``      0 at least       -30.2, -26.8 and -25.2 ps at SS,    ``iwb_port sign-off``
+                                                TT and FF (fails)
+partition insertion, SS        350 ps           163.7 ps ``clk_core``, 239.6 ps     ``iwb_port sign-off``
+                                                ``rx_clk``
+partition skew, SS             80 ps            15.9 ps ``clk_core``, 29.2 ps       ``iwb_port sign-off``
+                                                ``rx_clk``
+partition IR drop              1% of VDD        0.149%                              ``iwb_port sign-off``
+partition power, TT            none             8.32 mW on the workload             ``iwb_port sign-off``
+hold-buffer area, partition    8% of cells      0.87%                               ``iwb_port sign-off``
+SLVT share, partition          32% of cells     7.5%                                ``iwb_port sign-off``
+``line_rate_pct``              100 (goal)       100.00                              ``workload``
+top setup, SS                  0 at least       +27.4 ps, placed                    ``top_first_placement``
+staging read, SS               0 at least       +274.5 ps, placed (estimate)        ``top_first_placement``
+partition to SRAM, SS          0 at least       +157.5 ps, placed (estimate)        ``top_first_placement``
+SRAM clock lead, SS and FF     60 and 30 ps     not yet measured                    needs the top's tree
+block insertion and skew       595 and 100 ps   not yet measured                    needs the top's tree
+hold on SRAM inputs, FF        0 at least       not yet measured                    needs the routed top
+top IR drop and power          2% of VDD        not yet measured                    needs the routed top
+hold-buffer area, top          10% of cells     not yet measured                    needs the routed top
+SLVT share, top                32% of cells     not yet measured                    needs the routed top
+=============================  ===============  ==================================  ========================
 
-Figures that rest on the typical-only SRAM views, the staging read and every
-SRAM path among them, remain estimates after they are measured.
+The sign-off command counts the routed partition's utilization as 50.0%, and
+the flow's own report of the same database as 49.6%. Figures that rest on the
+typical-only SRAM views, the staging read and every SRAM path among them,
+remain estimates after they are measured.
