@@ -10,7 +10,9 @@ Runs
 Each run that decided something is listed in the following table, with its
 record. Setup figures are at SS with 5% OCV. Hold before the clock tree is
 read at SS with ideal clocks, and after the trial tree at FF after repair
-with a 5 ps margin.
+with a 5 ps margin. From the built tree on, hold is the worst of SS, TT and
+FF in the functional mode, on estimated wires up to global route and on
+extracted parasitics at the final stage.
 
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================
 level              stage                WNS (ps)   TNS      hold (ps)  overflow  DRC    area (um2)   record
@@ -18,4 +20,10 @@ level              stage                WNS (ps)   TNS      hold (ps)  overflow 
 iwb_port           synthesis                                                            2,370        port_first_synthesis.rst
 iwb_port           detailed placement   +119.5     0        -8.4       0                2,671        port_first_placement.rst
 iwb_port           tree, repair trial                       +5.0                        2,897        port_first_placement.rst
+iwb_port           first route, final   +97.2      0        -1.4       0         0      2,790        port_route.rst
+iwb_port           second route, final  +58.6      0        +3.7       0         0      2,833        port_route.rst
+iwb_port           clock tree           +61.9      0        -16.2                       2,808        port_route.rst
+iwb_port           post-tree repair     +63.9      0        +4.4                        2,831        port_route.rst
+iwb_port           global route         +48.3      0        +6.0       0                2,834        port_route.rst
+iwb_port           final                +63.3      0        +5.9       0         0      2,834        port_route.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================
