@@ -256,3 +256,4 @@ synth-top: $(TOP)/1_synth.v
 
 include flow/marlin_iwb/top.mk
 include flow/common/own_checks.mk
+include flow/common/ci.mk

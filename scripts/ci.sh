@@ -35,9 +35,9 @@ step port_floorplan make check-floorplan
 step port_floorplan_bad make check-floorplan-bad
 step port_early     signoff run signoff/iwb_port.toml --early build/iwb_port/3_place_dp.odb -j 4 --out build/ci/port_early
 
-# Top constraints on its synthesized netlist
-step top_synth      make synth-top
-step top_early      signoff run signoff/marlin_iwb.toml --early build/marlin_iwb/1_synth.v -j 4 --out build/ci/top_early
+# Top constraints on its synthesized netlist, with placed partition views
+step top_synth      make ci-synth-top
+step top_early      signoff run signoff/marlin_iwb.toml --early build/ci/top/1_synth.v -D port_build=build/ci/port -j 4 --out build/ci/top_early
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -16,22 +16,26 @@ export SDC_FILE        = $(PROJECT_ROOT)/constraints/marlin_iwb_func.sdc
 # made from the RTL keeps the MERGE_ALIGN parameter on each instance, which
 # the netlist readers downstream refuse. The SRAMs enter as the run-time
 # copies without power groups.
-export ADDITIONAL_LIBS = $(PROJECT_ROOT)/build/iwb_port/views/iwb_port_SS.lib \
+PORT_VIEWS_DIR        ?= $(PROJECT_ROOT)/build/iwb_port/views
+export ADDITIONAL_LIBS = $(PORT_VIEWS_DIR)/iwb_port_SS.lib \
                          $(PROJECT_ROOT)/build/views/fakeram7_64x256.lib \
                          $(PROJECT_ROOT)/build/views/fakeram7_64x28.lib
-export ADDITIONAL_LEFS = $(PROJECT_ROOT)/build/iwb_port/views/iwb_port.lef \
+export ADDITIONAL_LEFS = $(PORT_VIEWS_DIR)/iwb_port.lef \
                          $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
                          $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef
 
-# Reset pipelines kept apart
+# Reset pipelines and port staging kept apart
 # Flat synthesis merges the ten equal pipelines into one, whose last flop
 # then drives every partition's core_rst across the die. Kept as modules,
-# each pipeline stays beside the unit that it serves. The names are those
-# that the SystemVerilog reader gives each instance of iwb_reset_pipe.
+# each pipeline stays beside the unit that it serves. The eight staging units
+# hold equal copies of the port configuration, which flat synthesis merged
+# into one flop driving all eight partitions. The names are those that the
+# SystemVerilog reader gives each instance.
 RESET_PIPES            = g_port_reset[0].u_pipe g_port_reset[1].u_pipe g_port_reset[2].u_pipe \
                          g_port_reset[3].u_pipe g_port_reset[4].u_pipe g_port_reset[5].u_pipe \
                          g_port_reset[6].u_pipe g_port_reset[7].u_pipe u_reset_notch u_reset_counters
-export SYNTH_KEEP_MODULES = $(foreach pipe,$(RESET_PIPES),iwb_reset_pipe$$marlin_iwb.$(pipe))
+export SYNTH_KEEP_MODULES = $(foreach pipe,$(RESET_PIPES),iwb_reset_pipe$$marlin_iwb.$(pipe)) \
+                            $(foreach p,0 1 2 3 4 5 6 7,iwb_stage$$marlin_iwb.u_stage$(p))
 
 # clk_core sets the mapping target
 export ABC_CLOCK_PERIOD_IN_PS = 853.33
