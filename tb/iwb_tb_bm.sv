@@ -185,9 +185,13 @@ module iwb_tb_bm
         fail($sformatf("bus %0d: fp_used while the core is in reset", b));
       else if (!offer_valid[b][used_slot])
         fail($sformatf("bus %0d: fp_used for cycle %0d without an offer", b, cycle - 2));
-      else if (offer_at[b][used_slot] >= reset_at + RESET_LAG && offer_at[b][used_slot] <= phase_first)
-        fail($sformatf("bus %0d: offer of cycle %0d used, the first fp_phase after the core reset is in cycle %0d", b, cycle - 2,
-                       phase_first));
+      else if (offer_at[b][used_slot] >= reset_at + RESET_LAG && offer_at[b][used_slot] <= phase_first) begin
+        if (phase_first == FOREVER)
+          fail($sformatf("bus %0d: offer of cycle %0d used before the first fp_phase after the core reset", b, cycle - 2));
+        else
+          fail($sformatf("bus %0d: offer of cycle %0d used, the first fp_phase after the core reset is in cycle %0d", b,
+                         cycle - 2, phase_first));
+      end
       else begin
         used_hist[b][used_slot] = 1;
         if (offer_mode[b] == OFFER_RELEASE && release_left[b] > 0)
@@ -272,10 +276,12 @@ module iwb_tb_bm
   always @(negedge clk) begin
     cycle = edge_count;
 
-    // Core reset seen at the pins
+    // Core reset seen at the pins. Offers from RESET_LAG cycles into the reset up to the first
+    // fp_phase at or after R, that cycle included, must go unused.
     if (!rst_core_n && !in_reset) begin
       in_reset = 1;
       reset_at = cycle;
+      phase_first = FOREVER;
       if (trace)
         $display("%0.3f ns: core reset asserted in cycle %0d", $realtime, cycle);
     end

@@ -179,6 +179,7 @@ package iwb_tb_pkg;
     ends_seen[p] = 0;
     errors_seen[p] = 0;
     pads_seen[p] = 0;
+    beats_delivered[p] = 0;
   endfunction
 
   // Cells that packets of `bytes` each take when every head is merged

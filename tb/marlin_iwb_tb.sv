@@ -828,7 +828,8 @@ module marlin_iwb_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Overflow: ports 1 and 5 ignore pause while offers are withheld
+  // Overflow: ports 1 and 5 ignore pause while offers are withheld, then a
+  // full FIFO at every entry of every port
   // --------------------------------------------------------------------------
 
   task automatic test_overflow();
@@ -857,10 +858,49 @@ module marlin_iwb_tb;
       $display("port %0d: %0d packets delivered, %0d cut by the abort word, %0d beats dropped", p, delivered[p],
                truncated[p], beats_offered[p] - beats_delivered[p]);
     end
+    full_fifo_sweep();
+  endtask
+
+  // A full FIFO holds sixteen words, the abort word included, so its write pointer then names the
+  // oldest unread entry. Every port is filled this way once at each of its sixteen entries. A core
+  // reset zeroes the pointers, e one-beat packets move them on by e, and the same fill follows.
+  task automatic full_fifo_sweep();
+    longint cut_before [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      honor_pause[p] = 0;
+      overflow_mode[p] = 1;
+      cut_before[p] = truncated[p];
+    end
+    for (int e = 0; e < 16; e++) begin
+      core_reset(8.0, 1);
+      wait_core(16);
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < e; k++)
+          tx_queue[p].push_back(new_packet(p, 16, 0, 1, 0, 0));
+      while (!all_idle())
+        wait_core(16);
+      wait_core(200);
+
+      // Staging and the output queue fill first, then the FIFO
+      bm.offer_mode[0] = OFFER_NONE;
+      bm.offer_mode[1] = OFFER_NONE;
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < 4; k++)
+          tx_queue[p].push_back(new_packet(p, 1518, 0, 0, 0, 0));
+      while (!all_idle())
+        wait_core(16);
+      bm.offer_mode[0] = OFFER_ALWAYS;
+      bm.offer_mode[1] = OFFER_ALWAYS;
+      wait_core(800);
+    end
+    final_checks();
+    for (int p = 0; p < PORTS; p++)
+      if (truncated[p] - cut_before[p] != 16)
+        fail($sformatf("port %0d: %0d of the 16 fills ended in an abort word", p, truncated[p] - cut_before[p]));
   endtask
 
   // --------------------------------------------------------------------------
-  // Credit, watermarks and the pause counter on ports 2 and 6
+  // Credit, watermarks and the pause counter on every port
   // --------------------------------------------------------------------------
 
   localparam int OP_SEND    = 1;
@@ -900,17 +940,15 @@ module marlin_iwb_tb;
   endtask
 
   task automatic test_pause();
-    int ports [2];
     int op;
     int arg;
     bit flag;
     bit accepted;
     logic [31:0] value;
     real measured;
-    ports = '{2, 6};
     $readmemh("tests/cases/pause.steps.hex", steps);
-    for (int i = 0; i < 2; i++)
-      honor_pause[ports[i]] = 0;
+    for (int p = 0; p < PORTS; p++)
+      honor_pause[p] = 0;
     power_up(1);
     bm.offer_mode[0] = OFFER_RELEASE;
     bm.offer_mode[1] = OFFER_RELEASE;
@@ -921,15 +959,18 @@ module marlin_iwb_tb;
       arg = int'(steps[n][19:0]);
       case (op)
         OP_SEND: begin
-          for (int i = 0; i < 2; i++)
+          for (int p = 0; p < PORTS; p++)
             for (int k = 0; k < arg; k++)
-              tx_queue[ports[i]].push_back(new_packet(ports[i], 64, 0, 2, 0, 0));
+              tx_queue[p].push_back(new_packet(p, 64, 0, 2, 0, 0));
           while (!all_idle())
             wait_core(16);
         end
+
+        // Released offers come every seventh cycle, so any four in a row meet all four slots of a
+        // bus, and every port of the bus gets the same share while all hold cells.
         OP_RELEASE: begin
-          bm.release_left[0] = arg;
-          bm.release_left[1] = arg;
+          bm.release_left[0] = 4 * arg;
+          bm.release_left[1] = 4 * arg;
           while (bm.release_left[0] != 0 || bm.release_left[1] != 0)
             wait_core(16);
         end
@@ -938,16 +979,16 @@ module marlin_iwb_tb;
         end
         OP_CHECK: begin
           wait_core(300);
-          for (int i = 0; i < 2; i++) begin
-            if (rx_pause[ports[i]] !== flag)
-              fail($sformatf("step %0d: port %0d pause is %b, the model gives %0d", n, ports[i], rx_pause[ports[i]], flag));
-            pause_reads(ports[i], flag);
+          for (int p = 0; p < PORTS; p++) begin
+            if (rx_pause[p] !== flag)
+              fail($sformatf("step %0d: port %0d pause is %b, the model gives %0d", n, p, rx_pause[p], flag));
+            pause_reads(p, flag);
           end
         end
         OP_CLEAR: begin
           wait_core(300);
-          for (int i = 0; i < 2; i++)
-            pause_clear(ports[i], flag);
+          for (int p = 0; p < PORTS; p++)
+            pause_clear(p, flag);
         end
         default: fail($sformatf("step %0d: unknown operation %0d", n, op));
       endcase
@@ -955,11 +996,11 @@ module marlin_iwb_tb;
     end
 
     // Counter against the time that the pin was high since the last clear
-    for (int i = 0; i < 2; i++) begin
-      ahb.read_check(counter_address(ports[i], K_PAUSE), value, 0);
-      measured = real'(pause_rx_high[ports[i]] - pause_high_at_clear[ports[i]]) * rx_period[ports[i]] / core_period;
+    for (int p = 0; p < PORTS; p++) begin
+      ahb.read_check(counter_address(p, K_PAUSE), value, 0);
+      measured = real'(pause_rx_high[p] - pause_high_at_clear[p]) * rx_period[p] / core_period;
       if (real'(value) < measured - 24.0 || real'(value) > measured + 24.0)
-        fail($sformatf("port %0d: pause counter %0d, pin high for %0.1f core cycles", ports[i], value, measured));
+        fail($sformatf("port %0d: pause counter %0d, pin high for %0.1f core cycles", p, value, measured));
     end
     final_checks();
   endtask

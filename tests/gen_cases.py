@@ -208,7 +208,7 @@ RUNT_SIZES = [1, 2, 3, 7, 8, 15, 16, 17, 31, 32, 33, 40, 47, 48, 49, 55, 60, 63]
 LONGER     = [64, 65, 66, 100, 127, 128, 129, 200]
 
 
-def directed_runts(wait):
+def directed_runts(wait, align):
     """Cases that random choice seldom reaches, as (length, err, gap, cut)."""
     long = long_gap(wait)
     return [
@@ -227,7 +227,33 @@ def directed_runts(wait):
         (48, 0, 0, 0),
         (60, 0, 0, 3),       # abort inside the next cell
         (5, 0, 1, 0),
+    ] + wrapped_ends(wait, align) + [
+        (8, 0, long, 0),
     ]
+
+
+def wrapped_ends(wait, align):
+    """A second end in lanes 0 to 2 whose beat wraps all but one byte into the next lane, and a
+    one-byte runt behind it, padded. The lane's widest aligned shift is used."""
+    long = long_gap(wait)
+    cases = []
+    for lane in range(3):
+        cases += [(16 * lane + 16 - align, 0, long, 0), (16, 0, 0, 0), (1, 0, 0, 0)]
+    return cases
+
+
+def check_wrapped_ends(packer):
+    """The directed second ends in lanes 0 to 2 must each close a padded cell before a padded runt."""
+    headers = [cell.header for cell in packer.cells]
+    for lane in range(3):
+        first = 16 * lane + 16 - packer.align
+        for number, header in enumerate(headers[:-1]):
+            following = headers[number + 1]
+            if (header.end0_pos == first and header.end1 and header.end1_pos == first + 16 and header.pad
+                    and following.head and following.end0_pos == 1 and following.pad):
+                break
+        else:
+            raise AssertionError(f"port {packer.port}: no wrapped second end from lane {lane}")
 
 
 def runts(align, count):
@@ -238,7 +264,7 @@ def runts(align, count):
         rng = random.Random(2000 + port)
         budget = Budget(port, align)
         packets = []
-        for length, err, gap, cut in directed_runts(wait):
+        for length, err, gap, cut in directed_runts(wait, align):
             packet = model.Packet(len(packets), length, err=err, gap=gap, cut=cut)
             place(budget, packet, waits)
             packets.append(packet)
@@ -261,6 +287,8 @@ def runts(align, count):
             packets.append(model.Packet(len(packets), 8, gap=1))
         per_port.append(packets)
     packers = pack_and_check(per_port, waits, align)
+    for packer in packers:
+        check_wrapped_ends(packer)
     write_stim("runts", per_port, waits, align)
     write_expect("runts", packers, per_port, align)
 
@@ -277,7 +305,7 @@ OP_CLEAR   = 5
 
 
 def pause_steps():
-    """Credit steps on ports 2 and 6, each 64-byte packet one cell, with the flag they leave."""
+    """Credit steps on every port, each 64-byte packet one cell, with the flag they leave."""
     plan = [
         (OP_CHECK, 0),
         (OP_SEND, 31), (OP_CHECK, 0),
