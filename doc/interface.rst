@@ -72,11 +72,11 @@ reset             minimum low time            clears
    until the acknowledge. The AHB-Lite slave keeps running. Configuration
    registers keep their values. Counter accesses get the ERROR response while
    the core is in reset.
-   A reset cancels every cell still in the bus pipelines. An offer reported
-   used by ``fp{b}_used`` in the six core cycles before the reset takes
-   effect therefore brings no cell, and the buffer manager takes that row
-   back. Offers from the second core cycle after ``rst_core_n`` falls are
-   not used.
+   A reset cancels every cell still in the bus pipelines. Let X be the
+   first core cycle in which the core registers are held in reset. An offer
+   whose ``fp{b}_used`` is high in cycle X-4 or later brings no cell, and
+   the buffer manager takes that row back. Offers from the second core
+   cycle after ``rst_core_n`` falls are not used.
 
 ``rst_fab_n`` alone
    The configuration registers take their reset values at the first
