@@ -26,7 +26,7 @@ ORFS              := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: floorplan-port place-port cts-port route-port final-port gds-port report-port image-port views-port signoff-port
 .PHONY: ci-place check-floorplan check-floorplan-bad clean-port
 
-all: synth place-port report-port views-port place-top report-top
+all: synth views-port image-port gds-top
 
 synth: synth-port synth-top
 
@@ -257,3 +257,12 @@ synth-top: $(TOP)/1_synth.v
 include flow/marlin_iwb/top.mk
 include flow/common/own_checks.mk
 include flow/common/ci.mk
+
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+
+# Each part goes on when another fails, so that every miss is known
+.PHONY: signoff
+signoff:
+	$(MAKE) -k signoff-port views-port signoff-top own-checks

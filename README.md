@@ -1,0 +1,91 @@
+# Marlin-IWB
+
+Marlin-IWB is the ingress coalescing write buffer of one slice of a 64-port
+shared-memory switch. It takes eight 100GbE receive streams, crosses each to a
+1.171875 GHz core clock, packs the bytes into 64-byte cells with a 28-bit
+header so that a short packet's tail shares a cell with the next packet's
+head, stages the cells in 24 SRAMs and writes them onto two 512-bit write
+buses toward the shared buffer. It is built in ASAP7 as eight hardened port
+partitions (`iwb_port`) and a top (`marlin_iwb`).
+
+![Top placed on its L-shaped floorplan](runs/marlin_iwb_placed.png)
+
+The picture is the first placement of the top (record
+`runs/top_placement.rst`, drawn by `flow/marlin_iwb/image.tcl`): eight
+partitions along the south and west edges, their SRAM groups on the inner
+side, the bus pipelines in the band along the notch and the write-bus pins on
+the east edge of the south leg. The routed partition is in
+`runs/iwb_port_routed.png`.
+
+**Status: not signed off.** The partition `iwb_port` gives SIGNOFF PASS.
+The top `marlin_iwb` has a clock tree and a global route, but it is not yet
+routed in detail and has had no whole sign-off run, so the block as a whole
+is not signed off.
+
+## Targets and results
+
+The figures below come from commit `a3cb196` and later commits of this
+landing, from the runs named in the last column. Figures that include SRAM
+paths rest on a typical-only SRAM model with a 10% derate and are estimates.
+Top figures before routing rest on estimated wires.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/iwb_port.toml`, runs/signoff.csv |
+| partition setup at SS, func | 0 ps | +63.3 ps | partition sign-off |
+| partition hold SS / TT / FF | 0 ps | +25.8 / +13.6 / +5.9 ps | partition sign-off |
+| partition insertion, clk_core / rx_clk | 350 ps | 163 / 240 ps at SS | runs/port_route.rst |
+| partition skew, clk_core / rx_clk | 80 ps | 15 / 30 ps at SS | runs/port_route.rst |
+| partition hold-buffer area | 8% | 0.91% | own hold_table |
+| partition static IR drop | 1% | 0.15% | partition sign-off |
+| partition utilization | 52% | 50.05% | own floorplan_figures |
+| channels between partitions | 12 um | 10.80 and 11.66 um | own floorplan_figures |
+| SLVT share | 32% | 7.50% partition, 8.42% top, 7.69% block | own slvt_share |
+| line rate, 65-byte packets on 8 ports | 100% | 100% | bench `workload` |
+| coverage, lines and branches | 90% | 100% at both levels | partition sign-off |
+| mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20, partition 29 of 30 and 20 of 20 | runs/bench_mutants.rst |
+| partition cells | about 20,000 | 16,948 synthesized, 17,554 placed | runs/port_first_synthesis.rst |
+| top own cells | about 17,000 | 19,140 synthesized | runs/top_placement.rst |
+| top setup at SS, placed | about -43 ps | +27.4 ps first placement, -61.8 ps after the congestion fixes | runs/top_placement.rst |
+| top skew through the hierarchy | 100 ps | 208.4 ps at SS after the tree | runs/top_route.rst |
+| top insertion from the pin | 595 ps | 609.4 ps at SS after the tree | runs/top_route.rst |
+| top hold-buffer area | 10% | 10.65% | own hold_table |
+
+## Closed and open
+
+Closed:
+
+- Specification, interface specification, integration notes and review table (`doc/`).
+- Reference model (`model/iwb_model.py`) and the self-checking testbench (`tb/`), whose eleven runs pass on the RTL and on the partition's netlists.
+- Full-size RTL of both levels. MERGE_ALIGN stays at 1 byte (16,948 cells).
+- The partition from synthesis to GDS and views, with SIGNOFF PASS.
+- CI: function checks and mutants of both levels, the partition through placement with its floorplan check, and early constraint checks of both levels.
+
+Open, each standing in `signoff/pending` with its figure where a check has
+run:
+
+- The top's detailed route, GDS and whole sign-off run have not been done.
+- The top's clock tree spreads `clk_core` over 208 ps against 100 ps, and its latest register is 14 ps over the insertion limit.
+- The top's setup after the tree (-22.6 ps at repair, -159 ps at global route) and hold in shift mode (-305.6 ps in flat timing) are not met.
+- Flat timing, scan shift, clock tree and hold table scripts fail until the top is routed. The four-state reset simulation passes.
+- In shift mode one test clock spans both partition trees, and sign-off reads a skew of 93 ps across them. Each functional domain stays within 80 ps.
+- A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off;
+only SIGNOFF PASS is signed off), OpenROAD, OpenROAD-flow-scripts
+(`$FLOW_HOME`) with its ASAP7 platform, Yosys with `read_slang`, Verilator,
+Icarus Verilog, KLayout, Python 3 and GNU Make.
+
+## Use
+
+| command | does |
+|---|---|
+| `bash scripts/ci.sh` | the landing checks (the test command of CI) |
+| `make` | both levels from synthesis to GDS and the partition's views |
+| `make signoff` | sign-off of every level and the own scripts |
+| `make own-checks` | the own sign-off scripts alone |
+| `python3 model/iwb_model.py` | the reference model's self-test |
+
+`build/` holds every result and is not committed.
