@@ -20,6 +20,10 @@ level              stage                WNS (ps)   TNS      hold (ps)  overflow 
 iwb_port           synthesis                                                            2,370        port_first_synthesis.rst
 iwb_port           detailed placement   +119.5     0        -8.4       0                2,671        port_first_placement.rst
 iwb_port           tree, repair trial                       +5.0                        2,897        port_first_placement.rst
+marlin_iwb         detailed placement   +27.4      0                   3,004                             top_placement.rst
+marlin_iwb         placement, run 3     -61.8      -141                416                               top_placement.rst
+marlin_iwb         post-tree repair     -22.6      -149     +6.1                        5,321        top_route.rst
+marlin_iwb         global route         -159.1     -19,721  -40.9      0                5,321        top_route.rst
 iwb_port           first route, final   +97.2      0        -1.4       0         0      2,790        port_route.rst
 iwb_port           second route, final  +58.6      0        +3.7       0         0      2,833        port_route.rst
 iwb_port           clock tree           +61.9      0        -16.2                       2,808        port_route.rst

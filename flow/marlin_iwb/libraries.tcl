@@ -1,5 +1,5 @@
 # ============================================================================
-# libraries.tcl : top-level LEF and slow-corner Liberty
+# libraries.tcl : top-level LEF and Liberty by corner
 # ============================================================================
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -15,18 +15,27 @@ foreach lef $::env(SRAM_LEFS) {
 }
 read_lef $::env(PORT_LEF)
 
-# Timing views at SS
+# Timing views, SS alone or SS, TT and FF together
+# The SRAMs have only a typical view, which serves every corner under the
+# SDC's derate. Setup is read at SS and hold at every corner.
+set corners [expr { [info exists ::env(TOP_CORNERS)] ? $::env(TOP_CORNERS) : "SS" }]
+if { [llength $corners] > 1 } {
+  define_corners {*}$corners
+}
 source $platform_dir/liberty_suppressions.tcl
-foreach vt $::env(TOP_VT) {
-  foreach group {AO_@_SS_nldm_211120.lib.gz INVBUF_@_SS_nldm_220122.lib.gz OA_@_SS_nldm_211120.lib.gz
-                 SEQ_@_SS_nldm_220123.lib SIMPLE_@_SS_nldm_211120.lib.gz} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list @ ${vt}] $group]
+foreach corner $corners {
+  set corner_option [expr { [llength $corners] > 1 ? [list -corner $corner] : {} }]
+  foreach vt $::env(TOP_VT) {
+    foreach group {AO_@_#_nldm_211120.lib.gz INVBUF_@_#_nldm_220122.lib.gz OA_@_#_nldm_211120.lib.gz
+                   SEQ_@_#_nldm_220123.lib SIMPLE_@_#_nldm_211120.lib.gz} {
+      read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list @ $vt # $corner] $group]
+    }
   }
+  foreach lib $::env(SRAM_LIBS) {
+    read_liberty {*}$corner_option $lib
+  }
+  read_liberty {*}$corner_option [string map [list _SS.lib _$corner.lib] $::env(PORT_LIB)]
 }
-foreach lib $::env(SRAM_LIBS) {
-  read_liberty $lib
-}
-read_liberty $::env(PORT_LIB)
 
 # Cells kept out of repair, and wire estimates
 # The thin xp variants, scan flops and clock gates stay where synthesis and

@@ -1,0 +1,30 @@
+# ============================================================================
+# global_route.tcl : top global route on M2 to M7
+# ============================================================================
+
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/figures.tcl
+source flow/common/scan.tcl
+read_db $::env(BUILD_DIR)/4_repair.odb
+set_flow_options
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+free_scan_enable scan_en
+
+# Routing resources
+# The top's wires cross the partitions and SRAMs on M5 to M7. M1 carries
+# only the cells' pins and rails. Each rip-up round takes nearly a minute
+# here, so the sparse upper layers are derated less than M2 to M4, where
+# the pins are, and the route stops after 20 rounds with what is left.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
+
+global_route -congestion_iterations 20 -allow_congestion -verbose \
+  -congestion_report_file $::env(BUILD_DIR)/reports/global_route_congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage_figures "global route" $::env(BUILD_DIR)/reports/global_route_figures.rpt
+report_checks -path_delay max -corner SS -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(BUILD_DIR)/reports/global_route_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $::env(BUILD_DIR)/reports/global_route_hold.rpt
+write_db $::env(BUILD_DIR)/5_global_route.odb

@@ -1,0 +1,123 @@
+..
+   ==========================================================================
+   top_route.rst : marlin_iwb clock tree, repair, routing and GDS
+   ==========================================================================
+
+=======================================
+marlin_iwb clock tree to GDS
+=======================================
+
+The top was taken from its placed database (run 3 of the placement record)
+to GDS through the stages of ``flow/marlin_iwb`` (``make cts-top route-top
+final-top gds-top``). Two sets of partition views were used, as the
+partition was being routed at the same time.
+
+==========================  ==========================================================
+stages                      partition views (``build/iwb_port/views``)
+==========================  ==========================================================
+synthesis to the tree       written at 07:14 from the placed partition: the
+                            ``clk_core`` pin carries the flops' lumped clock
+                            capacitance (947 fF) and no insertion
+repair                      read while the routed views were written (SS 09:23, TT
+                            09:24, FF 09:25), so FF may be the earlier view
+global route to the end     routed views of 09:23 to 09:25: ``clk_core`` pin 7.2 fF,
+                            clock tree path 121 to 144 ps at SS
+==========================  ==========================================================
+
+The partition's abstract stays the one of 07:14 inside the top's database.
+The routed partition moved five scan pins on its north edge off its M5
+straps (``scan_in[7]``, ``scan_in[12]``, ``scan_out[4]``, ``scan_out[9]``,
+``scan_out[14]``) by 0.05 to 0.24 um, so the top's wires end where those pins
+were. The partition feeds were sized against the 947 fF pin and arrive early
+on the routed views. The figures script adds the partition's own routed
+insertion (156 ps for ``clk_core`` and 227 ps for ``rx_clk`` at SS) to each
+clock pin. The SRAMs have a typical view only. Every figure that involves
+the partitions is therefore an estimate until the top is rebuilt on the
+routed views.
+
+Clock tree
+==========
+
+The SRAM clock pins and the partitions' ``clk_core`` pins are taken off the
+net before the tree is built, and the builder makes the register trees with
+a BUFx12 root, BUFx4 to BUFx12, sink clusters of 20 within 30 um, clock wires
+estimated on M5 and repaired long clock nets. It split ``clk_core`` into a
+tree for the six bus clock gates and one for the 2,351 ungated registers.
+
+Each partition and each port's three SRAMs then get their own feed from the
+clock port, a chain of BUFx12 every 45 um (now 80 um) along the inner band and down the
+gaps between the SRAM groups, with BUFx4 delay stages added at its end until
+it reaches its target: the mean register arrival less the partition's own
+insertion (156 ps), or less the 60 ps SRAM lead. A tap on the register tree
+was tried first for the SRAMs and failed: the leaves beside the SRAMs already
+arrive near the mean, and a higher level drives a long wire (the first try
+put the SRAMs 68 to 440 ps late). The ``clk_fab`` tree is delayed at its
+root to the mean ``clk_core`` arrival. The MAC clocks get one BUFx12 beside
+their pin.
+
+The following table gives the figures of the tree as routed, after the
+post-tree repair, read on placement parasitics. Skew spans the register
+clock pins, and the partitions' flops are their clock pin's arrival plus the
+partition's own insertion.
+
+==================================  ==========  ==========  ==========
+figure                              SS          TT          FF
+==================================  ==========  ==========  ==========
+``clk_core`` registers, max         609.4 ps    478.5 ps    408.2 ps
+``clk_core`` registers, mean        506.7 ps    387.8 ps    321.4 ps
+``clk_core`` registers, skew        208.4 ps    177.3 ps    162.9 ps
+SRAM lead on the mean               61.5 ps     60.5 ps     61.7 ps
+partition flops, span               488-535 ps  361-398 ps  288-320 ps
+``clk_fab`` registers, skew         93.5 ps     79.1 ps     76.2 ps
+==================================  ==========  ==========  ==========
+
+The SRAM lead and the partitions' place in the window came out as planned,
+but the builder's own trees spread the top's registers over 208 ps, twice
+the limit, and their latest register is 14 ps over the 595 ps insertion
+limit. Each of its seven branches (the ungated registers and the six bus
+clock gates) spreads over 100 to 170 ps by itself, so balancing the
+branches' means against each other, which was tried first, gained nothing.
+
+Tree settings were then tried on the same placement, one thread each, with
+the results at SS in the following table. Every row but the first is without
+the partition and SRAM feeds, which load the port and move every register
+alike. The routed tree had long clock nets repaired and no trunk buffers.
+
+=======================================================  ===========  =====  ======
+builder settings                                         registers    mean   skew
+=======================================================  ===========  =====  ======
+as routed, with the feeds                                401-609 ps   507    208
+no trunk buffers and no repair of long clock nets        417-736 ps   542    319
+buffers every 40 um on the trunks                        369-582 ps   473    213
+buffers every 60 um                                      367-560 ps   464    193
+buffers every 100 um                                     339-515 ps   440    176
+buffers every 150 um                                     328-542 ps   449    214
+every 100 um, clusters of 30 within 50 um                314-528 ps   431    214
+every 100 um, early leaves delayed into a 40 ps window   435-515 ps   461    80
+=======================================================  ===========  =====  ======
+
+The last row is now the flow's tree stage: each leaf buffer whose registers
+arrive, on their mean, more than 40 ps below the latest leaf gets BUFx4 delay
+stages ahead of it (443 stages), and the registers still early, mostly on
+buffers that also drive the tree below, get their own (168 stages). Then
+5,377 of the 5,714 registers lie within 440 to 480 ps. The feeds were also
+given a buffer every 80 um instead of 45, which brought the eight partition
+pins, undelayed, from 317 to 377 ps down to 322 to 336 ps, 5 to 18 ps under
+their target. The whole tree stage, run on the routed partition views, gave
+the following figures at SS on placement parasitics.
+
+=======================================  ====================
+figure                                   value at SS
+=======================================  ====================
+``clk_core`` registers                   451 to 553 ps, mean 495
+partition clock pins                     325 to 336 ps
+partition flops, with 156 ps inside      481 to 492 ps
+SRAM clock pins                          416 to 444 ps
+``clk_fab`` registers                    463 to 542 ps, mean 506
+=======================================  ====================
+
+The registers span 102 ps and the SRAM pins lead their mean by about 65 ps,
+so the window through the hierarchy is 137 ps (416 to 553 ps), over the
+100 ps limit by the registers that arrive late in their own leaf and by the
+spread of the SRAM feeds. This tree has not been
+routed: the database below was built with the tree of the first row.
