@@ -79,7 +79,7 @@ scan shift          partition netlist with chain 0's     ``chain 0: 257 flops, 1
                     chain 15's first ``SI`` cut          flops``
 reset X check       RTL copy in which ``cell_last`` is   ``iwb_port cell_last is unknown in 299 of
                     not reset                            299 samples after the resets``
-clock tree          placement without a tree, named as  ``clk_core SS: insertion 2511.3 ps over
+clock tree          placement without a tree, named as   ``clk_core SS: insertion 2511.3 ps over
                     the tree stage, and a 60 ps          350``, ``skew 547.7 ps over 80``, slew
                     clock-path slew limit                over the clock-path limit 60
 hold table          6,000 extra ``HB1xp67`` cells and a  ``hold buffers 11.72% of cell area, over

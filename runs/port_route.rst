@@ -155,7 +155,7 @@ setup WNS at SS                 +97.2 ps        +58.6 ps        +63.3 ps
 hold WNS at FF, functional      -1.4 ps         +3.7 ps         +5.9 ps
 hold buffer area                0.65%           0.87%           0.91%
 port buffers                    none            488             488
-pins on a strap                 3 short, 2 near none            none
+pins on a strap                 5 (3 short)     none            none
 shift hold buffers              none            17              29
 ==============================  ==============  ==============  ==============
 
