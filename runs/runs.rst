@@ -24,10 +24,12 @@ marlin_iwb         detailed placement   +27.4      0                   3,004    
 marlin_iwb         placement, run 3     -61.8      -141                416                               top_placement.rst
 marlin_iwb         post-tree repair     -22.6      -149     +6.1                        5,321        top_route.rst
 marlin_iwb         global route         -159.1     -19,721  -40.9      0                5,321        top_route.rst
+marlin_iwb         final, extracted     -169.8     -11,773  -60.8      0         1      5,321        top_route.rst
 iwb_port           first route, final   +97.2      0        -1.4       0         0      2,790        port_route.rst
 iwb_port           second route, final  +58.6      0        +3.7       0         0      2,833        port_route.rst
 iwb_port           clock tree           +61.9      0        -16.2                       2,808        port_route.rst
 iwb_port           post-tree repair     +63.9      0        +4.4                        2,831        port_route.rst
 iwb_port           global route         +48.3      0        +6.0       0                2,834        port_route.rst
 iwb_port           final                +63.3      0        +5.9       0         0      2,834        port_route.rst
+marlin_iwb         final                -169.8     -11,773  -60.8      0         1      5,321        top_route.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================

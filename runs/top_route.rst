@@ -121,3 +121,99 @@ so the window through the hierarchy is 137 ps (416 to 553 ps), over the
 100 ps limit by the registers that arrive late in their own leaf and by the
 spread of the SRAM feeds. This tree has not been
 routed: the database below was built with the tree of the first row.
+
+Repair
+======
+
+Setup repair after the tree took the worst setup slack from -317 ps to
+-27 ps at SS, on placement parasitics. The worst path at the start was the
+enable of bus 1's bus clock gate, whose clock pin the builder's gate tree
+reaches about 250 ps ahead of the registers that launch the enable. Hold
+repair with the HB cells freed found 3,807 endpoints and inserted 5,503
+``HB4xp67`` buffers, 561.6 um2 or 10.56% of the cell area, over the 10%
+limit. Traced forward to their first load, they sit on three kinds of path.
+
+=====================================================  =======
+first load after the hold buffers                      buffers
+=====================================================  =======
+an input port's buffer, mostly on MAC data             1,850
+a partition's MAC input (``rx_data``, ``rx_empty``)    1,056
+scan input of a top flop (``SI``)                      1,220
+data input of a top flop (``D``)                       954
+other gates                                            423
+=====================================================  =======
+
+The MAC inputs carry no hold budget: their minimum input delay is 0 from
+the MAC clock's edge at the block pin, since no top register is on that
+clock, while the partition's flops capture about 230 ps later behind the
+partition's own tree. Every MAC bit then needs that much delay at the top.
+The scan and data inputs follow the register skew. The first repair stopped
+in legalization on one repair buffer that fell over a partition, 40 um from
+a free site::
+
+    [ERROR DPL-0036] Detailed placement failed.
+
+and legalization now allows a displacement of 2,000 sites by 400 rows.
+
+Routing
+=======
+
+The global route with the derating of the congestion estimate (0.25 on every
+layer) took about 50 s a rip-up round and had not converged after seven, so
+it was stopped. With 0.25 on M2 to M4 and 0.10 on M5 to M7 it reached no
+overflow after ten rounds, in 6 min 55 s on six threads::
+
+    Total         16333725       2551886           15.62%             0 /  0 /  0
+
+Detailed routing on M2 to M7 (five threads) took 1 h 14 min, 31 min of it
+in the first pass, which left 17,516 violations, mostly M2 end-of-line
+keep-outs and shorts. The second and third passes left 1,771 and 1. The
+last is a spacing to an obstruction at the notch's west side, on the M4
+scan pins of the block::
+
+    violation type: Metal Spacing
+      srcs: obstruction: ... net:net27645
+      bbox = (231.0590, 279.3600) - (231.1200, 279.3840) on Layer M4
+
+Results
+=======
+
+The final figures were read on parasitics extracted with the kit's rules,
+each corner reading the one SPEF, with the routed partition views. The
+following table gives them beside the figures after repair.
+
+==================================  ===============  ===============
+figure                              after repair     final
+==================================  ===============  ===============
+setup WNS at SS                     -22.6 ps         -169.8 ps
+setup TNS at SS                     -149.2 ps        -11,772.6 ps
+hold WNS at SS                      +7.7 ps          -55.1 ps
+hold WNS at TT                      +11.5 ps         -57.4 ps
+hold WNS at FF                      +6.1 ps          -60.8 ps
+``clk_core`` registers at SS        401 to 609 ps    369 to 594 ps
+``clk_core`` register skew, SS      208.4 ps         225.6 ps
+SRAM lead at SS, TT, FF             62, 61, 62 ps    30, 36, 41 ps
+partition flops at SS               489 to 535 ps    483 to 552 ps
+``clk_fab`` register skew, SS       93.5 ps          87.9 ps
+MAC clocks, partition flops at SS                    258 to 260 ps
+hold buffer area                    10.56%           10.56%
+cell area                           5,321 um2        5,321 um2
+global route overflow                                0
+router violations                                    1
+==================================  ===============  ===============
+
+The worst setup path is the read valid of a port's staging
+(``u_stage5/credit_ret``), which masks every SRAM output bit in the bus
+select, to bus 1's bus register: it is launched by a register at the late
+end of the tree and captured at the early end. The worst hold path at FF is a
+scan link from bus 1's bus register to bus 0's, 134 ps apart in the tree.
+The lead on the SRAMs fell from 60 to 30 ps at SS because the routed
+partition views made the port's load lighter and moved every register
+earlier, while the SRAM feeds had been balanced with the old load. Both
+timing and the hold-buffer share rest first on the register skew, which the
+flow's new tree stage cuts from 208 to 102 ps, and on the MAC input budget.
+
+The GDS was streamed by the flow's ``def2stream.py`` with the platform's
+KLayout technology, whose LEF and DEF layer mapping it takes, and the cells
+kept as instances of the kit's layouts and of the partition's GDS of 09:22. The
+fakeram abstracts have no layout and stay empty cells.

@@ -18,13 +18,13 @@ the east edge of the south leg. The routed partition is in
 `runs/iwb_port_routed.png`.
 
 **Status: not signed off.** The partition `iwb_port` gives SIGNOFF PASS.
-The top `marlin_iwb` has a clock tree and a global route, but it is not yet
-routed in detail and has had no whole sign-off run, so the block as a whole
-is not signed off.
+The top `marlin_iwb` is routed to GDS with one router violation, but it
+misses setup, hold and skew and has not finished a whole sign-off run, so
+the block as a whole is not signed off.
 
 ## Targets and results
 
-The figures below come from commit `a3cb196` and later commits of this
+The figures below come from commits `a3cb196` to the last commit of this
 landing, from the runs named in the last column. Figures that include SRAM
 paths rest on a typical-only SRAM model with a 10% derate and are estimates.
 Top figures before routing rest on estimated wires.
@@ -47,8 +47,11 @@ Top figures before routing rest on estimated wires.
 | partition cells | about 20,000 | 16,948 synthesized, 17,554 placed | runs/port_first_synthesis.rst |
 | top own cells | about 17,000 | 19,140 synthesized | runs/top_placement.rst |
 | top setup at SS, placed | about -43 ps | +27.4 ps first placement, -61.8 ps after the congestion fixes | runs/top_placement.rst |
-| top skew through the hierarchy | 100 ps | 208.4 ps at SS after the tree | runs/top_route.rst |
-| top insertion from the pin | 595 ps | 609.4 ps at SS after the tree | runs/top_route.rst |
+| top setup at SS, routed | 0 ps | -169.8 ps, TNS -11,773 ps | runs/top_route.rst |
+| top hold SS / TT / FF, routed | 0 ps | -55.1 / -57.4 / -60.8 ps | runs/top_route.rst |
+| top skew through the hierarchy | 100 ps | 225.6 ps at SS, routed | runs/top_route.rst |
+| top insertion from the pin | 595 ps | 594.3 ps at SS, routed | runs/top_route.rst |
+| top router violations | 0 | 1 (metal spacing) | runs/top_route.rst |
 | top hold-buffer area | 10% | 10.65% | own hold_table |
 
 ## Closed and open
@@ -64,10 +67,10 @@ Closed:
 Open, each standing in `signoff/pending` with its figure where a check has
 run:
 
-- The top's detailed route, GDS and whole sign-off run have not been done.
-- The top's clock tree spreads `clk_core` over 208 ps against 100 ps, and its latest register is 14 ps over the insertion limit.
-- The top's setup after the tree (-22.6 ps at repair, -159 ps at global route) and hold in shift mode (-305.6 ps in flat timing) are not met.
-- Flat timing, scan shift, clock tree and hold table scripts fail until the top is routed. The four-state reset simulation passes.
+- The top's whole sign-off run has not finished.
+- The top's clock tree spreads `clk_core` registers over 225.6 ps against 100 ps, and setup (-169.8 ps) and hold (-60.8 ps at FF) follow from that spread. The SRAM lead fell to 30 ps at SS on the routed partition views.
+- The top's hold-buffer area is 10.56% against 10%, and one metal-spacing violation is left after routing.
+- The own scripts other than the four-state reset simulation were last run before the top was routed, and fail (rows in `signoff/pending`).
 - In shift mode one test clock spans both partition trees, and sign-off reads a skew of 93 ps across them. Each functional domain stays within 80 ps.
 - A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
 
