@@ -70,7 +70,7 @@ run:
 - The top's whole sign-off run has not finished.
 - The top's clock tree spreads `clk_core` registers over 225.6 ps against 100 ps, and setup (-169.8 ps) and hold (-60.8 ps at FF) follow from that spread. The SRAM lead fell to 30 ps at SS on the routed partition views.
 - The top's hold-buffer area is 10.56% against 10%, and one metal-spacing violation is left after routing.
-- The own scripts other than the four-state reset simulation were last run before the top was routed, and fail (rows in `signoff/pending`).
+- Flat timing fails on the routed top, and the clock tree, hold table, SLVT and floorplan scripts were last run before the top was routed (rows in `signoff/pending`). Scan shift passes through all 16 partition chains and 132 top chains, and the four-state reset simulation passes.
 - In shift mode one test clock spans both partition trees, and sign-off reads a skew of 93 ps across them. Each functional domain stays within 80 ps.
 - A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
 
