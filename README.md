@@ -8,14 +8,14 @@ head, stages the cells in 24 SRAMs and writes them onto two 512-bit write
 buses toward the shared buffer. It is built in ASAP7 as eight hardened port
 partitions (`iwb_port`) and a top (`marlin_iwb`).
 
-![Top placed on its L-shaped floorplan](runs/marlin_iwb_placed.png)
+![Top routed on its L-shaped floorplan](runs/marlin_iwb_routed.png)
 
-The picture is the first placement of the top (record
-`runs/top_placement.rst`, drawn by `flow/marlin_iwb/image.tcl`): eight
+The picture is the routed top (record `runs/top_route.rst`, drawn by
+`flow/marlin_iwb/image.tcl`) with its cells coloured by unit: eight
 partitions along the south and west edges, their SRAM groups on the inner
-side, the bus pipelines in the band along the notch and the write-bus pins on
-the east edge of the south leg. The routed partition is in
-`runs/iwb_port_routed.png`.
+side, the AHB-Lite slave and counters at the north end of the west leg, and
+bus pipelines running to the write-bus pins on the east edge of the south
+leg. The routed partition is in `runs/iwb_port_routed.png`.
 
 **Status: not signed off.** The partition `iwb_port` gives SIGNOFF PASS.
 The top `marlin_iwb` is routed to GDS with one router violation, but it
