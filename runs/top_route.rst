@@ -217,3 +217,23 @@ The GDS was streamed by the flow's ``def2stream.py`` with the platform's
 KLayout technology, whose LEF and DEF layer mapping it takes, and the cells
 kept as instances of the kit's layouts and of the partition's GDS of 09:22. The
 fakeram abstracts have no layout and stay empty cells.
+
+Tree stage after this run
+=========================
+
+The routed database above was built by an earlier version of the tree
+stage, with feed buffers every 45 um, no trunk buffers and no balancing of
+early leaves. The committed ``cts.tcl`` and ``clock.tcl`` add trunk buffers
+every 100 um, feed buffers every 80 um and delay stages on early leaves and
+registers. On the routed partition views that tree spreads the top's
+``clk_core`` registers over 451 to 553 ps (skew 102 ps) with the partition
+pins within 11 ps of each other and an SRAM lead of about 65 ps, but the
+window through the hierarchy is still 137 ps. It has not been routed, so a
+rebuild with ``make`` does not give the GDS recorded here.
+
+Two further causes remain. The MAC inputs carry a minimum input delay of 0
+at the top pins while the partition's flops capture about 230 ps behind its
+own tree, so every MAC bit needs that much hold delay at the top; 2,900 of
+the 5,503 hold buffers sit there. The routed partition moved five of its
+north scan pins by up to 0.24 um after the top's database was made, so LVS
+of this GDS is expected to show opens on them.

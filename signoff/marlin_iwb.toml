@@ -82,6 +82,11 @@ names  = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]"
 reason = "no register is wider than 16 bits, and a counter write clears whatever value it carries"
 
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where each partition's clk_core chain continues through top flops in shift"
+
+[[allow]]
 what   = "constant_output"
 names  = ["wb0_hdr[27]", "wb1_hdr[27]"]
 reason = "the header's top bits carry the port number, whose highest bit is 0 on bus 0 and 1 on bus 1"

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock.tcl : clock feeds, taps and arrival figures
+# clock.tcl : clock feeds, delay balance and arrival figures
 # ============================================================================
 
 set tree_buffers   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_SL}
@@ -168,39 +168,8 @@ proc delay_clock_root { block clock target } {
 }
 
 # ----------------------------------------------------------------------------
-# Figures
+# Leaves
 # ----------------------------------------------------------------------------
-
-# Arrival of registers, SRAM pins and partition pins of clk_core, with the
-# partitions' flops estimated from their own insertion
-proc report_clock_figures { file } {
-  set channel [open $file w]
-  foreach clock {clk_core clk_fab} {
-    lassign [::clock_arrival::measure $clock] name pins means
-    set values {}
-    dict for {pin corners} $pins {
-      lappend values [expr { [lindex [dict values $corners] 0] * 1e12 }]
-    }
-    puts $channel [format "%-8s registers   %5d pins  min %6.1f  mean %6.1f  max %6.1f ps" $clock [llength $values] \
-                     [tcl::mathfunc::min {*}$values] [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] [tcl::mathfunc::max {*}$values]]
-  }
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if { $master == "iwb_port" } {
-      set iterm [$inst findITerm clk_core]
-    } elseif { [string match fakeram7_* $master] } {
-      set iterm [$inst findITerm clk]
-    } else {
-      continue
-    }
-    if { [$iterm getNet] != "NULL" } {
-      puts $channel [format "%-28s %6.1f ps" [iterm_name $iterm] [pin_arrival $iterm clk_core]]
-    }
-  }
-  close $channel
-  puts [exec cat $file]
-}
 
 # A leaf buffer drives clock pins of registers and nothing else
 proc drives_only_registers { driver } {
@@ -263,4 +232,39 @@ proc balance_leaves { block clock window } {
   }
   utl::info FLW 57 [format "%s: %d delay stages ahead of single registers." $clock $moved]
   estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+# Arrival of registers, SRAM pins and partition pins of clk_core, with the
+# partitions' flops estimated from their own insertion
+proc report_clock_figures { file } {
+  set channel [open $file w]
+  foreach clock {clk_core clk_fab} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set values {}
+    dict for {pin corners} $pins {
+      lappend values [expr { [lindex [dict values $corners] 0] * 1e12 }]
+    }
+    puts $channel [format "%-8s registers   %5d pins  min %6.1f  mean %6.1f  max %6.1f ps" $clock [llength $values] \
+                     [tcl::mathfunc::min {*}$values] [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] [tcl::mathfunc::max {*}$values]]
+  }
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { $master == "iwb_port" } {
+      set iterm [$inst findITerm clk_core]
+    } elseif { [string match fakeram7_* $master] } {
+      set iterm [$inst findITerm clk]
+    } else {
+      continue
+    }
+    if { [$iterm getNet] != "NULL" } {
+      puts $channel [format "%-28s %6.1f ps" [iterm_name $iterm] [pin_arrival $iterm clk_core]]
+    }
+  }
+  close $channel
+  puts [exec cat $file]
 }
