@@ -67,7 +67,10 @@ Closed:
 Open, each standing in `signoff/pending` with its figure where a check has
 run:
 
-- The top's whole sign-off run has not finished.
+- The top's whole sign-off run was stopped unfinished. Of the checks it had judged, only structure failed, on the 56 scan lockup latches, which are now listed.
+- The recorded top GDS was built by an earlier tree stage. The committed tree stage cuts the top's register skew to 102 ps at the tree, but it has not been routed, so `make` does not yet rebuild the recorded GDS.
+- The MAC inputs' minimum delay of 0 at the top pins needs about 230 ps of hold delay at the top, because the partition's flops capture behind its own tree. The two levels' budgets must be reconciled.
+- The routed partition moved five north scan pins after the top's database was made, so the top's LVS is expected to show opens on them.
 - The top's clock tree spreads `clk_core` registers over 225.6 ps against 100 ps, and setup (-169.8 ps) and hold (-60.8 ps at FF) follow from that spread. The SRAM lead fell to 30 ps at SS on the routed partition views.
 - The top's hold-buffer area is 10.56% against 10%, and one metal-spacing violation is left after routing.
 - Flat timing fails on the routed top, and the clock tree, hold table, SLVT and floorplan scripts were last run before the top was routed (rows in `signoff/pending`). Scan shift passes through all 16 partition chains and 132 top chains, and the four-state reset simulation passes.
