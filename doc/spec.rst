@@ -472,6 +472,17 @@ In ``top_first_placement`` the worst staging read ran from port 4's beat 0
 SRAM to bus 1's bus register in 530 ps, through two select levels, an
 inverter and a buffer, and had +274.5 ps of slack. That figure is an estimate.
 
+The select of each bus is set by its port's read issue, registered in the
+cycle in which the SRAMs are read. The first routed top registered it once,
+in ``iwb_stage``, and that one register drove all 540 select gates across the
+band; its path was the worst of the top, at -169.8 ps at SS
+(``top_route``). Each bus therefore registers the read issue itself, in nine
+equal copies (``iwb_select_reg``): eight each select 32 bits of each beat, and
+seven of them four header bits, and the ninth feeds the valid pipeline, the
+bus register's clock gate and the port number. Synthesis keeps each copy as
+a module, so that it does not merge them. The cycle in which the cell reaches
+the bus register is unchanged.
+
 6.3 SRAM clock lead
 -------------------
 

@@ -9,7 +9,7 @@ module iwb_bus #(
   input  logic              rst,
   input  logic              scan_en,
 
-  input  logic [3:0]        read_valid,
+  input  logic [3:0]        read_issue,
   input  logic [3:0][255:0] read_beat0,
   input  logic [3:0][255:0] read_beat1,
   input  logic [3:0][27:0]  read_header,
@@ -25,6 +25,7 @@ module iwb_bus #(
 
   localparam int WIDTH = 3 + 13 + 28 + 512;
 
+  logic [3:0]       read_valid;
   logic [255:0]     select_beat0;
   logic [255:0]     select_beat1;
   logic [27:0]      select_header;
@@ -40,18 +41,49 @@ module iwb_bus #(
   logic             out_clk;
 
   // ==========================================================================
+  // Read valid, registered beside the select
+  // ==========================================================================
+
+  // A port's SRAMs deliver their words in the cycle after its read issue.
+  // Each copy of the registered issue selects 32 bits of each beat and, in
+  // seven of them, four header bits, so that no register drives all 540
+  // select gates across the band. The valid pipeline, the gate and the port
+  // number take a copy of their own.
+  localparam int COPIES = 8;
+
+  logic [COPIES-1:0][3:0] select_copy;
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    iwb_select_reg u_copy (
+      .clk        (clk),
+      .read_issue (read_issue),
+      .read_valid (select_copy[c])
+    );
+  end
+
+  iwb_select_reg u_valid_copy (
+    .clk        (clk),
+    .read_issue (read_issue),
+    .read_valid (read_valid)
+  );
+
+  // ==========================================================================
   // Four-way select
   // ==========================================================================
 
-  // read_valid is one-hot, and an SRAM that was not read is masked off
+  // The read issue is one-hot, and an SRAM that was not read is masked off
   always_comb begin
     select_beat0  = '0;
     select_beat1  = '0;
     select_header = '0;
     for (int p = 0; p < 4; p++) begin
-      select_beat0  = select_beat0  | (read_beat0[p]  & {256{read_valid[p]}});
-      select_beat1  = select_beat1  | (read_beat1[p]  & {256{read_valid[p]}});
-      select_header = select_header | (read_header[p] & {28{read_valid[p]}});
+      for (int c = 0; c < COPIES; c++) begin
+        select_beat0[c*32 +: 32] = select_beat0[c*32 +: 32] | (read_beat0[p][c*32 +: 32] & {32{select_copy[c][p]}});
+        select_beat1[c*32 +: 32] = select_beat1[c*32 +: 32] | (read_beat1[p][c*32 +: 32] & {32{select_copy[c][p]}});
+        if (c < 7) begin
+          select_header[c*4 +: 4] = select_header[c*4 +: 4] | (read_header[p][c*4 +: 4] & {4{select_copy[c][p]}});
+        end
+      end
     end
   end
 

@@ -17,7 +17,7 @@ module iwb_stage (
   input  logic         offer_ok,
   output logic         available,
 
-  output logic         read_valid,
+  output logic         read_issue,
   output logic [255:0] read_beat0,
   output logic [255:0] read_beat1,
   output logic [27:0]  read_header,
@@ -70,7 +70,9 @@ module iwb_stage (
     end
   end
 
-  assign read_valid = credit_ret;
+  // The bus registers the read decision in copies beside its select, so
+  // that no register here drives the select of every bus bit.
+  assign read_issue = read_enable;
 
   // ==========================================================================
   // Pointers and occupancy

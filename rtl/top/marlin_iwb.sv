@@ -171,7 +171,7 @@ module marlin_iwb (
   logic [1:0]             bus1_port;
   logic [1:0]             offer_ok;
   logic [7:0]             available;
-  logic [7:0]             read_valid;
+  logic [7:0]             read_issue;
   logic [7:0][255:0]      read_beat0;
   logic [7:0][255:0]      read_beat1;
   logic [7:0][27:0]       read_header;
@@ -523,7 +523,7 @@ module marlin_iwb (
     .slot_early     (slot_early[0]),
     .offer_ok       (offer_ok[0]),
     .available      (available[0]),
-    .read_valid     (read_valid[0]),
+    .read_issue     (read_issue[0]),
     .read_beat0     (read_beat0[0]),
     .read_beat1     (read_beat1[0]),
     .read_header    (read_header[0]),
@@ -555,7 +555,7 @@ module marlin_iwb (
     .slot_early     (slot_early[1]),
     .offer_ok       (offer_ok[0]),
     .available      (available[1]),
-    .read_valid     (read_valid[1]),
+    .read_issue     (read_issue[1]),
     .read_beat0     (read_beat0[1]),
     .read_beat1     (read_beat1[1]),
     .read_header    (read_header[1]),
@@ -587,7 +587,7 @@ module marlin_iwb (
     .slot_early     (slot_early[2]),
     .offer_ok       (offer_ok[0]),
     .available      (available[2]),
-    .read_valid     (read_valid[2]),
+    .read_issue     (read_issue[2]),
     .read_beat0     (read_beat0[2]),
     .read_beat1     (read_beat1[2]),
     .read_header    (read_header[2]),
@@ -619,7 +619,7 @@ module marlin_iwb (
     .slot_early     (slot_early[3]),
     .offer_ok       (offer_ok[0]),
     .available      (available[3]),
-    .read_valid     (read_valid[3]),
+    .read_issue     (read_issue[3]),
     .read_beat0     (read_beat0[3]),
     .read_beat1     (read_beat1[3]),
     .read_header    (read_header[3]),
@@ -651,7 +651,7 @@ module marlin_iwb (
     .slot_early     (slot_early[4]),
     .offer_ok       (offer_ok[1]),
     .available      (available[4]),
-    .read_valid     (read_valid[4]),
+    .read_issue     (read_issue[4]),
     .read_beat0     (read_beat0[4]),
     .read_beat1     (read_beat1[4]),
     .read_header    (read_header[4]),
@@ -683,7 +683,7 @@ module marlin_iwb (
     .slot_early     (slot_early[5]),
     .offer_ok       (offer_ok[1]),
     .available      (available[5]),
-    .read_valid     (read_valid[5]),
+    .read_issue     (read_issue[5]),
     .read_beat0     (read_beat0[5]),
     .read_beat1     (read_beat1[5]),
     .read_header    (read_header[5]),
@@ -715,7 +715,7 @@ module marlin_iwb (
     .slot_early     (slot_early[6]),
     .offer_ok       (offer_ok[1]),
     .available      (available[6]),
-    .read_valid     (read_valid[6]),
+    .read_issue     (read_issue[6]),
     .read_beat0     (read_beat0[6]),
     .read_beat1     (read_beat1[6]),
     .read_header    (read_header[6]),
@@ -747,7 +747,7 @@ module marlin_iwb (
     .slot_early     (slot_early[7]),
     .offer_ok       (offer_ok[1]),
     .available      (available[7]),
-    .read_valid     (read_valid[7]),
+    .read_issue     (read_issue[7]),
     .read_beat0     (read_beat0[7]),
     .read_beat1     (read_beat1[7]),
     .read_header    (read_header[7]),
@@ -826,7 +826,7 @@ module marlin_iwb (
     .clk         (clk_core),
     .rst         (notch_reset),
     .scan_en     (scan_en),
-    .read_valid  (read_valid[3:0]),
+    .read_issue  (read_issue[3:0]),
     .read_beat0  (read_beat0[3:0]),
     .read_beat1  (read_beat1[3:0]),
     .read_header (read_header[3:0]),
@@ -845,7 +845,7 @@ module marlin_iwb (
     .clk         (clk_core),
     .rst         (notch_reset),
     .scan_en     (scan_en),
-    .read_valid  (read_valid[7:4]),
+    .read_issue  (read_issue[7:4]),
     .read_beat0  (read_beat0[7:4]),
     .read_beat1  (read_beat1[7:4]),
     .read_header (read_header[7:4]),
