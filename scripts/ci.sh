@@ -33,13 +33,13 @@ step() {
   verdict "$name" $?
 }
 
-# Function checks and mutants at both levels, side by side
+# Function checks, coverage and mutants at both levels, side by side
 # The partition is tested where it stands, through the top's bench.
 echo "=== port_function and top_function"
-signoff run signoff/iwb_port.toml --only lock,design,bench,mutants -j 5 \
+signoff run signoff/iwb_port.toml --only lock,design,bench,coverage,mutants -j 5 \
   --out build/ci/port_function >build/ci/port_function.log 2>&1 &
 port_job=$!
-signoff run signoff/marlin_iwb.toml --only lock,design,bench,mutants -j 8 \
+signoff run signoff/marlin_iwb.toml --only lock,design,bench,coverage,mutants -j 8 \
   --out build/ci/top_function >build/ci/top_function.log 2>&1 &
 top_job=$!
 wait $port_job
