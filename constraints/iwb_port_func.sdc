@@ -53,8 +53,18 @@ set_timing_derate -late  1.05
 set rx_outside [at_mean_arrival rx_clk]
 set mac_inputs [get_ports {rx_valid rx_sop rx_eop rx_err rx_empty* rx_data*}]
 
-set_input_delay  {*}$rx_outside -max 640 $mac_inputs
-set_input_delay  {*}$rx_outside -min   0 $mac_inputs
+# The MAC inputs count from the rx_clk edge at the partition's pin, as they
+# do at the top, where no register of the top takes rx_clk and the budget
+# counts from the edge at the top's port. From there they reach the
+# partition through one port buffer and the channel (64 ps at most, and
+# about 20 ps of clock buffer ahead of the pin), while the partition's flops
+# capture after its own rx_clk tree. Counted from the mean arrival instead,
+# the top had to delay every MAC input by that tree (2,900 hold buffers in
+# the first routed top). The minimum is 20 ps ahead of the edge for the
+# top's clock buffer. Against the mean arrival at SS, the maximum is 640 ps
+# less the tree (about 231 ps).
+set_input_delay  -clock rx_clk -max 640 $mac_inputs
+set_input_delay  -clock rx_clk -min -20 $mac_inputs
 set_output_delay {*}$rx_outside -max 640 [get_ports rx_pause]
 set_output_delay {*}$rx_outside -min   0 [get_ports rx_pause]
 

@@ -140,3 +140,45 @@ S3     The line-rate goal could pass   medium    The workload run fails on any  
        and the bytes it did send were            bytes at full line rate.        measured window, also in the
        all accepted.                                                             partition's sign-off run.
 =====  ==============================  ========  ==============================  ==============================
+
+3 Review of the second pass
+===========================
+
+The first routed top moved the MAC inputs' hold budget into the partition
+and gave each write bus its own copies of the read issue. Both changes were
+reviewed by working cases through the budgets and the RTL, and the cases
+found are given in the following table. The select copies held in every
+case worked (reset, reads in consecutive slots, scan enable, every select bit
+taken exactly once).
+
+=====  ==============================  ========  ==============================  ==============================
+ref    failing case                    severity  fix                             covered by
+=====  ==============================  ========  ==============================  ==============================
+T1     At the top the MAC inputs       high      The partition's MAC inputs      The top's hold-buffer area and
+       count from the clock edge at              count from the ``rx_clk`` edge  hold slack in its sign-off run
+       the port, since no top                    at its pin (-20 ps to 640 ps),  and the hold table.
+       register takes a MAC clock,               so the partition carries the
+       while the partition's flops               hold delay (design
+       capture 260 ps later at SS.               specification, section 6.8).
+       The first routed top needed
+       2,900 hold buffers on them,
+       and its hold buffers took
+       10.56% of its area.
+T2     The hand-off notes still gave   medium    Integration notes, section      Read against the SDC of both
+       the MAC budgets from the mean             3.2, give the MAC ports from    levels.
+       arrival, which at the block's             the clock edge at the pin.
+       registers is 835 ps after the
+       pin edge, 242 ps past what the
+       partition is timed for.
+T3     ``rx_pause`` still counts from  low       None yet. The real path (clock  The top's sign-off times
+       the partition's mean arrival,             to output about 71 ps and a     ``rx{p}_pause`` at the top's
+       so a partition that meets its             buffer) meets the top's         576 ps from the clock edge.
+       640 ps could miss the top's               budget.
+       576 ps from the edge by up to
+       274 ps.
+T4     The partition's sign-off bound  low       None yet. It is 0.380 ns        Partition sign-off.
+       for the MAC inputs binds at SS            against the mean at SS, 30 ps
+       against the mean arrival, so              inside the 410 ps that the
+       it accepts an SDC maximum down            SDC gives today.
+       to 610 ps from the pin.
+=====  ==============================  ========  ==============================  ==============================

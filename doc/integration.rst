@@ -115,8 +115,12 @@ bus runs ``wb{b}_valid``, ``wb{b}_bank``, ``wb{b}_row``, ``wb{b}_hdr``,
 ----------------------
 
 The external delays that the block allows are given in the following table.
-They count from the mean clock arrival at the block's registers. Every input is
-taken as driven by ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF.
+They count from the mean clock arrival at the block's registers. No register
+of the block's top level takes a MAC clock, so the MAC ports count from the
+``rx{p}_clk`` edge at the block's pin. The partition's flops take that clock
+about 260 ps later at SS, and the block carries the hold delay that this
+needs. Every input is taken as driven by ``BUFx4_ASAP7_75t_R``, and every
+output drives 4 fF.
 
 =================================  ==========  =========  ===================
 ports                              clock       direction  external delay

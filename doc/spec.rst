@@ -617,9 +617,17 @@ clock         insertion, max       mean        skew
 --------------------------
 
 The partition's port budgets follow from the top's, as given in the following
-table. All count from the mean clock arrival at the registers. A MAC port's
-budget is the top's plus 64 ps (5% of the MAC period) for the top's pin buffer
-and the channel wire. A core port's budget is set by the top's path at the
+table. All count from the mean clock arrival at the registers, except the MAC
+inputs, which count from the ``rx_clk`` edge at the partition's pin. No top
+register takes a MAC clock, so at the top the MAC inputs count from the clock
+edge at the top's port, and they may change right at that edge while the
+partition's flops capture only after its own ``rx_clk`` tree (231 ps at SS).
+Counted from the partition's mean arrival, as in the first pass, the inputs
+needed that delay at the top: about 2,900 of the first routed top's 5,503
+hold buffers (``top_route``). The partition now carries it: its MAC inputs may
+change 20 ps before the edge at its pin (the top's clock buffer) and arrive
+at most 640 ps after it. A MAC port's budget is the top's plus 64 ps (5% of
+the MAC period) for the top's pin buffer and the channel wire. A core port's budget is set by the top's path at the
 other end, which is a top register or a staging SRAM within about one
 partition side.
 
@@ -627,8 +635,8 @@ partition side.
 ports                               dir     budget   derived from
 ==================================  ======  =======  ==================================
 ``rx_valid``, ``rx_sop``,           in      640 ps   576 ps at the top pin, plus 64 ps
-``rx_eop``, ``rx_err``,                              of top buffer and wire
-``rx_empty``, ``rx_data``
+``rx_eop``, ``rx_err``,                              of top buffer and wire, from the
+``rx_empty``, ``rx_data``                            ``rx_clk`` edge; -20 ps minimum
 ``rx_pause``                        out     640 ps   576 ps at the top pin, plus 64 ps
 ``cell_*``, ``evt_*``               out     427 ps   50% of the core period, for the
                                                      top wire and beat steering, the
@@ -639,9 +647,11 @@ ports                               dir     budget   derived from
 ``scan_in``, ``scan_out``           in/out  30%      shift mode, as at the top pins
 ==================================  ======  =======  ==================================
 
-Inside the partition this leaves 601 ps for a MAC input to reach its first
-register, 401 ps from a core output register to its pin, and 487 ps from a
-core input pin to its registers. Of the 427 ps outside, the SRAM setup and the
+Inside the partition a MAC input's path has about 763 ps at SS to reach its
+first register, whose clock arrives after the tree. For hold, the same path
+must be at least (20 + 1.05 x tree + 10 + hold time) / 0.95, about 193 ps at
+FF and 310 ps at SS. A core output register has 401 ps to its pin, and a core
+input pin 487 ps to its registers. Of the 427 ps outside, the SRAM setup and the
 lead at SS take 110 ps, which leaves 317 ps for the top's wire to the SRAM
 pins. The scan ports keep the top's 30% of the 10 ns shift period, since the
 top's wire from its scan pins to a partition takes well under 1 ns of the 4 ns

@@ -29,11 +29,15 @@ sdc  = ["constraints/iwb_port_shift.sdc"]
 # The partition's budgets follow from the top's, as the design specification
 # derives them in section 6.8. MAC ports reach the partition from the top's
 # pins through one port buffer and the channel, which add 64 ps (5% of the
-# rx period) to the top's 576 ps.
+# rx period) to the top's 576 ps. The MAC inputs count from the rx_clk edge
+# at the pin, as at the top, where no top register takes rx_clk: 640 ps
+# from the edge, which is 640 ps less the partition's own tree (231 ps at
+# SS) against its mean arrival. The bound below leaves 29 ps for the tree to
+# move. The outputs count from the mean arrival.
 [[timing.port]]
 name     = ["rx_valid", "rx_sop", "rx_eop", "rx_err", "rx_empty", "rx_data"]
 modes    = ["func"]
-input_ns = [0.0, 0.640]
+input_ns = [0.0, 0.380]
 
 [[timing.port]]
 name      = ["rx_pause"]
