@@ -108,7 +108,8 @@ proc delay_input { block input name } {
 
 # Delays the drivers of pins that arrive early
 # Pins on one driver move together, so each driver is judged by its
-# earliest pin.
+# earliest pin. The stages needed are rounded to the nearest whole one, so
+# that a pin ends within half a stage of its target.
 proc balance_pins { block iterms target } {
   for { set round 0 } { $round < 4 } { incr round } {
     set early [dict create]
@@ -121,7 +122,7 @@ proc balance_pins { block iterms target } {
     }
     set moved 0
     dict for {driver arrival} $early {
-      set count [expr { max(0, int(($target - $arrival) / $::delay_step)) }]
+      set count [expr { max(0, int(round(($target - $arrival) / $::delay_step))) }]
       for { set i 0 } { $i < $count } { incr i } {
         delay_input $block [$driver findITerm A] "[$driver getName]_delay${round}_$i"
       }
@@ -187,14 +188,19 @@ proc drives_only_registers { driver } {
 # Delays the early leaves of a register tree
 # The builder's trees spread their registers over about 200 ps at SS. Each
 # leaf buffer whose registers arrive, on their mean, more than a window
-# below the latest leaf gets delay stages ahead of it. This raises the
+# below the latest leaf gets delay stages ahead of it, rounded to the
+# nearest whole stage. The tag keeps the new cells' names apart when the
+# leaves are balanced more than once. This raises the
 # early registers and leaves the insertion as it was.
-proc balance_leaves { block clock window } {
+proc balance_leaves { block clock window {tag leaf} } {
   for { set round 0 } { $round < 3 } { incr round } {
     set leaves [dict create]
     lassign [::clock_arrival::measure $clock] name pins means
     dict for {pin corners} $pins {
       set inst [sta::sta_to_db_inst [$pin instance]]
+      if { [is_latch $inst] } {
+        continue
+      }
       set driver [pin_driver [$inst findITerm CLK]]
       if { $driver == "" || [[$driver getMaster] getName] ni $::tree_buffers || ![drives_only_registers $driver] } {
         continue
@@ -205,9 +211,9 @@ proc balance_leaves { block clock window } {
     set target [expr { [tcl::mathfunc::max {*}[dict values $leaf_means]] - $window }]
     set moved 0
     dict for {driver mean} $leaf_means {
-      set count [expr { max(0, int(($target - $mean) / $::delay_step)) }]
+      set count [expr { max(0, int(round(($target - $mean) / $::delay_step))) }]
       for { set i 0 } { $i < $count } { incr i } {
-        delay_input $block [$driver findITerm A] "[$driver getName]_leaf${round}_$i"
+        delay_input $block [$driver findITerm A] "[$driver getName]_${tag}${round}_$i"
       }
       incr moved $count
     }
@@ -219,19 +225,144 @@ proc balance_leaves { block clock window } {
   }
 
   # Registers that hang on a buffer that also drives the tree below it
-  set moved 0
-  lassign [::clock_arrival::measure $clock] name pins means
-  dict for {pin corners} $pins {
-    set arrival [expr { [lindex [dict values $corners] 0] * 1e12 }]
-    set count [expr { max(0, int(($target - $arrival) / $::delay_step)) }]
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    for { set i 0 } { $i < $count } { incr i } {
-      delay_input $block [$inst findITerm CLK] "[$inst getName]_clock_delay$i"
+  # A stage with its wire takes more than the nominal step here, so each
+  # round adds at most what the gap allows at a longer step, and the next
+  # round measures again.
+  for { set round 0 } { $round < 3 } { incr round } {
+    set moved 0
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { [is_latch $inst] } {
+        continue
+      }
+      set arrival [expr { [lindex [dict values $corners] 0] * 1e12 }]
+      set count [expr { max(0, int(($target - $arrival) / ($::delay_step * 1.25))) }]
+      for { set i 0 } { $i < $count } { incr i } {
+        delay_input $block [$inst findITerm CLK] "[$inst getName]_${tag}_clock_delay${round}_$i"
+      }
+      incr moved $count
     }
-    incr moved $count
+    utl::info FLW 57 [format "%s round %d: %d delay stages ahead of single registers." $clock $round $moved]
+    estimate_parasitics -placement
+    if { $moved == 0 } {
+      break
+    }
   }
-  utl::info FLW 57 [format "%s: %d delay stages ahead of single registers." $clock $moved]
+}
+
+# The top of the clock gate's or the root's tree that a buffer hangs from
+proc tree_top { inst } {
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    set input [$inst findITerm A]
+    if { $input == "NULL" } {
+      return [$inst getName]
+    }
+    set driver [pin_driver $input]
+    if { $driver == "" } {
+      return [[$input getNet] getName]
+    }
+    set inst $driver
+  }
+  return ""
+}
+
+# A register placed far from the rest of its leaf arrives late. Each
+# register more than a margin after the mean is moved to the nearest other
+# leaf of the same tree (the same clock gate's) whose registers arrive
+# within the window, if that leaf is within the distance given.
+proc rehome_late_registers { block clock margin window distance } {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [expr { [lindex [dict values $means] 0] * 1e12 }]
+  set leaves [dict create]
+  set late {}
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { [is_latch $inst] } {
+      continue
+    }
+    set arrival [expr { [lindex [dict values $corners] 0] * 1e12 }]
+    set driver [pin_driver [$inst findITerm CLK]]
+    if { $driver == "" || [[$driver getMaster] getName] ni $::tree_buffers } {
+      continue
+    }
+    dict lappend leaves $driver $arrival
+    if { $arrival > $mean + $margin } {
+      lappend late [list $inst $driver]
+    }
+  }
+  set candidates {}
+  dict for {driver values} $leaves {
+    set leaf_mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    if { $leaf_mean < $mean + $window } {
+      lappend candidates [list $driver [tree_top $driver] {*}[pin_location [$driver findITerm Y]]]
+    }
+  }
+  set moved 0
+  foreach entry $late {
+    lassign $entry inst driver
+    set top [tree_top $driver]
+    lassign [pin_location [$inst findITerm CLK]] x y
+    set best ""
+    set best_distance $distance
+    foreach candidate $candidates {
+      lassign $candidate other other_top cx cy
+      if { $other == $driver || $other_top != $top } {
+        continue
+      }
+      set d [expr { abs($cx - $x) + abs($cy - $y) }]
+      if { $d < $best_distance } {
+        set best $other
+        set best_distance $d
+      }
+    }
+    if { $best != "" } {
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      incr moved
+    }
+  }
+  utl::info FLW 59 [format "%s: %d of %d late registers moved to a nearer leaf." $clock $moved [llength $late]]
   estimate_parasitics -placement
+}
+
+# A lockup latch opens on the falling edge, which the tree's buffers pass
+# about 35 ps later than the rising edge at SS, so a latch on a leaf arrives
+# after every register there. Each late latch is moved up to its leaf
+# buffer's input, ahead by that buffer's delay, and a second time if still
+# late. Registers are not moved: the added load made their neighbours on
+# the upper net later by about as much as they gained.
+proc is_latch { inst } {
+  return [string match DLL* [[$inst getMaster] getName]]
+}
+
+proc lift_latches { block clock limit } {
+  for { set round 0 } { $round < 2 } { incr round } {
+    set lifted 0
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { ![is_latch $inst] } {
+        continue
+      }
+      set arrival [expr { [lindex [dict values $corners] 0] * 1e12 }]
+      set iterm [$inst findITerm CLK]
+      set driver [pin_driver $iterm]
+      if { $arrival <= $limit || $driver == "" || [[$driver getMaster] getName] ni [concat $::tree_buffers $::delay_buffer] } {
+        continue
+      }
+      set upstream [[$driver findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $upstream
+      incr lifted
+    }
+    utl::info FLW 58 [format "%s round %d: %d latches moved up one tree level." $clock $round $lifted]
+    estimate_parasitics -placement
+    if { $lifted == 0 } {
+      break
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -37,9 +37,9 @@ set core_net [[$block findBTerm clk_core] getNet]
 # Register trees
 # ----------------------------------------------------------------------------
 
-# Clock wires are estimated on M5, where they are routed. Buffers every
+# Clock wires are estimated as M6 wires (libraries.tcl). Buffers every
 # 100 um on the trunks gave 176 ps of register skew against 208 ps without
-# them, and 193 to 213 ps at 40 and 60 um.
+# them, and 193 to 213 ps at 40 and 60 um, all on M5 estimates.
 clock_tree_synthesis \
   -root_buf                     BUFx12_ASAP7_75t_L \
   -buf_list                     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -53,9 +53,17 @@ clock_tree_synthesis \
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
-# Early leaves raised into a 40 ps window below the latest
+# Early leaves raised into a 30 ps window below the latest. With the SRAM
+# pins 60 ps ahead of the mean, the registers have about 40 ps on either
+# side of it within the 100 ps window through the hierarchy.
 estimate_parasitics -placement
-balance_leaves $block clk_core 40.0
+balance_leaves $block clk_core 30.0
+rehome_late_registers $block clk_core 25.0 10.0 40.0
+lift_latches $block clk_core [expr { [mean_register_arrival clk_core] + 25.0 }]
+
+# The moves above change the loads of upper tree nets, which left some
+# leaves below the window again, so the leaves are balanced once more.
+balance_leaves $block clk_core 30.0 again
 
 # ----------------------------------------------------------------------------
 # Partition feeds
@@ -133,8 +141,9 @@ balance_pins $block $sram_pins [expr { $register_mean - $sram_lead }]
 # ----------------------------------------------------------------------------
 
 # The register file's core and fabric flops exchange data in one core
-# cycle, so the short fabric tree is delayed at its root to the core tree's
-# mean arrival.
+# cycle, so the short fabric tree, its leaves first balanced among
+# themselves, is delayed at its root to the core tree's mean arrival.
+balance_leaves $block clk_fab 20.0
 delay_clock_root $block clk_fab [mean_register_arrival clk_core]
 
 # Legal placement around the new buffers

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/figures.tcl
 source flow/common/scan.tcl
-read_db $::env(BUILD_DIR)/4_repair.odb
+read_db $::env(BUILD_DIR)/4_shift_hold.odb
 set_flow_options
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -22,6 +22,24 @@ set_global_routing_layer_adjustment M5-M7 0.10
 
 global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $::env(BUILD_DIR)/reports/global_route_congestion.rpt
+
+# Setup repair on the routes
+# On placement estimates every path met setup after the tree, but on the
+# global routes the bus selects' long wires, from the SRAM groups of the
+# south row to the bus registers, missed by up to 180 ps, with slews of
+# 300 ps where a small driver met a detour. Slew and setup are repaired on
+# the routes here, and the changed nets are routed again. Hold waits for
+# the extracted wires of the ECO stage, since these estimates put the
+# register tree about 50 ps later than extraction does.
+estimate_parasitics -global_routing
+report_stage_figures "global route, before repair" $::env(BUILD_DIR)/reports/global_route_before_figures.rpt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {400 80}
+check_placement -verbose
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 report_stage_figures "global route" $::env(BUILD_DIR)/reports/global_route_figures.rpt

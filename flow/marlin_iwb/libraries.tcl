@@ -23,12 +23,16 @@ if { [llength $corners] > 1 } {
   define_corners {*}$corners
 }
 source $platform_dir/liberty_suppressions.tcl
+
+# Sequential views: the kit's, or run-time copies named by SEQ_LIB_DIR
+set seq_lib_dir [expr { [info exists ::env(SEQ_LIB_DIR)] ? $::env(SEQ_LIB_DIR) : "$platform_dir/lib/NLDM" }]
 foreach corner $corners {
   set corner_option [expr { [llength $corners] > 1 ? [list -corner $corner] : {} }]
   foreach vt $::env(TOP_VT) {
     foreach group {AO_@_#_nldm_211120.lib.gz INVBUF_@_#_nldm_220122.lib.gz OA_@_#_nldm_211120.lib.gz
                    SEQ_@_#_nldm_220123.lib SIMPLE_@_#_nldm_211120.lib.gz} {
-      read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list @ $vt # $corner] $group]
+      set lib_dir [expr { [string match SEQ_* $group] ? $seq_lib_dir : "$platform_dir/lib/NLDM" }]
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_[string map [list @ $vt # $corner] $group]
     }
   }
   foreach lib $::env(SRAM_LIBS) {
@@ -39,8 +43,10 @@ foreach corner $corners {
 
 # Cells kept out of repair, and wire estimates
 # The thin xp variants, scan flops and clock gates stay where synthesis and
-# scan put them, and DFFHQx4 has no scan twin. Clock nets run on M5, whose
-# resistance is well below the platform's clock estimate.
+# scan put them, and DFFHQx4 has no scan twin. Clock nets are estimated as
+# M6 wires: on the routed top of the first pass, whose clock nets run on M4
+# to M7, the extracted register arrivals at SS had a mean of 475 ps, and the
+# placement estimate gave 505 ps with M5 wires and 480 ps with M6 wires.
 proc set_flow_options {} {
   foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*} {
     set cells [get_lib_cells -quiet */$pattern]
@@ -49,7 +55,7 @@ proc set_flow_options {} {
     }
   }
   source $::platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer M6
 }
 
 # Planned SRAM clock lead, placement sessions only

@@ -4,6 +4,7 @@
 
 TOP_FLOW          := flow/marlin_iwb
 TOP_SDC           := constraints/marlin_iwb_func.sdc
+TOP_SHIFT_SDC     := constraints/marlin_iwb_shift.sdc
 TOP_THREADS       := 6
 SRAM_VIEWS        := build/views/fakeram7_64x256.lib build/views/fakeram7_64x28.lib
 TOP_PORT_VIEWS    := $(PORT)/views/iwb_port.lef $(PORT)/views/iwb_port_SS.lib
@@ -17,7 +18,7 @@ TOP_TIMED         := $(TOP_SCRIPTS) $(TOP_FLOW)/figures.tcl $(TOP_SDC) \
 # The partition enters as its abstract and slow-corner model, the SRAMs as
 # the kit's LEF and the Liberty copies without power groups.
 TOP_ENV           := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(TOP_FLOW) BUILD_DIR=$(TOP) \
-                     NETLIST=$(TOP)/1_synth.v TOP_SDC=$(TOP_SDC) TOP_VT="LVT RVT SLVT" \
+                     NETLIST=$(TOP)/1_synth.v TOP_SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_VT="LVT RVT SLVT" \
                      SRAM_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef" \
                      SRAM_LIBS="$(SRAM_VIEWS)" PORT_LEF=$(PORT)/views/iwb_port.lef \
                      PORT_LIB=$(PORT)/views/iwb_port_SS.lib NUM_CORES=$(TOP_THREADS)
@@ -68,16 +69,23 @@ $(TOP)/4_cts.odb: $(TOP)/3_2_place_dp.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.
 $(TOP)/4_repair.odb: $(TOP)/4_cts.odb $(TOP_FLOW)/repair.tcl $(TOP_TIMED)
 	$(call top_corner_stage,repair)
 
-cts-top: $(TOP)/4_repair.odb
+# Hold in scan shift, on copies of the sequential views
+$(TOP)/4_shift_hold.odb: $(TOP)/4_repair.odb $(TOP_FLOW)/shift_hold.tcl $(TOP_TIMED) $(TOP_SHIFT_SDC)
+	$(call top_corner_stage,shift_hold)
 
-# Routing and fill
-$(TOP)/5_global_route.odb: $(TOP)/4_repair.odb $(TOP_FLOW)/global_route.tcl $(TOP_TIMED)
+cts-top: $(TOP)/4_shift_hold.odb
+
+# Routing, timing ECO and fill
+$(TOP)/5_global_route.odb: $(TOP)/4_shift_hold.odb $(TOP_FLOW)/global_route.tcl $(TOP_TIMED)
 	$(call top_corner_stage,global_route)
 
 $(TOP)/5_route.odb: $(TOP)/5_global_route.odb $(TOP_FLOW)/detail_route.tcl
 	$(call top_stage,detail_route)
 
-$(TOP)/5_fill.odb: $(TOP)/5_route.odb $(TOP_FLOW)/fill.tcl
+$(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_TIMED)
+	$(call top_corner_stage,eco)
+
+$(TOP)/5_fill.odb: $(TOP)/5_eco.odb $(TOP_FLOW)/fill.tcl
 	$(call top_stage,fill)
 
 route-top: $(TOP)/5_fill.odb
