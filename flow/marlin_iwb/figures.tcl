@@ -5,8 +5,8 @@
 # Mean clk_core and rx_clk insertion of the partition's own trees, by
 # corner, from its routed database. The partitions' flops are placed at
 # their clock pin's arrival plus these figures.
-set partition_insertion {SS 156.2 TT 114.1 FF 91.0}
-set partition_rx_insertion {SS 226.8 TT 165.3 FF 131.5}
+set partition_insertion {SS 155.8 TT 113.9 FF 90.9}
+set partition_rx_insertion {SS 231.0 TT 167.9 FF 133.2}
 
 proc cell_area_um2 { block {pattern *} } {
   set dbu [$block getDbUnitsPerMicron]

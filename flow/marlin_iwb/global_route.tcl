@@ -28,9 +28,9 @@ global_route -congestion_iterations 20 -allow_congestion -verbose \
 # global routes the bus selects' long wires, from the SRAM groups of the
 # south row to the bus registers, missed by up to 180 ps, with slews of
 # 300 ps where a small driver met a detour. Slew and setup are repaired on
-# the routes here, and the changed nets are routed again. Hold waits for
-# the extracted wires of the ECO stage, since these estimates put the
-# register tree about 50 ps later than extraction does.
+# the routes here, and the changed nets are routed again. Hold is left as
+# the post-tree repair made it, since these estimates put the register tree
+# about 50 ps later than extraction does.
 estimate_parasitics -global_routing
 report_stage_figures "global route, before repair" $::env(BUILD_DIR)/reports/global_route_before_figures.rpt
 global_route -start_incremental

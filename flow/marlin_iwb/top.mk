@@ -75,17 +75,14 @@ $(TOP)/4_shift_hold.odb: $(TOP)/4_repair.odb $(TOP_FLOW)/shift_hold.tcl $(TOP_TI
 
 cts-top: $(TOP)/4_shift_hold.odb
 
-# Routing, timing ECO and fill
+# Routing and fill
 $(TOP)/5_global_route.odb: $(TOP)/4_shift_hold.odb $(TOP_FLOW)/global_route.tcl $(TOP_TIMED)
 	$(call top_corner_stage,global_route)
 
 $(TOP)/5_route.odb: $(TOP)/5_global_route.odb $(TOP_FLOW)/detail_route.tcl
 	$(call top_stage,detail_route)
 
-$(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_TIMED)
-	$(call top_corner_stage,eco)
-
-$(TOP)/5_fill.odb: $(TOP)/5_eco.odb $(TOP_FLOW)/fill.tcl
+$(TOP)/5_fill.odb: $(TOP)/5_route.odb $(TOP_FLOW)/fill.tcl
 	$(call top_stage,fill)
 
 route-top: $(TOP)/5_fill.odb
