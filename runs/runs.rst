@@ -32,4 +32,5 @@ iwb_port           post-tree repair     +63.9      0        +4.4                
 iwb_port           global route         +48.3      0        +6.0       0                2,834        port_route.rst
 iwb_port           final                +63.3      0        +5.9       0         0      2,834        port_route.rst
 marlin_iwb         final                -169.8     -11,773  -60.8      0         1      5,321        top_route.rst
+iwb_port           MAC budget, final    +14.2      0        +4.3       0         0      2,889        port_mac_budget.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================
