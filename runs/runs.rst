@@ -33,4 +33,7 @@ iwb_port           global route         +48.3      0        +6.0       0        
 iwb_port           final                +63.3      0        +5.9       0         0      2,834        port_route.rst
 marlin_iwb         final                -169.8     -11,773  -60.8      0         1      5,321        top_route.rst
 iwb_port           MAC budget, final    +14.2      0        +4.3       0         0      2,889        port_mac_budget.rst
+marlin_iwb         second pass, repair  0.0        0        +4.6                        5,167        top_second_pass.rst
+marlin_iwb         second pass, GR      -67.5      -562     -38.6      0                5,252        top_second_pass.rst
+marlin_iwb         second pass, final   -10.2      -23      -26.3      0         1      5,252        top_second_pass.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================
