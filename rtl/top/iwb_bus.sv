@@ -72,19 +72,22 @@ module iwb_bus #(
   // ==========================================================================
 
   // The read issue is one-hot, and an SRAM that was not read is masked off
-  always_comb begin
-    select_beat0  = '0;
-    select_beat1  = '0;
-    select_header = '0;
-    for (int p = 0; p < 4; p++) begin
-      for (int c = 0; c < COPIES; c++) begin
-        select_beat0[c*32 +: 32] = select_beat0[c*32 +: 32] | (read_beat0[p][c*32 +: 32] & {32{select_copy[c][p]}});
-        select_beat1[c*32 +: 32] = select_beat1[c*32 +: 32] | (read_beat1[p][c*32 +: 32] & {32{select_copy[c][p]}});
-        if (c < 7) begin
-          select_header[c*4 +: 4] = select_header[c*4 +: 4] | (read_header[p][c*4 +: 4] & {4{select_copy[c][p]}});
-        end
-      end
-    end
+  for (genvar c = 0; c < COPIES; c++) begin : g_select
+    assign select_beat0[c*32 +: 32] = (read_beat0[0][c*32 +: 32] & {32{select_copy[c][0]}})
+                                    | (read_beat0[1][c*32 +: 32] & {32{select_copy[c][1]}})
+                                    | (read_beat0[2][c*32 +: 32] & {32{select_copy[c][2]}})
+                                    | (read_beat0[3][c*32 +: 32] & {32{select_copy[c][3]}});
+    assign select_beat1[c*32 +: 32] = (read_beat1[0][c*32 +: 32] & {32{select_copy[c][0]}})
+                                    | (read_beat1[1][c*32 +: 32] & {32{select_copy[c][1]}})
+                                    | (read_beat1[2][c*32 +: 32] & {32{select_copy[c][2]}})
+                                    | (read_beat1[3][c*32 +: 32] & {32{select_copy[c][3]}});
+  end
+
+  for (genvar c = 0; c < 7; c++) begin : g_header
+    assign select_header[c*4 +: 4] = (read_header[0][c*4 +: 4] & {4{select_copy[c][0]}})
+                                   | (read_header[1][c*4 +: 4] & {4{select_copy[c][1]}})
+                                   | (read_header[2][c*4 +: 4] & {4{select_copy[c][2]}})
+                                   | (read_header[3][c*4 +: 4] & {4{select_copy[c][3]}});
   end
 
   assign port = {read_valid[3] || read_valid[2], read_valid[3] || read_valid[1]};
