@@ -220,20 +220,23 @@ The hold-buffer area of each level and its worst hold slack at each corner are
 given in the following table, for each mode. The area is the share of the
 level's own cell area in HB cells.
 
-The partition's rows come from the partition's sign-off run on its second
-routed database, which timed the partition alone with its own netlist and
-parasitics. Its hold-buffer area is the flow's final report of that database.
-The ``shift`` misses lie at scan inputs of FIFO entry registers, 7 of 4,406
-endpoints at SS and 8 at FF, and the sign-off run fails on them. The table is
-to hold in the end the slack of flat timing across the hierarchy, with each
-level's final netlist and parasitics. That needs the top's clock tree and
-routing, which are not complete, so the top's row is empty.
+The figures below are the output of the hold table script
+(``scripts/own/hold_table.py``, run by ``make own-checks``) on the second
+pass of both levels. The slack comes from flat timing across the hierarchy
+in both modes, with each level's final netlist and the parasitics of its
+sign-off run. The partition's row covers the paths that end inside the
+eight instances. Flat timing ran with 49 drivers unannotated, so the script
+marks the figures as not final.
 
-===========  =========  ================  =====  ==========  ==========  ==========
-level        mode       hold-buffer area  limit  SS          TT          FF
-===========  =========  ================  =====  ==========  ==========  ==========
-iwb_port     ``func``   0.87%             8%     +25.0 ps    +12.5 ps    +3.7 ps
-iwb_port     ``shift``                           -30.2 ps    -26.8 ps    -25.2 ps
-marlin_iwb   both       not yet measured  10%    not yet     not yet     not yet
-                                                 measured    measured    measured
-===========  =========  ================  =====  ==========  ==========  ==========
+======================  ==========  =========  =====  ============  ============  ============
+level                   hold cells  share      limit  hold SS       hold TT       hold FF
+======================  ==========  =========  =====  ============  ============  ============
+partition ``iwb_port``  797         2.82%      8%     -356.5 ps     -272.3 ps     -225.8 ps
+top ``marlin_iwb``      2,964       5.76%      10%    -19.7 ps      -30.1 ps      -37.8 ps
+======================  ==========  =========  =====  ============  ============  ============
+
+The partition's worst figures are in ``shift``, at its synchronizers' first
+stages, where one test clock reaches the ``rx_clk`` tree about 300 ps ahead
+of the ``clk_core`` tree through the top. In ``func`` flat timing gives the
+partition +25.8 ps at SS and -1.7 ps at FF (one endpoint), and its own
+sign-off run gives +24.2, +12.0 and +4.3 ps at SS, TT and FF in both modes.

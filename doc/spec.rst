@@ -968,14 +968,15 @@ signed off.
 ===========  ===========================================================
 level        sign-off so far
 ===========  ===========================================================
-iwb_port     One whole run on the second routed database. Every check
-             passed except hold in ``shift``, which missed at 7 of 4,406
-             endpoints at SS (8 at FF), all scan inputs of FIFO entry
-             registers, the worst by -30.2 ps. The run record
-             ``port_route`` gives the cause and the fix.
-marlin_iwb   An early run on the placed database, with ideal clocks,
-             passed its constraint checks. The top's clock tree,
-             routing and whole sign-off run are not complete.
+iwb_port     SIGNOFF PASS in a whole run on its third routed database,
+             with the MAC inputs counted from the clock edge (record
+             ``port_mac_budget``).
+marlin_iwb   One whole run on the second pass (record
+             ``top_second_pass``). DRC, LVS, power, IR drop, equivalence,
+             crossings and the bench on its netlists pass. Slack fails
+             (setup -10.2 ps at SS, hold -26.3 ps at FF in ``func`` and
+             -49.4 ps at the ``rx{p}_pause`` outputs in ``shift``), as do
+             slew on 142 pins at SS and clock-pin slew on 79 pins at TT.
 ===========  ===========================================================
 
 10.3 Project scripts
@@ -1008,8 +1009,9 @@ floorplan, in CI       the placed partition against utilization, keep-outs,
 =====================  ======================================================
 
 Each script reads the final views of both levels and fails while one is
-missing. Their first run (run ``own_checks``) therefore passed only the
-four-state reset check. They cannot pass until the top is routed. The
+missing. On the second pass of both levels, scan shift, the four-state reset,
+SLVT share and utilization with channels pass. Flat timing, the clock tree
+and the hold table fail, with their figures among the open sign-off items. The
 floorplan check in CI holds the partition only, and the top's floorplan is
 checked by its own placement stage (section 7.5).
 
@@ -1018,50 +1020,54 @@ checked by its own placement stage (section 7.5).
 
 The figures of the plan and of the targets are given in the following table
 with the measured ones, each with its run. A run is a record in the table of
-runs, a testbench run, or the partition's sign-off run (``iwb_port sign-off``
-below). That sign-off run checked the partition's second routed database
-(record ``port_route``). The partition's insertion, skew, hold-buffer area and
-SLVT share are the flow's final report of that same database. Every top figure
-is from placement with ideal clocks. Figures marked as estimates rest on the
-typical-only SRAM views.
+runs, a testbench run, or a sign-off run (``iwb_port sign-off`` and
+``marlin_iwb sign-off`` below, both on the databases of the second pass).
+Clock and hold-buffer figures of the top are the flow's final report on
+extracted wires. Figures marked as estimates rest on the typical-only SRAM
+views.
 
 =============================  ===============  ==================================  ========================
 figure                         plan or limit    measured                            run
 =============================  ===============  ==================================  ========================
-partition cells                20,000 planned   16,948 synthesized                  ``port_first_synthesis``
-                                                17,542 placed, routed               ``iwb_port sign-off``
-top's own cells                17,000 planned   19,140 synthesized                  ``top_first_placement``
+partition cells                20,000 planned   16,948 synthesized, 18,096 routed   ``port_mac_budget``
+top's own cells                17,000 planned   19,592 synthesized                  ``top_second_pass``
 ``MERGE_ALIGN``                1 byte           1 byte                              ``port_first_synthesis``
 P                              78 um planned    77.76 um                            ``port_first_placement``
 S                              462.24 um        462.24 um from the measured P       ``top_first_placement``
 channels                       12 um at most    11.66 um south, 10.8 um west        ``own_checks``
-partition utilization          52%              50.0% routed                        ``iwb_port sign-off``
-partition setup, SS            0 at least       +59.3 ps                            ``iwb_port sign-off``
-partition hold, ``func``       0 at least       +25.0, +12.5 and +3.7 ps at SS, TT  ``iwb_port sign-off``
+partition utilization          52%              50.6% routed                        ``port_mac_budget``
+partition setup, SS            0 at least       +14.2 ps                            ``iwb_port sign-off``
+partition hold, ``func``       0 at least       +24.2, +12.0 and +4.3 ps at SS, TT  ``iwb_port sign-off``
                                                 and FF
-partition hold, ``shift``      0 at least       -30.2, -26.8 and -25.2 ps at SS,    ``iwb_port sign-off``
-                                                TT and FF (fails)
-partition insertion, SS        350 ps           163.7 ps ``clk_core``, 239.6 ps     ``iwb_port sign-off``
+partition hold, ``shift``      0 at least       +25.8, +12.0 and +4.3 ps            ``iwb_port sign-off``
+partition insertion, SS        350 ps           163.5 ps ``clk_core``, 241.0 ps     ``port_mac_budget``
                                                 ``rx_clk``
-partition skew, SS             80 ps            15.9 ps ``clk_core``, 29.2 ps       ``iwb_port sign-off``
+partition skew, SS             80 ps            16.5 ps ``clk_core``, 28.9 ps       ``port_mac_budget``
                                                 ``rx_clk``
 partition IR drop              1% of VDD        0.149%                              ``iwb_port sign-off``
-partition power, TT            none             8.32 mW on the workload             ``iwb_port sign-off``
-hold-buffer area, partition    8% of cells      0.87%                               ``iwb_port sign-off``
-SLVT share, partition          32% of cells     7.5%                                ``iwb_port sign-off``
+partition power, TT            none             8.49 mW on the workload             ``iwb_port sign-off``
+hold-buffer area, partition    8% of cells      2.82%                               ``port_mac_budget``
+SLVT share, partition          32% of cells     7.3%                                ``port_mac_budget``
 ``line_rate_pct``              100 (goal)       100.00                              ``workload``
-top setup, SS                  0 at least       +27.4 ps, placed                    ``top_first_placement``
-staging read, SS               0 at least       +274.5 ps, placed (estimate)        ``top_first_placement``
-partition to SRAM, SS          0 at least       +157.5 ps, placed (estimate)        ``top_first_placement``
-SRAM clock lead, SS and FF     60 and 30 ps     not yet measured                    needs the top's tree
-block insertion and skew       595 and 100 ps   not yet measured                    needs the top's tree
-hold on SRAM inputs, FF        0 at least       not yet measured                    needs the routed top
-top IR drop and power          2% of VDD        not yet measured                    needs the routed top
-hold-buffer area, top          10% of cells     not yet measured                    needs the routed top
-SLVT share, top                32% of cells     not yet measured                    needs the routed top
+top setup, SS                  0 at least       -10.2 ps                            ``marlin_iwb sign-off``
+top hold, ``func``             0 at least       -19.7, -13.1 and -26.3 ps at SS,    ``marlin_iwb sign-off``
+                                                TT and FF (estimate)
+top hold, ``shift``            0 at least       -49.4 ps at FF, ``rx6_pause``       ``marlin_iwb sign-off``
+SRAM clock lead, SS and FF     60 and 30 ps     34.9 and 37.8 ps                    ``top_second_pass``
+block insertion                595 ps           596.2 ps at SS, a lockup latch      ``top_second_pass``
+block skew                     100 ps           111.3 ps at SS, 94.8 at TT, 91.2    ``top_second_pass``
+                                                at FF
+hold-buffer area, top          10% of cells     5.65%                               ``top_second_pass``
+SLVT share, top                32% of cells     10.6%                               ``top_second_pass``
 =============================  ===============  ==================================  ========================
 
-The sign-off command counts the routed partition's utilization as 50.0%, and
-the flow's own report of the same database as 49.6%. Figures that rest on the
-typical-only SRAM views, the staging read and every SRAM path among them,
-remain estimates after they are measured.
+10.5 RTL freeze
+---------------
+
+The RTL of both levels is frozen at commit ``66beb0b``. The last change of
+function came with commit ``d4645fb``, which gave each write bus its own
+copies of the read issue (section 6.2). Commit ``66beb0b`` wrote that select
+again in a form that Icarus elaborates, for the four-state reset check, and
+the sign-off run's equivalence check found it equal to the routed netlist.
+A later RTL change needs a reason from a report, a review or a failing test,
+and is recorded with it in the table of runs.

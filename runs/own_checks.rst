@@ -103,3 +103,39 @@ The top-level scan chains, the top's clock tree and every figure on
 extracted parasitics wait for the routed databases. The scan shift runs
 with zero cell delays and 50 ps on register outputs, so it proves the chain
 order and the shift function, not shift timing, which flat timing covers.
+
+4 Second pass
+=============
+
+``make own-checks`` ran on both routed levels of the second pass, with the
+top's extracted parasitics from its sign-off run. The four-state reset check
+could not compile the top at first: Icarus refused a loop variable as index
+inside a replication in ``iwb_bus.sv`` (``30 error(s) during elaboration``).
+The select was written again with generate loops (commit ``66beb0b``) and the
+check then passed. The results are given in the following table.
+
+==================  ======  ====================================================
+script              result  figures
+==================  ======  ====================================================
+flat timing         FAIL    ``func_hold=-26.3ps func_setup=-195.3ps
+                            shift_hold=-356.5ps``, 49 drivers without parasitics
+scan shift          PASS    16 of 16 partition chains (longest 291 flops) and
+                            132 of 132 top chains (longest 394 flops)
+four-state reset    PASS    8 of 8 partition and 14 of 14 top control outputs
+                            known after reset
+clock tree          FAIL    top ``clk_core`` insertion 599.4 ps and skew
+                            106.2 ps at SS; partition 247.5 and 32.3 ps
+hold table          FAIL    hold cells 2.82% and 5.76%; worst hold -356.5 ps
+SLVT share          PASS    7.28% partition, 10.64% top, 7.95% block
+floorplan figures   PASS    utilization 51.02%, channels 10.800 to 11.664 um
+==================  ======  ====================================================
+
+Flat timing's setup miss lies on all 1,080 MAC inputs inside the partitions.
+It counts the top's 576 ps from the partitions' mean ``rx_clk`` arrival,
+where sign-off at the top, seeing the partitions only as macros, counts it
+from the clock edge, for which the partition now carries about 700 ps of HB
+cells at SS (record ``port_mac_budget``). The shift hold miss lies at the
+partitions' synchronizer first stages, whose two clocks come from one test
+clock through trees about 300 ps apart. The clock tree script's insertion
+(599.4 ps) and the flow's final report (596.2 ps) differ by their
+parasitics: the script reads the sign-off run's extraction.
