@@ -181,4 +181,12 @@ T4     The partition's sign-off bound  low       None yet. It is 0.380 ns       
        against the mean arrival, so              inside the 410 ps that the
        it accepts an SDC maximum down            SDC gives today.
        to 610 ps from the pin.
+T5     Flat timing counts the MAC      high      None yet. Both hold only with   Flat timing of the second pass:
+       inputs' 576 ps from the                   a hold delay whose SS delay is  setup -195.3 ps on the 1,080
+       partitions' mean arrival,                 at most about 3.2 times its FF  MAC inputs. Listed as open.
+       260 ps after the edge, so the             delay, or with a shorter
+       partition's hold delay for                ``rx_clk`` tree in the
+       the edge-based budget (about              partition.
+       700 ps of HB cells at SS)
+       misses setup there.
 =====  ==============================  ========  ==============================  ==============================
