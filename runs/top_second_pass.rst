@@ -102,3 +102,8 @@ on M2 at an SRAM pin (``u_stage6/u_ram.beat1``, net ``read_beat1[1668]``).
 The flow's final report lists slew over the kit's 320 ps limit on 142 pins.
 The worst, 1.3 ns, is the ``scan_mode`` buffer, whose net is held constant
 in ``func`` and was left out of repair.
+
+The stages ran one at a time with the committed scripts and the environment
+of ``flow/marlin_iwb/top.mk``: placement, tree, detailed route, fill and
+final on 8 threads, and repair, shift hold and global route on 7. ``make``
+now pins 8 threads for every top stage.
