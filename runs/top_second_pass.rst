@@ -101,7 +101,10 @@ on M2 at an SRAM pin (``u_stage6/u_ram.beat1``, net ``read_beat1[1668]``).
 
 The flow's final report lists slew over the kit's 320 ps limit on 142 pins.
 The worst, 1.3 ns, is the ``scan_mode`` buffer, whose net is held constant
-in ``func`` and was left out of repair.
+in ``func`` and was left out of repair. Sign-off also finds clock-pin slew
+over 60 ps at TT on 79 ``clk_fab`` registers: the builder's leaf
+``clkbuf_3_7_0_clk_fab`` drives 17 registers spread over 57 x 90 um, and
+repair put a wire buffer (``wire26869``) on another ``clk_fab`` tree net.
 
 The stages ran one at a time with the committed scripts and the environment
 of ``flow/marlin_iwb/top.mk``: placement, tree, detailed route, fill and
