@@ -971,8 +971,9 @@ level        sign-off so far
 iwb_port     SIGNOFF PASS in a whole run on its third routed database,
              with the MAC inputs counted from the clock edge (record
              ``port_mac_budget``).
-marlin_iwb   One whole run on the second pass (record
-             ``top_second_pass``). DRC, LVS, power, IR drop, equivalence,
+marlin_iwb   Two whole runs on the second pass (record
+             ``top_second_pass``), the second on the frozen RTL with its
+             figures recorded. DRC, LVS, power, IR drop, equivalence,
              crossings and the bench on its netlists pass. Slack fails
              (setup -10.2 ps at SS, hold -26.3 ps at FF in ``func`` and
              -49.4 ps at the ``rx{p}_pause`` outputs in ``shift``), as do

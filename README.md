@@ -19,11 +19,12 @@ on the east edge of the south leg. The routed partition is in
 `runs/iwb_port_routed.png`.
 
 **Status: not signed off.** The partition `iwb_port` gives SIGNOFF PASS.
-The top `marlin_iwb` is routed to GDS and has had a whole sign-off run, in
-which DRC, LVS, IR drop, power, equivalence and the bench on its netlists
-pass, but slack (setup -10.2 ps, hold -26.3 ps at FF, shift-mode output hold
--49.4 ps), slew, clock-pin slew and one routing spacing fail, so the block
-as a whole is not signed off. The RTL is frozen.
+The top `marlin_iwb` is routed to GDS and has had a whole sign-off run on
+the frozen RTL, with its figures recorded in `runs/signoff.csv`. DRC, LVS,
+IR drop, power, equivalence and the bench on its netlists pass, but slack
+(setup -10.2 ps, hold -26.3 ps at FF, shift-mode output hold -49.4 ps),
+slew, clock-pin slew and one routing spacing fail, so the block as a whole
+is not signed off. The RTL is frozen.
 
 ## Targets and results
 
@@ -43,7 +44,7 @@ model with a 10% derate and are estimates.
 | partition skew, clk_core / rx_clk | 80 ps | 16.5 / 28.9 ps at SS | runs/port_mac_budget.rst |
 | partition hold-buffer area | 8% | 2.82% | runs/port_mac_budget.rst |
 | partition static IR drop | 1% | 0.15% | partition sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, DRC and LVS among them; routing (1), slack, clocks and electrical fail | `signoff run signoff/marlin_iwb.toml` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, DRC and LVS among them; routing (1), slack, clocks and electrical fail, and levels failed on a stale partition run (passes after its rerun) | `signoff run signoff/marlin_iwb.toml --record`, runs/signoff.csv |
 | top setup at SS, routed | 0 ps | -10.2 ps, 5 endpoints | top sign-off |
 | top hold SS / TT / FF, func | 0 ps | -19.7 / -13.1 / -26.3 ps | top sign-off |
 | top hold, shift | 0 ps | -49.4 ps at FF, `rx6_pause` output | top sign-off |
@@ -96,6 +97,7 @@ Open, each standing in `signoff/pending` with its figure:
 - A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
 - The MAC inputs' budget differs between the levels. Sign-off at the top sees no register of a MAC clock (the partitions are macros), so it counts the MAC inputs from the clock edge at the port, and the partition now carries their hold delay (review table, T1). Flat timing counts the same 576 ps from the partitions' flops, about 260 ps later, and then the partition's hold delay (about 700 ps of HB cells at SS) misses setup by 195.3 ps on every MAC input. Both budgets hold only with a hold delay whose SS delay is at most about 3.2 times its FF delay, which the HB cells barely reach; a shorter `rx_clk` tree in the partition would widen that room.
 - In shift, flat timing finds the partitions' synchronizer first stages 356.5 ps short of hold, where one test clock reaches the partition's `rx_clk` tree about 300 ps before its `clk_core` tree through the top.
+- The top's recorded run failed its levels check, because the partition's passing run predated the rewrite of `iwb_bus.sv`, one of the partition bench's files. The partition was run again whole (SIGNOFF PASS, 27 checks) and the top's levels check then passed alone (`--only levels`); the top has not had another whole run since.
 - The partition's `rx_pause` output still counts from its mean clock arrival (review table, T3), and its sign-off bound on the MAC inputs is looser than the SDC (T4).
 
 ## Tools
