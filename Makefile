@@ -266,3 +266,133 @@ include flow/common/ci.mk
 .PHONY: signoff
 signoff:
 	$(MAKE) -k signoff-port views-port signoff-top own-checks
+
+# ============================================================================
+# Hand-off views and pin order
+# ============================================================================
+
+# Every view of both levels lands in build/handoff. The partition's LEF,
+# Liberty and SPEF are the views that the top's flow reads, each text view
+# with a first line naming this target. The rest are written from the final
+# databases in sessions of their own, since a timing model holds one corner
+# and the SDC's budget helper takes one mode a session.
+HANDOFF           := $(BUILD)/handoff
+HANDOFF_WORK      := $(BUILD)/handoff_work
+HANDOFF_THREADS   := 2
+HANDOFF_FLOW      := flow/common/handoff
+HANDOFF_SCRIPT    := $(HANDOFF_FLOW)/views.tcl $(HANDOFF_FLOW)/kit_libraries.tcl
+HANDOFF_READ      := $(HANDOFF_FLOW)/read_back.py $(HANDOFF_FLOW)/read_lef.tcl $(HANDOFF_FLOW)/read_timing.tcl \
+                     $(HANDOFF_FLOW)/read_gds.py
+HANDOFF_MODES     := func shift
+
+.PHONY: handoff handoff-port handoff-top handoff-update handoff-test pin-order
+
+handoff_session = mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs && \
+            $(1) HANDOFF_TARGET=handoff HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) NUM_CORES=$(HANDOFF_THREADS) \
+            openroad -no_init -threads $(HANDOFF_THREADS) -exit $(HANDOFF_FLOW)/views.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/$(2).log
+
+# Partition
+PORT_HANDOFF_ENV  := HANDOFF_DESIGN=iwb_port HANDOFF_DB=$(PORT)/6_final.odb HANDOFF_LIBRARIES=$(HANDOFF_FLOW)/kit_libraries.tcl \
+                     HANDOFF_CORNER=SS
+PORT_HANDOFF      := $(HANDOFF)/iwb_port.gds $(HANDOFF)/iwb_port.lef $(HANDOFF)/iwb_port.v \
+                     $(foreach corner,$(PORT_CORNERS),$(HANDOFF)/iwb_port_$(corner).lib $(HANDOFF)/iwb_port_$(corner).spef) \
+                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/iwb_port_$(mode).sdc)
+
+$(HANDOFF)/iwb_port.gds: $(PORT)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/iwb_port.lef: $(PORT)/views/iwb_port.lef
+	mkdir -p $(@D)
+	{ echo "# Written by make handoff from $< (flow/iwb_port/views.tcl)"; cat $<; } > $@
+
+$(HANDOFF)/iwb_port_%.lib: $(PORT)/views/iwb_port_%.lib
+	mkdir -p $(@D)
+	{ echo "/* Written by make handoff from $< (flow/iwb_port/views.tcl) */"; cat $<; } > $@
+
+$(HANDOFF)/iwb_port_%.spef: $(PORT)/views/iwb_port_%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/iwb_port.v $(HANDOFF_WORK)/iwb_port.ports &: $(PORT)/6_final.odb $(HANDOFF_SCRIPT)
+	$(call handoff_session,$(PORT_HANDOFF_ENV) HANDOFF_VIEWS="ports netlist",iwb_port_netlist)
+
+$(HANDOFF)/iwb_port_%.sdc: $(PORT)/6_final.odb constraints/iwb_port_%.sdc $(PORT)/views/iwb_port_SS.spef $(HANDOFF_SCRIPT)
+	$(call handoff_session,$(PORT_HANDOFF_ENV) HANDOFF_VIEWS=sdc HANDOFF_MODE=$* HANDOFF_SDC=constraints/iwb_port_$*.sdc \
+	  HANDOFF_SPEF=$(PORT)/views/iwb_port_SS.spef,iwb_port_$*)
+
+$(HANDOFF_WORK)/iwb_port.read: $(PORT_HANDOFF) $(HANDOFF_WORK)/iwb_port.ports $(HANDOFF_READ)
+	python3 $(HANDOFF_FLOW)/read_back.py iwb_port --dir $(HANDOFF) --work $(HANDOFF_WORK) \
+	  --threads $(HANDOFF_THREADS) 2>&1 | tee $@
+
+handoff-port: $(HANDOFF_WORK)/iwb_port.read
+
+# Top
+# The top's sessions each hold its whole database, so they run one at a
+# time, in the order below.
+TOP_HANDOFF_ENV   = $(TOP_ENV) HANDOFF_DESIGN=marlin_iwb HANDOFF_DB=$(TOP)/6_final.odb \
+                    HANDOFF_LIBRARIES=$(TOP_FLOW)/libraries.tcl HANDOFF_SDC=$(TOP_SDC)
+TOP_HANDOFF_INPUTS := $(TOP)/6_final.odb $(TOP_SDC) $(HANDOFF_SCRIPT) $(TOP_FLOW)/libraries.tcl $(SRAM_VIEWS) \
+                     $(PORT)/views/iwb_port.lef $(foreach corner,$(PORT_CORNERS),$(PORT)/views/iwb_port_$(corner).lib)
+TOP_HANDOFF       := $(HANDOFF)/marlin_iwb.gds $(HANDOFF)/marlin_iwb.lef $(HANDOFF)/marlin_iwb.v \
+                     $(foreach corner,$(PORT_CORNERS),$(HANDOFF)/marlin_iwb_$(corner).lib $(HANDOFF)/marlin_iwb_$(corner).spef) \
+                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/marlin_iwb_$(mode).sdc)
+
+$(HANDOFF)/marlin_iwb.gds: $(TOP)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/marlin_iwb_SS.lib $(HANDOFF)/marlin_iwb_SS.spef $(HANDOFF)/marlin_iwb.lef $(HANDOFF)/marlin_iwb.v \
+$(HANDOFF_WORK)/marlin_iwb.ports &: $(TOP_HANDOFF_INPUTS)
+	$(call handoff_session,$(TOP_HANDOFF_ENV) TOP_CORNERS=SS HANDOFF_CORNER=SS \
+	  HANDOFF_VIEWS="ports netlist lef spef liberty",marlin_iwb_SS)
+
+$(HANDOFF)/marlin_iwb_TT.lib $(HANDOFF)/marlin_iwb_TT.spef &: $(TOP_HANDOFF_INPUTS) | $(HANDOFF)/marlin_iwb_SS.lib
+	$(call handoff_session,$(TOP_HANDOFF_ENV) TOP_CORNERS=TT HANDOFF_CORNER=TT HANDOFF_VIEWS="spef liberty",marlin_iwb_TT)
+
+$(HANDOFF)/marlin_iwb_FF.lib $(HANDOFF)/marlin_iwb_FF.spef &: $(TOP_HANDOFF_INPUTS) | $(HANDOFF)/marlin_iwb_TT.lib
+	$(call handoff_session,$(TOP_HANDOFF_ENV) TOP_CORNERS=FF HANDOFF_CORNER=FF HANDOFF_VIEWS="spef liberty",marlin_iwb_FF)
+
+$(HANDOFF)/marlin_iwb_func.sdc: $(TOP_HANDOFF_INPUTS) $(HANDOFF)/marlin_iwb_SS.spef | $(HANDOFF)/marlin_iwb_FF.lib
+	$(call handoff_session,$(TOP_HANDOFF_ENV) TOP_CORNERS=SS HANDOFF_CORNER=SS HANDOFF_VIEWS=sdc HANDOFF_MODE=func \
+	  HANDOFF_SPEF=$(HANDOFF)/marlin_iwb_SS.spef,marlin_iwb_func)
+
+$(HANDOFF)/marlin_iwb_shift.sdc: $(TOP_HANDOFF_INPUTS) $(TOP_SHIFT_SDC) $(HANDOFF)/marlin_iwb_SS.spef | $(HANDOFF)/marlin_iwb_func.sdc
+	$(call handoff_session,$(TOP_HANDOFF_ENV) TOP_CORNERS=SS HANDOFF_CORNER=SS HANDOFF_VIEWS=sdc HANDOFF_MODE=shift \
+	  HANDOFF_SDC=$(TOP_SHIFT_SDC) HANDOFF_SPEF=$(HANDOFF)/marlin_iwb_SS.spef,marlin_iwb_shift)
+
+# The top links against the SRAM copies and the partition's hand-off models
+$(HANDOFF_WORK)/marlin_iwb.read: $(TOP_HANDOFF) $(HANDOFF_WORK)/marlin_iwb.ports $(HANDOFF_READ) $(HANDOFF_WORK)/iwb_port.read
+	python3 $(HANDOFF_FLOW)/read_back.py marlin_iwb --dir $(HANDOFF) --work $(HANDOFF_WORK) --threads $(HANDOFF_THREADS) \
+	  --link "$(SRAM_VIEWS) $(HANDOFF)/iwb_port_{corner}.lib" 2>&1 | tee $@
+
+handoff-top: $(HANDOFF_WORK)/marlin_iwb.read
+
+handoff: handoff-port handoff-top
+
+# Sign-off compares the committed views with these
+signoff-port: handoff-port
+
+signoff-top: handoff-top
+
+# Committed views
+# Text views under 1 MB are committed, so that review sees them change: the
+# partition's abstract, models and constraints and the top's abstract. The
+# top's models (2 MB each) and constraints (1 MB each) are only built.
+HANDOFF_COMMITTED := iwb_port.lef $(foreach corner,$(PORT_CORNERS),iwb_port_$(corner).lib) \
+                     $(foreach mode,$(HANDOFF_MODES),iwb_port_$(mode).sdc) marlin_iwb.lef
+
+handoff-update: handoff
+	mkdir -p handoff
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED)) handoff/
+
+# A truncated abstract must fail its read-back
+handoff-test: $(HANDOFF_WORK)/iwb_port.read
+	python3 tests/cases/handoff/truncated_lef.py
+
+# Pin order of both levels from the final layouts
+doc/pin_order.rst: scripts/pin_order.py $(PORT)/6_final.def $(TOP)/6_final.def \
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/iwb_port_$(mode).sdc $(HANDOFF)/marlin_iwb_$(mode).sdc)
+	python3 scripts/pin_order.py --out $@
+
+pin-order: doc/pin_order.rst

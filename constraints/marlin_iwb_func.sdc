@@ -43,7 +43,14 @@ set_case_analysis 0 [get_ports scan_en]
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set clock_ports [get_ports {clk_core clk_fab rx*_clk}]
+
+# Timing views are written without a driver on the clock ports, since
+# write_timing_model would add its delay to every arc of the view.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs -no_clocks]
+if {!([info exists ::writing_views] && $::writing_views)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R $clock_ports
+}
 set_load 4.0 [all_outputs]
 
 set_timing_derate -early 0.95

@@ -119,3 +119,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops and chains are inserted at placement, after synthesis"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The committed abstract, timing models and constraints equal what make
+# handoff writes from this layout
+[[rebuilt]]
+committed = "handoff/iwb_port.lef"
+built     = "build/handoff/iwb_port.lef"
+
+[[rebuilt]]
+committed = "handoff/iwb_port_*.lib"
+built     = "build/handoff/iwb_port_*.lib"
+
+[[rebuilt]]
+committed = "handoff/iwb_port_*.sdc"
+built     = "build/handoff/iwb_port_*.sdc"

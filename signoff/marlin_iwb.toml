@@ -135,3 +135,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are inserted at placement, after synthesis"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The committed abstract equals what make handoff writes from this layout.
+# The top's timing models and constraints, about 1 to 2 MB each, are built
+# only.
+[[rebuilt]]
+committed = "handoff/marlin_iwb.lef"
+built     = "build/handoff/marlin_iwb.lef"
