@@ -58,9 +58,11 @@ def session(level, mode, corner, port, top):
     if level == "iwb_port":
         env.update(CT_TOP="iwb_port", CT_NETLISTS=str(port[0]), CT_SPEFS=f"- {port[1].get(corner, '')}")
     else:
+        # The top's file first: read after a partition's, it would replace
+        # each port net's network and drop the wire inside the partition.
         env.update(CT_TOP="marlin_iwb", CT_NETLISTS=f"{port[0]} {top[0]}",
-                   CT_SPEFS=f"u_port* {port[1].get(corner, '')} - {top[1].get(corner, '')}")
-    if env["CT_SPEFS"].endswith(" "):
+                   CT_SPEFS=f"- {top[1].get(corner, '')} u_port* {port[1].get(corner, '')}")
+    if any(not spef for spef in env["CT_SPEFS"].split(" ")[1::2]):
         raise InputMissing(f"{level} has no parasitics at {corner}")
     log = WORK / f"{level}_{mode}_{corner}.log"
     text = run(["sta", "-no_init", "-threads", "1", "-exit", str(ROOT / "scripts/own/clock_tree.tcl")], log, TIMEOUT,

@@ -7,7 +7,7 @@ import os
 import re
 from pathlib import Path
 
-from own_common import (BUILD, OWN, ROOT, CheckError, InputMissing, cell_models, export_database,
+from own_common import (BUILD, CONSTRAINTS, OWN, ROOT, CheckError, InputMissing, cell_models, export_database,
                         latest_database, main, rel, run, signoff_views)
 from own_netlist import read_netlist
 
@@ -15,6 +15,9 @@ WORK = OWN / "scan_shift"
 WINDOW = 100
 TIMEOUT = 3600
 CLOCK_PORT = re.compile(r"^(clk_core|clk_fab|rx\d?_clk)$")
+NON_SCAN_FLOP = re.compile(r"^DFF")
+PARTITION = re.compile(r"^u_port\d$")
+FLAT_SHIFT_SDC = CONSTRAINTS / "marlin_iwb_flat_shift.sdc"
 
 
 # ============================================================================
@@ -46,6 +49,68 @@ def stitched_inventory(level):
         return None
     found = re.findall(r"^scan: chain\s+(\d+)\s+(\S+)\s+(\d+) flops", log.read_text(), re.M)
     return {int(index): int(count) for index, _, count in found} or None
+
+
+# Pins that the flat shift exceptions take out of hold timing
+def excepted_pins():
+    if not FLAT_SHIFT_SDC.exists():
+        raise InputMissing(f"{rel(FLAT_SHIFT_SDC)} is missing")
+    text = re.sub(r"#[^\n]*", "", FLAT_SHIFT_SDC.read_text())
+    patterns = []
+    for found in re.findall(r"get_pins\s+(?:\{([^}]*)\}|\"([^\"]*)\"|(\S+?)\])", text):
+        patterns += "".join(found).split()
+    if not patterns:
+        raise CheckError(f"{rel(FLAT_SHIFT_SDC)} names no pins, so there is nothing to prove")
+    return patterns
+
+
+# SDC pattern to regular expression, * and ? as wildcards
+def glob_pattern(pattern):
+    return re.compile("^" + re.escape(pattern.replace("\\/", "/")).replace("\\*", ".*").replace("\\?", ".") + "$")
+
+
+# ============================================================================
+# Forced unknowns
+# ============================================================================
+
+# Every non-scan flop's outputs, and the inputs that a flat shift exception
+# covers, held at X for the whole shift. A chain that still shifts exactly
+# shows that nothing these flops capture in shift reaches a chain.
+def unknown_sources(module, modules, patterns, inside=()):
+    outputs, inputs, matched = [], [], set()
+    for master, name, pins in module.instances:
+        path = list(inside) + [name]
+        if master in modules:
+            found = unknown_sources(modules[master], modules, patterns, path)
+            outputs += found[0]
+            inputs += found[1]
+            matched |= found[2]
+            continue
+        if NON_SCAN_FLOP.match(master):
+            outputs += [(path, pin) for pin in pins if pin in ("Q", "QN")]
+        full = "/".join(path)
+        for pattern in patterns:
+            instance, _, pin = pattern.rpartition("/")
+            if pin in pins and glob_pattern(instance).match(full):
+                inputs.append((path, pin))
+                matched.add(pattern)
+    return outputs, inputs, matched
+
+
+def forced_unknowns(level, module, modules, patterns, failures):
+    outputs, inputs, matched = unknown_sources(module, modules, patterns)
+    for pattern in patterns:
+        if pattern not in matched:
+            failures.append(f"{level}: excepted pins {pattern} match no cell, so their exception is not proven")
+    print(f"note: {level} shifts with X forced on {len(outputs)} non-scan flop outputs "
+          f"and {len(inputs)} excepted inputs")
+    targets = [hierarchical(path, pin) for path, pin in outputs + inputs]
+    return targets, f"X on {len(outputs)} non-scan flop outputs and {len(inputs)} excepted inputs"
+
+
+def hierarchical(path, pin):
+    names = [name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} " for name in path]
+    return "dut." + ".".join(names) + f".{pin}"
 
 
 # ============================================================================
@@ -166,7 +231,7 @@ def trace_chains(module, chains_inside):
 # ============================================================================
 
 # Pseudo-random pattern through every chain
-def testbench(module, chains, path):
+def testbench(module, chains, path, forced):
     count = len(chains)
     longest = max(chain["length"] for chain in chains.values())
     cycles = longest + WINDOW + 1
@@ -195,6 +260,8 @@ def testbench(module, chains, path):
     lines.append("  );")
     lines.append("")
     lines.append("  initial begin")
+    for target in forced:
+        lines.append(f"    force {target} = 1'bx;")
     for index, chain in sorted(chains.items()):
         lines.append(f"    length[{index}] = {chain['length']}; invert[{index}] = {chain['inversions'] % 2};"
                      f" pattern[{index}] = 32'h{(0x9E3779B9 * (index + 1)) & 0xFFFFFFFF | 1:08x};")
@@ -224,11 +291,11 @@ def testbench(module, chains, path):
     path.write_text("\n".join(lines) + "\n")
 
 
-def simulate(level, top_module, netlists, chains):
+def simulate(level, top_module, netlists, chains, forced):
     folder = WORK / level
     folder.mkdir(parents=True, exist_ok=True)
     bench = folder / "scan_shift_tb.v"
-    testbench(top_module, chains, bench)
+    testbench(top_module, chains, bench, forced)
     sources = [str(bench)] + [str(path) for path in netlists] + [str(cell_models())]
     sources += [str(path) for path in sorted((ROOT / "models").glob("fakeram7_*.sv"))]
     run(["iverilog", "-g2012", "-o", str(folder / "sim.vvp"), "-s", "scan_shift_tb"] + sources,
@@ -264,6 +331,11 @@ def body():
     failures += [f"input missing: {note}" for note in notes]
     runs = []
 
+    # Exceptions to prove, those inside a partition also on its own
+    patterns = excepted_pins()
+    inner = [pattern.split("/", 1)[1] for pattern in patterns
+             if "/" in pattern and glob_pattern(pattern.split("/", 1)[0]).match("u_port0")]
+
     # Partition
     port_modules = read_netlist(port_path)
     if "iwb_port" not in port_modules:
@@ -278,9 +350,10 @@ def body():
                 failures.append(f"iwb_port chain {index}: stitching reported {count} flops, netlist has {traced}")
     else:
         print("note: iwb_port has no chain list from the stitching step, lengths are traced from the netlist only")
-    port_results = simulate("iwb_port", port, [port_path], port_chains)
+    port_forced = forced_unknowns("iwb_port", port, port_modules, inner, failures)
+    port_results = simulate("iwb_port", port, [port_path], port_chains, port_forced[0])
     judge("iwb_port", port_chains, port_results, failures)
-    runs.append(("iwb_port", port_chains, port_results))
+    runs.append(("iwb_port", port_chains, port_results, port_forced[1]))
 
     # Top, through the partitions
     if top_path:
@@ -289,13 +362,14 @@ def body():
             raise CheckError(f"{rel(top_path)} has no module marlin_iwb")
         top = top_modules["marlin_iwb"]
         top_chains = trace_chains(top, {"iwb_port": port_chains})
-        top_results = simulate("marlin_iwb", top, [top_path, port_path], top_chains)
+        top_forced = forced_unknowns("marlin_iwb", top, dict(top_modules, iwb_port=port), patterns, failures)
+        top_results = simulate("marlin_iwb", top, [top_path, port_path], top_chains, top_forced[0])
         judge("marlin_iwb", top_chains, top_results, failures)
-        runs.append(("marlin_iwb", top_chains, top_results))
+        runs.append(("marlin_iwb", top_chains, top_results, top_forced[1]))
 
     print(f"{'level':11} {'chain':>5} {'flops':>6} {'latches':>7} {'inverts':>7}  result")
     counts = []
-    for level, chains, results in runs:
+    for level, chains, results, forced in runs:
         good = 0
         for index, chain in sorted(chains.items()):
             checked, wrong, unknown = results.get(index, (0, 0, 0))
@@ -305,7 +379,7 @@ def body():
             print(f"{level:11} {index:5d} {chain['length']:6d} {chain['latches']:7d} {chain['inversions'] % 2:7d}  "
                   f"{state}")
         longest = max(chain["length"] for chain in chains.values())
-        counts.append(f"{level} {good}/{len(chains)} chains shift, longest {longest} flops")
+        counts.append(f"{level} {good}/{len(chains)} chains shift, longest {longest} flops, {forced}")
     return failures, ", ".join(counts)
 
 
