@@ -245,15 +245,6 @@ clean-port:
 TOP               := $(BUILD)/marlin_iwb
 TOP_CONFIG        := $(abspath flow/marlin_iwb/config.mk)
 
-$(TOP)/1_synth.v: $(wildcard rtl/*/*.sv) $(wildcard constraints/*.sdc) $(TOP_CONFIG) flow/synth/asap7.mk
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) clean_synth
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) synth
-	mkdir -p $(TOP)
-	cp $(SYNTH_WORK)/reports/asap7/marlin_iwb/base/synth_stat.txt $(TOP)/1_synth_stat.txt
-	cp $(SYNTH_WORK)/results/asap7/marlin_iwb/base/1_2_yosys.v $@
-
-synth-top: $(TOP)/1_synth.v
-
 include flow/marlin_iwb/top.mk
 include flow/common/own_checks.mk
 include flow/common/ci.mk

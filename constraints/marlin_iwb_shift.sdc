@@ -8,12 +8,22 @@ source /opt/signoff/sdc.tcl
 # Test clock
 # ----------------------------------------------------------------------------
 
-# The tester drives one 100 MHz clock into every clock port while shifting,
-# so all ten ports carry the same clock.
-create_clock -name clk_test -period 10000 [get_ports {clk_core clk_fab rx*_clk}]
+# The tester drives one 100 MHz clock into every clock port while shifting.
+# Each MAC clock port carries it under a name of its own, so that the port's
+# pause and data count from that clock, as in func. No top register takes a
+# MAC clock, so those ports count from the pin. Under one clock they counted
+# from the core tree's mean, about 200 ps after the partition's own rx_clk
+# flops at FF, and rx_pause then needed more hold delay than its functional
+# budget leaves. The clocks share one edge and are timed against each other
+# as one clock.
+create_clock -name clk_test -period 10000 [get_ports {clk_core clk_fab}]
+set mac_ports {0 1 2 3 4 5 6 7}
+foreach p $mac_ports {
+    create_clock -name rx${p}_test -period 10000 [get_ports rx${p}_clk]
+}
 
-set_clock_uncertainty -setup 300 [get_clocks clk_test]
-set_clock_uncertainty -hold   10 [get_clocks clk_test]
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold   10 [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -52,12 +62,26 @@ foreach sram {fakeram7_64x256 fakeram7_64x28} {
 # Ports, 30% of the test period
 # ----------------------------------------------------------------------------
 
+foreach p $mac_ports {
+    set outside [at_mean_arrival rx${p}_test]
+    set inputs  [get_ports "rx${p}_valid rx${p}_sop rx${p}_eop rx${p}_err rx${p}_empty* rx${p}_data*"]
+
+    set_input_delay  {*}$outside -max 3000 $inputs
+    set_input_delay  {*}$outside -min    0 $inputs
+    set_output_delay {*}$outside -max 3000 [get_ports rx${p}_pause]
+    set_output_delay {*}$outside -min    0 [get_ports rx${p}_pause]
+}
+
 set outside [at_mean_arrival clk_test]
-set inputs  [get_ports {rx*_valid rx*_sop rx*_eop rx*_err rx*_empty* rx*_data*
-                        fp*_valid fp*_row* fp_phase
+set inputs  [get_ports {fp*_valid fp*_row* fp_phase
                         ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst*
                         ahb_hprot* ahb_hmastlock ahb_hwdata* ahb_hready scan_in*}]
-set outputs [all_outputs]
+set outputs {}
+foreach port [all_outputs] {
+    if {![string match rx*_pause [get_full_name $port]]} {
+        lappend outputs $port
+    }
+}
 
 set_input_delay  {*}$outside -max 3000 $inputs
 set_input_delay  {*}$outside -min    0 $inputs

@@ -7,11 +7,12 @@ design  = "design.json"
 
 [vars]
 port_build = "build/iwb_port"
+top_build  = "build/marlin_iwb"
 
 [files]
-synth = "build/marlin_iwb/1_synth.v"
-odb   = "build/marlin_iwb/6_final.odb"
-gds   = "build/marlin_iwb/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb   = "$top_build/6_final.odb"
+gds   = "$top_build/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

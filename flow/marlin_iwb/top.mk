@@ -7,12 +7,9 @@ TOP_SDC           := constraints/marlin_iwb_func.sdc
 TOP_SHIFT_SDC     := constraints/marlin_iwb_shift.sdc
 TOP_THREADS       := 8
 SRAM_VIEWS        := build/views/fakeram7_64x256.lib build/views/fakeram7_64x28.lib
-TOP_PORT_VIEWS    := $(PORT)/views/iwb_port.lef $(PORT)/views/iwb_port_SS.lib
 TOP_SCRIPTS       := $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/outline.tcl
-TOP_TIMED         := $(TOP_SCRIPTS) $(TOP_FLOW)/figures.tcl $(TOP_SDC) \
-                     $(foreach corner,TT FF,$(PORT)/views/iwb_port_$(corner).lib)
 
-.PHONY: floorplan-top place-top cts-top route-top final-top gds-top image-top signoff-top report-top congestion-top clean-top
+.PHONY: floorplan-top place-top cts-top eco-top route-top final-top gds-top image-top signoff-top report-top congestion-top clean-top
 
 # Stage sessions
 # The partition enters as its abstract and slow-corner model, the SRAMs as
@@ -39,56 +36,115 @@ top_image = mkdir -p $(TOP)/logs $(TOP)/reports && \
 $(SRAM_VIEWS) &: scripts/sram_views.tcl
 	tclsh scripts/sram_views.tcl build/views
 
-$(TOP)/1_synth.v: $(SRAM_VIEWS) $(TOP_PORT_VIEWS)
+# Content stamps
+# As for the partition, a stage reruns when the content of its inputs
+# changes, not their dates. The partition's views and the SRAM views are
+# build results: they are built first (order-only) and enter each stamp by
+# their content, so that views written again unchanged rebuild nothing.
+top_stamp         = $(TOP)/stamps/$(1).sha
+TOP_VIEW_FILES    := $(SRAM_VIEWS) $(PORT)/views/iwb_port.lef \
+                     $(foreach corner,SS TT FF,$(PORT)/views/iwb_port_$(corner).lib)
+TOP_COMMON        := $(TOP_SCRIPTS) $(TOP_FLOW)/figures.tcl flow/common/scan.tcl $(TOP_VIEW_FILES)
+
+top_inputs_synth        := $(sort $(wildcard rtl/lib/*.sv) $(wildcard rtl/top/*.sv)) $(TOP_SDC) \
+                           $(TOP_CONFIG) flow/synth/asap7.mk $(TOP_VIEW_FILES)
+top_inputs_floorplan    := $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)
+top_inputs_macros       := $(TOP_FLOW)/macros.tcl $(TOP_COMMON)
+top_inputs_pdn          := $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)
+top_inputs_global_place := $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan.tcl $(TOP_COMMON) $(TOP_SDC)
+top_inputs_detail_place := $(TOP_FLOW)/detail_place.tcl $(TOP_COMMON)
+top_inputs_cts          := $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_COMMON) $(TOP_SDC)
+top_inputs_repair       := $(TOP_FLOW)/repair.tcl $(TOP_COMMON) $(TOP_SDC)
+top_inputs_shift_hold   := $(TOP_FLOW)/shift_hold.tcl $(TOP_COMMON) $(TOP_SHIFT_SDC)
+top_inputs_global_route := $(TOP_FLOW)/global_route.tcl $(TOP_COMMON) $(TOP_SDC)
+top_inputs_detail_route := $(TOP_FLOW)/detail_route.tcl $(TOP_COMMON)
+top_inputs_eco          := $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_COMMON) $(TOP_SDC)
+top_inputs_eco_shift    := $(TOP_FLOW)/eco_shift.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_COMMON) $(TOP_SHIFT_SDC)
+top_inputs_eco_route    := $(TOP_FLOW)/eco_route.tcl $(TOP_COMMON)
+top_inputs_fill         := $(TOP_FLOW)/fill.tcl $(TOP_COMMON)
+top_inputs_final        := $(TOP_FLOW)/final.tcl $(TOP_COMMON) $(TOP_SDC)
+
+$(TOP)/stamps/%.sha: FORCE | $(TOP_VIEW_FILES)
+	@mkdir -p $(@D)
+	@sha256sum $(top_inputs_$*) > $@.new
+	@if [ ! -e $@ ]; then mv $@.new $@; touch -d @0 $@; \
+	 elif cmp -s $@.new $@; then rm $@.new; \
+	 else mv $@.new $@; echo "stamp: inputs of top $* changed"; fi
+
+# Synthesis
+$(TOP)/1_synth.v: $(call top_stamp,synth)
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) clean_synth
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) synth
+	mkdir -p $(TOP)
+	cp $(SYNTH_WORK)/reports/asap7/marlin_iwb/base/synth_stat.txt $(TOP)/1_synth_stat.txt
+	cp $(SYNTH_WORK)/results/asap7/marlin_iwb/base/1_2_yosys.v $@
+
+synth-top: $(TOP)/1_synth.v
 
 # Floorplan, slots and grid
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(TOP_PORT_VIEWS) $(TOP_FLOW)/floorplan.tcl $(TOP_SCRIPTS)
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(call top_stamp,floorplan)
 	$(call top_stage,floorplan)
 
-$(TOP)/2_2_macros.odb: $(TOP)/2_1_floorplan.odb $(TOP_FLOW)/macros.tcl
+$(TOP)/2_2_macros.odb: $(TOP)/2_1_floorplan.odb $(call top_stamp,macros)
 	$(call top_stage,macros)
 
-$(TOP)/2_3_pdn.odb: $(TOP)/2_2_macros.odb $(TOP_FLOW)/pdn.tcl
+$(TOP)/2_3_pdn.odb: $(TOP)/2_2_macros.odb $(call top_stamp,pdn)
 	$(call top_stage,pdn)
 
 floorplan-top: $(TOP)/2_3_pdn.odb
 
 # Placement
-$(TOP)/3_1_place_gp.odb: $(TOP)/2_3_pdn.odb $(TOP_SDC) $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan.tcl flow/common/scan.tcl
+$(TOP)/3_1_place_gp.odb: $(TOP)/2_3_pdn.odb $(call top_stamp,global_place)
 	$(call top_stage,global_place)
 
-$(TOP)/3_2_place_dp.odb: $(TOP)/3_1_place_gp.odb $(TOP_FLOW)/detail_place.tcl
+$(TOP)/3_2_place_dp.odb: $(TOP)/3_1_place_gp.odb $(call top_stamp,detail_place)
 	$(call top_stage,detail_place)
 
 place-top: $(TOP)/3_2_place_dp.odb
 
 # Clock trees and repair
-$(TOP)/4_cts.odb: $(TOP)/3_2_place_dp.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+$(TOP)/4_cts.odb: $(TOP)/3_2_place_dp.odb $(call top_stamp,cts)
 	$(call top_stage,cts)
 
-$(TOP)/4_repair.odb: $(TOP)/4_cts.odb $(TOP_FLOW)/repair.tcl $(TOP_TIMED)
+$(TOP)/4_repair.odb: $(TOP)/4_cts.odb $(call top_stamp,repair)
 	$(call top_corner_stage,repair)
 
 # Hold in scan shift, on copies of the sequential views
-$(TOP)/4_shift_hold.odb: $(TOP)/4_repair.odb $(TOP_FLOW)/shift_hold.tcl $(TOP_TIMED) $(TOP_SHIFT_SDC)
+$(TOP)/4_shift_hold.odb: $(TOP)/4_repair.odb $(call top_stamp,shift_hold)
 	$(call top_corner_stage,shift_hold)
 
 cts-top: $(TOP)/4_shift_hold.odb
 
-# Routing and fill
-$(TOP)/5_global_route.odb: $(TOP)/4_shift_hold.odb $(TOP_FLOW)/global_route.tcl $(TOP_TIMED)
+# Routing
+$(TOP)/5_global_route.odb: $(TOP)/4_shift_hold.odb $(call top_stamp,global_route)
 	$(call top_corner_stage,global_route)
 
-$(TOP)/5_route.odb: $(TOP)/5_global_route.odb $(TOP_FLOW)/detail_route.tcl
+$(TOP)/5_route.odb: $(TOP)/5_global_route.odb $(call top_stamp,detail_route)
 	$(call top_stage,detail_route)
 
-$(TOP)/5_fill.odb: $(TOP)/5_route.odb $(TOP_FLOW)/fill.tcl
+# ECO on the routed database
+# Slew, setup and hold that still miss on the extracted wires are repaired
+# in the functional mode, then hold in scan shift. The incremental global
+# route gives the changed nets new guides, and the detailed route runs once.
+$(TOP)/5_eco_func.odb: $(TOP)/5_route.odb $(call top_stamp,eco)
+	$(call top_corner_stage,eco)
+
+$(TOP)/5_eco_shift.odb: $(TOP)/5_eco_func.odb $(call top_stamp,eco_shift)
+	$(call top_corner_stage,eco_shift)
+
+$(TOP)/5_eco.odb: $(TOP)/5_eco_shift.odb $(call top_stamp,eco_route)
+	$(call top_stage,eco_route)
+
+eco-top: $(TOP)/5_eco.odb
+
+# Fill
+$(TOP)/5_fill.odb: $(TOP)/5_eco.odb $(call top_stamp,fill)
 	$(call top_stage,fill)
 
 route-top: $(TOP)/5_fill.odb
 
 # Final database, DEF, netlist and extracted figures
-$(TOP)/6_final.odb: $(TOP)/5_fill.odb $(TOP_FLOW)/final.tcl $(TOP_TIMED)
+$(TOP)/6_final.odb: $(TOP)/5_fill.odb $(call top_stamp,final)
 	$(call top_corner_stage,final)
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb ;
