@@ -213,7 +213,7 @@ views-port: $(PORT_VIEWS) $(PORT)/6_final.gds
 
 # Sign-off of the partition, in the background of other work
 signoff-port: $(PORT)/6_final.odb $(PORT)/6_final.gds
-	signoff run signoff/iwb_port.toml -j $(NUM_CORES) --out $(BUILD)/signoff/iwb_port
+	signoff run signoff/iwb_port.toml -j $(NUM_CORES) --record --out $(BUILD)/signoff/iwb_port
 
 # Continuous integration
 # The flow runs on to legal placement, where keep-outs and the grid's reach

@@ -164,9 +164,11 @@ in its section 2.1. Port p signals that it accepts beats again by lowering
 ``rx{p}_pause``.
 
 In functional use ``scan_mode`` and ``scan_en`` are tied to 0. In ``shift``
-both are 1 and every clock port carries the same 100 MHz test clock, which
-the ``shift`` constraints declare once, as ``clk_test``, on all ten clock
-ports. The block has 132 chains on ``scan_in[131:0]`` and ``scan_out[131:0]``.
+both are 1 and every clock port carries the same 100 MHz test clock. The
+``shift`` constraints declare it as ``clk_test`` on ``clk_core`` and
+``clk_fab`` and as ``rx{p}_test`` on each MAC clock port, all with one
+waveform, so that each MAC port's inputs and ``rx{p}_pause`` count from
+their own clock port, as in ``func``. The block has 132 chains on ``scan_in[131:0]`` and ``scan_out[131:0]``.
 Chains 16p to 16p + 8 are port p's ``rx{p}_clk`` chains, chains 16p + 9 to
 16p + 15 its ``clk_core`` chains, which continue through the top's ``clk_core``
 flops, and chains 128 to 131 hold the ``clk_fab`` flops. No chain holds more

@@ -87,7 +87,8 @@ line.
 The block has ten clocks in ``func`` mode, listed in the following table. In
 the ``func`` constraints each clock has the name of its port, and ``clk_fab``
 is declared as a clock generated from ``clk_core`` divided by 4. The ``shift``
-constraints instead define one test clock on every clock port (section 2.2).
+constraints instead define one test clock waveform on every clock port
+(section 2.2).
 The setup uncertainty is 3% of the period, and the hold uncertainty is 10 ps
 for every clock.
 
@@ -120,14 +121,21 @@ The block is timed in two modes, given in the following table.
 mode        ``scan_mode``  ``scan_en``  clocks and timed paths
 ==========  =============  ===========  ====================================
 ``func``    0              0            as in section 2.1, all paths
-``shift``   1              1            one 10 ns test clock,
-                                        ``clk_test``, on every clock port,
-                                        shift paths only
+``shift``   1              1            one 10 ns test clock on
+                                        every clock port, shift paths
+                                        only
 ==========  =============  ===========  ====================================
 
-The tester drives the same clock into every clock port while the chains shift,
-so the ``shift`` constraints of both levels declare ``clk_test`` on all of
-them (ten ports at the top, ``clk_core`` and ``rx_clk`` in a partition). In
+The tester drives the same clock into every clock port while the chains shift.
+The partition's ``shift`` constraints declare it once, as ``clk_test``, on
+``clk_core`` and ``rx_clk``. The top's declare ``clk_test`` on ``clk_core``
+and ``clk_fab`` and one clock of the same waveform on each MAC clock port
+(``rx{p}_test``), so that a MAC port's inputs and ``rx{p}_pause`` count from
+that port's own clock, as in ``func``. No top register takes a MAC clock, so
+under one clock these ports counted from the ``clk_core`` tree's mean, about
+200 ps after the partitions' ``rx_clk`` flops at FF, and ``rx{p}_pause``
+needed more hold delay than its ``func`` budget leaves (record ``top_eco``).
+The clocks share one edge and are timed against each other as one clock. In
 ``shift`` the reset synchronizers are bypassed (``iwb_reset_sync`` holds its
 output inactive while ``scan_mode`` is 1), so no reset acts while the chains
 shift.

@@ -36,4 +36,5 @@ iwb_port           MAC budget, final    +14.2      0        +4.3       0        
 marlin_iwb         second pass, repair  0.0        0        +4.6                        5,167        top_second_pass.rst
 marlin_iwb         second pass, GR      -67.5      -562     -38.6      0                5,252        top_second_pass.rst
 marlin_iwb         second pass, final   -10.2      -23      -26.3      0         1      5,252        top_second_pass.rst
+iwb_port           shallow rx tree      +55.0      0        -14.7      0         0                   port_rx_tree.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================

@@ -181,7 +181,7 @@ image-top: runs/marlin_iwb_routed.png
 
 # Sign-off of the top, in the background of other work
 signoff-top: $(TOP)/6_final.odb $(TOP)/6_final.gds
-	signoff run signoff/marlin_iwb.toml -j $(TOP_THREADS) --out $(BUILD)/signoff/marlin_iwb
+	signoff run signoff/marlin_iwb.toml -j $(TOP_THREADS) --record --out $(BUILD)/signoff/marlin_iwb
 
 # Placed timing, pictures and congestion
 $(TOP)/reports/place_timing.rpt: $(TOP)/3_2_place_dp.odb $(TOP_FLOW)/report_place.tcl
