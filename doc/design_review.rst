@@ -190,3 +190,57 @@ T5     Flat timing counts the MAC      high      None yet. Both hold only with  
        700 ps of HB cells at SS)
        misses setup there.
 =====  ==============================  ========  ==============================  ==============================
+
+4 Closure classes
+=================
+
+After the second pass the remaining misses were sorted into classes, each
+worked at its cause. The classes, the work done and the runs that cover them
+are given in the following table. The top's figures are from the closing
+build of record ``top_eco`` and its sign-off run.
+
+=====  ==============================  ========  ==============================  ==============================
+ref    failing case                    severity  fix                             covered by
+=====  ==============================  ========  ==============================  ==============================
+C1     The MAC inputs meet the top's   high      Two attempts. The edge-based    port_mac_budget and
+       sign-off from the clock edge              budget (port_mac_budget) and a  port_rx_tree. Open: flat setup
+       at the port, but flat timing              shallow hand-built ``rx_clk``   -211.3 ps on the layout in
+       counts the same 576 ps from               tree (port_rx_tree), which met  use, and edge hold -13.7 ps at
+       the partitions' mean arrival              the mean-based reading (+0.7    FF on the shallow tree.
+       and misses setup by 211.3 ps.             ps) but lost edge hold at FF
+                                                 once its sparse leaves were
+                                                 routed on M2 and M3.
+C2     The routed ``clk_core`` tree    high      ECO stage moves ``clk_fab``     top_eco. Open: skew and
+       spreads past 100 ps through               leaves beside their registers   insertion through the
+       the hierarchy and past 595 ps             and centres gated trees and     hierarchy, see record.
+       of insertion.                             SRAM feeds on the routed
+                                                 layout.
+C3     Timing was repaired on          high      ECO stage on the routed         top_eco, whose attempts and
+       estimated wires only, and a               database, in two rounds, with   failures are recorded there.
+       full global route again gave              every signal wire routed again
+       569,000 router violations.                from the kept guides.
+C4     Hold misses at FF on SRAM       high      Hold repaired on extracted      top_eco, shift hold in the
+       inputs and bus hops, shift                wires. Each MAC clock port      top's sign-off run.
+       output hold at                            gets its own test clock in
+       ``rx{p}_pause``, and flat                 ``shift``, so pause needs no
+       shift hold at the partitions'             hold delay against the core
+       synchronizer first stages.                tree. The first stages' hold
+                                                 is cut in flat shift only,
+                                                 with the scan shift proof.
+C5     Setup at the top's bus 1        medium    Sizing on extracted wires in    top_eco. Placement from the
+       select copies across the                  the ECO. Placement bounds from  data flow is not done.
+       band.                                     the data flow are not yet
+                                                 built.
+C6     Slew on ``scan_mode`` and       medium    ``scan_mode`` released for      Top sign-off run. Open: slew on
+       long nets, an M2 spacing at               slew repair in the ECO. The     a write-bus port net and a
+       an SRAM pin, and partition                spacing and pin plan are not    missing port buffer on
+       pins moved off straps only                yet fixed at their cause.       ``scan_in[131]``, see
+       after the floorplan.                                                      ``signoff/pending``.
+C7     Flat timing left 49 drivers     medium    The top's SPEF is read before   own_flat_shift. Flat timing
+       unannotated and dropped the               each partition's, and unloaded  now annotates every driver.
+       wire inside partition pins.               nets count as exact zeros.
+C8     No single clean run gave        high      The partition was rebuilt from  runs/signoff.csv and the
+       every level's figures.                    an empty build folder (SIGNOFF  README. The top is not signed
+                                                 PASS, equal figures) and the    off.
+                                                 top to GDS with the ECO stage.
+=====  ==============================  ========  ==============================  ==============================

@@ -37,4 +37,9 @@ marlin_iwb         second pass, repair  0.0        0        +4.6                
 marlin_iwb         second pass, GR      -67.5      -562     -38.6      0                5,252        top_second_pass.rst
 marlin_iwb         second pass, final   -10.2      -23      -26.3      0         1      5,252        top_second_pass.rst
 iwb_port           shallow rx tree      +55.0      0        -14.7      0         0                   port_rx_tree.rst
+iwb_port           clean rebuild        +14.2      0        +4.3       0         0      2,889        top_eco.rst
+marlin_iwb         closing, global rt   -60.2      -1,026   -54.8      0                5,352        top_eco.rst
+marlin_iwb         closing, routed      -50.7      -394     -75.7      0         0      5,352        top_eco.rst
+marlin_iwb         ECO round 1, final   -59.9      -777     -14.7      0         1      5,442        top_eco.rst
+marlin_iwb         ECO round 2, final   0.0        0        +6.2       0         0      5,453        top_eco.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================

@@ -86,3 +86,101 @@ Each attempt below was stopped or changed on what its log showed.
 6. Second ECO, with the gated trees and SRAM feeds centred. Its own view
    held hold at +10.6, +10.0 and +5.0 ps with 6.67% of hold buffers. The
    detailed route did not finish, because the session that ran it ended.
+
+Closing build
+=============
+
+The partition was rebuilt from an empty build folder and gave SIGNOFF PASS
+with every recorded figure equal to the committed ones. The top was then
+built from synthesis to GDS with ``make gds-top`` on commit ``5143120``,
+so this layout comes from the synthesized netlist of the frozen RTL and
+the flow with eight threads at every stage. Its tree stage already put the
+``clk_core`` registers between 489.5 and 628.0 ps at SS, against 486.3 to
+596.2 ps in the second pass, so the routed tree starts about 35 ps later.
+
+Round 1 (the clock edits) moved seven clock leaves, five of them wire
+buffers that the global-route repair had put on ``clk_fab`` leaf nets::
+
+    clock leaf wire26550 (net26550, 23 sinks, 193.7 ps at SS) moved 80.0 um
+    [INFO FLW-0075] u_bus1.u_gate_bus.gate: registers -61.0 ps against the ungated mean 589.3 ps.
+    [INFO FLW-0077] clock_feed_stage1_2: SRAM pins 23.4 ps before the SRAMs' mean, 1 stages.
+
+After its full reroute the ``clk_fab`` registers arrived 36 ps later than
+the ECO had estimated (mean 522.4 ps on placement estimates of the moved
+nets, 557.9 ps extracted). The hold buffers that the ECO had put on
+``clk_fab`` to ``clk_core`` paths then broke setup by 59.9 ps at SS, from
+``u_ahb.clear_index[3]`` to ``u_counters.counts[6][116]`` through three
+HB4 cells (164, 176 and 83 ps).
+
+Round 2 starts from round 1's routed database, edits no clock and so reads
+every clock net from its extraction. Before repair it removes, on each
+failing setup path, the slowest HB cell whose output keeps its delay plus
+10 ps of hold slack. repair_timing's own buffer removal had stopped there::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The removal took one buffer (hold26817), sizing closed setup, and hold
+repair added 19 HB cells. The full reroute ended with no violation, and the
+M2 spacing of round 1 (``net18303`` against a cell obstruction at 231.1,
+249.8 um) was gone.
+
+The flow's figures at each step are given in the following table, setup
+at SS and hold at SS, TT and FF in ``func``, with the skew through the
+hierarchy at SS (SRAM pins, partition flops and lockup latches counted).
+
+==========================  =========  ===========================  =========  ============
+step                        setup WNS  hold WNS SS / TT / FF        skew       hold buffers
+==========================  =========  ===========================  =========  ============
+repair, estimates           -18.4 ps   +12.3 / +12.2 / +4.8 ps      134.4 ps   5.94%
+global route, repaired      -60.2 ps   -33.6 / -20.4 / -54.8 ps     165.8 ps   5.88%
+detailed route, extracted   -50.7 ps   -75.7 / -47.4 / -30.0 ps     178.1 ps   5.88%
+round 1, ECO view           0.0 ps     +12.4 / +13.1 / +10.0 ps     164.9 ps   6.77%
+round 1, rerouted           -59.9 ps   -13.3 / -5.7 / -14.7 ps      166.7 ps   6.78%
+round 2, ECO view           0.0 ps     +11.0 / +17.1 / +10.0 ps     166.7 ps   6.88%
+round 2, final extracted    0.0 ps     +8.0 / +13.9 / +6.2 ps       168.0 ps   6.89%
+==========================  =========  ===========================  =========  ============
+
+A setup WNS of 0.0 ps is a lockup latch that borrows time, and no
+flip-flop misses (setup TNS 0.0 ps). Shift hold after round 2's shift
+repair read +11.2, +17.3 and +10.0 ps.
+
+Sign-off of round 1
+-------------------
+
+``signoff run signoff/marlin_iwb.toml --record`` on round 1's GDS gave::
+
+    SIGNOFF FAIL marlin_iwb (not signed off): 26 passed; failed: electrical; open: routing, slack, clocks
+
+DRC, LVS, IR drop, power, equivalence, the bench on the netlists,
+crossings, levels and the goals passed. The shift output hold at
+``rx{p}_pause`` no longer appears. What failed is given in the following
+table.
+
+==========================  ====================================================
+check                       miss
+==========================  ====================================================
+setup, func, SS             -59.9 ps, 54 endpoints (the HB chain above)
+hold, func, SS / TT / FF    -13.3 / -5.7 / -14.7 ps, bus 1's bus registers
+output hold, shift, FF      -28.1 ps, ``u_port7/scan_out[5]`` to
+                            ``scan_out[117]`` (13 ports)
+clock-pin slew, TT          245.6 ps at ``scan_lockup_124/CLK`` (2 pins),
+                            behind the wire buffer ``wire26526`` that the
+                            global-route repair put on a ``clk_core`` net
+slew, SS                    48 pins over 320 ps, worst 715.1 ps at
+                            ``_28953_/Y``, a BUFx2 at (230.2, 451.7) um that
+                            drives ``wb0_hdr[27]`` at the east edge 450 um away
+port buffers                ``scan_in[131]`` meets its first flop with no
+                            buffer, since the top's own chains are stitched
+                            to the scan inputs after ``buffer_ports``
+M2 spacing                  1, ``net18303`` (gone after round 2)
+==========================  ====================================================
+
+Not done
+========
+
+The clock tree's spread and insertion come from the tree stage, which the
+ECO cannot move by whole branches, and the wire buffers on clock nets, the
+missing port buffer and the long write-bus port net come from stages before
+routing. Each is fixed where it arises only in the next top build. Round 1
+ran before the ECO scripts took their round parameters, with the same
+commands, and was not run again.

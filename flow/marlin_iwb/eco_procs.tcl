@@ -83,6 +83,75 @@ proc eco_parasitics { spef corners } {
 }
 
 # ----------------------------------------------------------------------------
+# Hold buffers that setup paths no longer afford
+# ----------------------------------------------------------------------------
+
+# On each failing setup path at SS, the slowest HB cell goes when the hold
+# slack at its output, the worst of every corner, exceeds its delay at SS
+# by the margin. No corner is slower than SS, so hold keeps the margin
+# without it. Its loads move to its input net.
+proc eco_remove_hold_buffers { block margin } {
+  # Path points first: a slack query renews the search and frees the paths
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    set points {}
+    foreach point [get_property $path_end points] {
+      lappend points [list [get_full_name [get_property $point pin]] [get_property $point arrival]]
+    }
+    lappend paths $points
+  }
+
+  set chosen [dict create]
+  foreach points $paths {
+    set best ""
+    set best_delay 0.0
+    set previous_arrival ""
+    foreach point $points {
+      lassign $point name arrival
+      set pin [get_pins -quiet $name]
+      set inst NULL
+      if { $pin ne "" && [get_property $pin direction] eq "output" } {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      }
+      if { $inst ne "NULL" && [string match HB* [[$inst getMaster] getName]] && $previous_arrival ne "" } {
+        set delay [expr { $arrival - $previous_arrival }]
+        set hold [get_property $pin slack_min]
+        if { $hold - $delay >= $margin && $delay > $best_delay } {
+          set best $inst
+          set best_delay $delay
+        }
+      }
+      set previous_arrival $arrival
+    }
+    if { $best ne "" } {
+      dict set chosen [$best getName] $best
+    }
+  }
+  dict for {name inst} $chosen {
+    set output_net [[$inst findITerm Y] getNet]
+    if { [llength [$output_net getBTerms]] > 0 } {
+      dict unset chosen $name
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if { [$iterm getIoType] eq "INPUT" } {
+        lappend loads $iterm
+      }
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+  }
+  return [dict keys $chosen]
+}
+
+# ----------------------------------------------------------------------------
 # Legal placement of new and changed cells
 # ----------------------------------------------------------------------------
 

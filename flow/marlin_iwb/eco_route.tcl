@@ -3,7 +3,8 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(BUILD_DIR)/5_eco_shift.odb
+set eco_out [expr { [info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_eco" }]
+read_db $::env(BUILD_DIR)/${eco_out}_shift.odb
 set_flow_options
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -24,8 +25,8 @@ foreach net [$block getNets] {
 utl::info FLW 74 "ECO: wires of $released nets released for the detailed route."
 
 detailed_route \
-  -output_drc           $::env(BUILD_DIR)/reports/eco_route_drc.rpt \
+  -output_drc           $::env(BUILD_DIR)/reports/${eco_out}_route_drc.rpt \
   -droute_end_iter      30 \
   -verbose              1
 
-write_db $::env(BUILD_DIR)/5_eco.odb
+write_db $::env(BUILD_DIR)/${eco_out}.odb

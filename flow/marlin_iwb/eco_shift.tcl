@@ -18,7 +18,8 @@ set ::env(SEQ_LIB_DIR) $seq_lib_dir
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/figures.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
-read_db $::env(BUILD_DIR)/5_eco_func.odb
+set eco_out [expr { [info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_eco" }]
+read_db $::env(BUILD_DIR)/${eco_out}_func.odb
 set_flow_options
 set block [ord::get_db_block]
 set report_dir $::env(BUILD_DIR)/reports
@@ -33,7 +34,7 @@ global_route -start_incremental
 # global-route estimate.
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
-eco_parasitics $::env(BUILD_DIR)/5_eco_func.spef $corners
+eco_parasitics $::env(BUILD_DIR)/${eco_out}_func.spef $corners
 eco_hold_figures "shift, before"
 lassign [eco_snapshot $block] cells_before nets_before
 
@@ -49,4 +50,4 @@ set released [eco_release_wires $block $cells_before $nets_before {}]
 utl::info FLW 73 "ECO: wires of $released nets released in shift."
 global_route -end_incremental -allow_congestion
 
-write_db $::env(BUILD_DIR)/5_eco_shift.odb
+write_db $::env(BUILD_DIR)/${eco_out}_shift.odb

@@ -21,11 +21,13 @@ TOP_ENV           := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(TOP_FLOW) BUILD_DIR=$(TOP
                      PORT_LIB=$(PORT)/views/iwb_port_SS.lib NUM_CORES=$(TOP_THREADS)
 
 top_stage = mkdir -p $(TOP)/logs $(TOP)/reports && \
-            $(TOP_ENV) openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/$(1).tcl 2>&1 | tee $(TOP)/logs/$(1).log
+            $(TOP_ENV) $(2) openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/$(1).tcl 2>&1 | \
+            tee $(TOP)/logs/$(1)$(if $(2),_round2).log
 
 # Repair, routing and final figures read SS, TT and FF together
 top_corner_stage = mkdir -p $(TOP)/logs $(TOP)/reports && \
-            $(TOP_ENV) TOP_CORNERS="SS TT FF" openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/$(1).tcl 2>&1 | tee $(TOP)/logs/$(1).log
+            $(TOP_ENV) $(2) TOP_CORNERS="SS TT FF" openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/$(1).tcl 2>&1 | \
+            tee $(TOP)/logs/$(1)$(if $(2),_round2).log
 
 # Pictures need the GUI's renderer, without a display
 top_image = mkdir -p $(TOP)/logs $(TOP)/reports && \
@@ -126,6 +128,11 @@ $(TOP)/5_route.odb: $(TOP)/5_global_route.odb $(call top_stamp,detail_route)
 # Slew, setup and hold that still miss on the extracted wires are repaired
 # in the functional mode, then hold in scan shift. The incremental global
 # route gives the changed nets new guides, and the detailed route runs once.
+# The first round also centres the clock trees. The second starts from the
+# first one's routed result, whose clock nets are extracted from real wires,
+# and repairs timing alone.
+ECO_ROUND2        := ECO_IN=5_eco ECO_OUT=5_eco2 ECO_DRC=5_eco_route_drc.rpt ECO_CLOCKS=0
+
 $(TOP)/5_eco_func.odb: $(TOP)/5_route.odb $(call top_stamp,eco)
 	$(call top_corner_stage,eco)
 
@@ -135,10 +142,19 @@ $(TOP)/5_eco_shift.odb: $(TOP)/5_eco_func.odb $(call top_stamp,eco_shift)
 $(TOP)/5_eco.odb: $(TOP)/5_eco_shift.odb $(call top_stamp,eco_route)
 	$(call top_stage,eco_route)
 
-eco-top: $(TOP)/5_eco.odb
+$(TOP)/5_eco2_func.odb: $(TOP)/5_eco.odb $(call top_stamp,eco)
+	$(call top_corner_stage,eco,$(ECO_ROUND2))
+
+$(TOP)/5_eco2_shift.odb: $(TOP)/5_eco2_func.odb $(call top_stamp,eco_shift)
+	$(call top_corner_stage,eco_shift,$(ECO_ROUND2))
+
+$(TOP)/5_eco2.odb: $(TOP)/5_eco2_shift.odb $(call top_stamp,eco_route)
+	$(call top_stage,eco_route,$(ECO_ROUND2))
+
+eco-top: $(TOP)/5_eco2.odb
 
 # Fill
-$(TOP)/5_fill.odb: $(TOP)/5_eco.odb $(call top_stamp,fill)
+$(TOP)/5_fill.odb: $(TOP)/5_eco2.odb $(call top_stamp,fill)
 	$(call top_stage,fill)
 
 route-top: $(TOP)/5_fill.odb

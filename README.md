@@ -18,13 +18,17 @@ north end of the west leg, and bus pipelines running to the write-bus pins
 on the east edge of the south leg. The routed partition is in
 `runs/iwb_port_routed.png`.
 
-**Status: not signed off.** The partition `iwb_port` gives SIGNOFF PASS.
-The top `marlin_iwb` is routed to GDS and has had a whole sign-off run on
-the frozen RTL, with its figures recorded in `runs/signoff.csv`. DRC, LVS,
-IR drop, power, equivalence and the bench on its netlists pass, but slack
-(setup -10.2 ps, hold -26.3 ps at FF, shift-mode output hold -49.4 ps),
-slew, clock-pin slew and one routing spacing fail, so the block as a whole
-is not signed off. The RTL is frozen.
+**Status: not signed off.** The partition `iwb_port` gives SIGNOFF PASS,
+rebuilt from an empty build folder with every recorded figure unchanged.
+The top `marlin_iwb` was rebuilt from synthesis to GDS with the ECO stage
+on the routed database (record `runs/top_eco.rst`). Its whole sign-off run
+on the first ECO round failed on slack, clock-pin slew, slew, one port
+buffer and one M2 spacing, while DRC, LVS, IR drop, power, equivalence, the
+bench on its netlists, crossings and levels passed. The second ECO round
+closed setup and hold in the flow's own extracted figures and routed with
+no violation; its whole sign-off run is given under the results below when
+it has finished. The clock tree misses the skew and insertion limits by
+about 70 and 50 ps. The RTL is frozen.
 
 ## Targets and results
 
