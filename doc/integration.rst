@@ -251,22 +251,25 @@ given in the following table, for each mode. The area is the share of the
 level's own cell area in HB cells.
 
 The figures below are the output of the hold table script
-(``scripts/own/hold_table.py``, run by ``make own-checks``) on the second
-pass of both levels. The slack comes from flat timing across the hierarchy
-in both modes, with each level's final netlist and the parasitics of its
-sign-off run. The partition's row covers the paths that end inside the
-eight instances. Flat timing ran with 49 drivers unannotated, so the script
-marks the figures as not final.
+(``scripts/own/hold_table.py``, run by ``make own-checks``) on the partition
+rebuilt from an empty build folder and the top's closing build (record
+``top_eco``, second ECO round). The slack comes from flat timing across the
+hierarchy in both modes, with each level's final netlist and the parasitics
+of its sign-off run, and every driver annotated. The partition's row covers
+the paths that end inside the eight instances.
 
 ======================  ==========  =========  =====  ============  ============  ============
 level                   hold cells  share      limit  hold SS       hold TT       hold FF
 ======================  ==========  =========  =====  ============  ============  ============
-partition ``iwb_port``  797         2.82%      8%     -356.5 ps     -272.3 ps     -225.8 ps
-top ``marlin_iwb``      2,964       5.76%      10%    -19.7 ps      -30.1 ps      -37.8 ps
+partition ``iwb_port``  797         2.82%      8%     +25.7 ps      +12.0 ps      +4.3 ps
+top ``marlin_iwb``      3,771       7.06%      10%    +8.0 ps       +13.9 ps      +6.2 ps
 ======================  ==========  =========  =====  ============  ============  ============
 
-The partition's worst figures are in ``shift``, at its synchronizers' first
-stages, where one test clock reaches the ``rx_clk`` tree about 300 ps ahead
-of the ``clk_core`` tree through the top. In ``func`` flat timing gives the
-partition +25.8 ps at SS and -1.7 ps at FF (one endpoint), and its own
-sign-off run gives +24.2, +12.0 and +4.3 ps at SS, TT and FF in both modes.
+The script gives the worst of both modes. In the same flat timing run
+``shift`` read +25.8, +12.0 and +5.1 ps in the partitions and +8.0, +13.9
+and +8.7 ps at the top, so ``func`` sets every figure above. Alone, the
+partition's sign-off run gives +24.2, +12.0 and +4.3 ps at SS, TT and FF in
+``func`` and +25.8, +12.0 and +4.3 ps in ``shift``.
+The top's own sign-off run meets hold at every corner in both modes at its
+registers, but its scan outputs miss output hold in ``shift`` by 21.1 ps at
+FF (``signoff/pending``), which flat timing does not time.
