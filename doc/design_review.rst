@@ -86,26 +86,28 @@ R8     SRAM groups of ports 0 and 5    high      Explicit slots. Ports 0 to 3   
                                                  both reach.                     same paths with the top's
                                                                                  clock tree and routing are not
                                                                                  yet covered.
-R9     An 80 ps SRAM clock lead made   high      The lead is stated at SS and    Not yet covered. FF hold on
-       of tree delay is about 43 ps              FF (about 60 and 30 ps), SRAM   SRAM inputs needs the top's
-       at FF, so hold on SRAM inputs             pins count in skew, launching   clock tree and routed timing,
-       is about 0 ps for a register              registers sit late in the       and the skew script with SRAM
-       at the mean and -28 ps for an             window, and what is left is     pins and the hold-buffer table
-       early one.                                fixed with HB cells inside the  need the top's routed views.
-                                                 10% limit.
+R9     An 80 ps SRAM clock lead made   high      The lead is stated at SS and    Closing build (top_eco): lead
+       of tree delay is about 43 ps              FF (about 60 and 30 ps), SRAM   27.1 ps at SS and 30.9 ps at
+       at FF, so hold on SRAM inputs             pins count in skew, launching   FF, SRAM pins in the skew
+       is about 0 ps for a register              registers sit late in the       script, flat hold on SRAM
+       at the mean and -28 ps for an             window, and what is left is     inputs +8.0 ps at SS and met at
+       early one.                                fixed with HB cells inside the  FF, hold buffers 7.06%. The
+                                                 10% limit.                      SS lead is under the planned
+                                                                                 60 ps, and skew fails (C2).
 R10    "Nearest 20,000" kept 1 byte    medium    1 byte unless the partition     port_first_synthesis counted
        at 21,000 cells against 18,500            runs over 20,000 cells, then    16,948, 16,560 and 16,158
        at 2 bytes, though the                    whichever of 2 and 4 comes      cells at 1, 2 and 4 bytes, so
        partition ran over.                       nearest 20,000. The planned     1 byte stays and the planned
                                                  size is corrected to the        size becomes 16,948. Covered.
                                                  count.
-R11    The kit gives both SRAM sizes   medium    The flow and sign-off read      Not yet covered, since the
-       1.345 pJ a clock edge and                 run-time copies of the SRAM     top's power and IR runs need
-       128.9 uW, about 1.7 mW each,              views without power groups, so  the routed top. The run-time
-       and ``power.macro_mw`` only               each SRAM counts exactly 1.6    SRAM views without power
-       adds to Liberty. The 64x28                or 0.4 mW.                      groups are in the flow.
-       would count four times its
-       0.4 mW.
+R11    The kit gives both SRAM sizes   medium    The flow and sign-off read      The top's closing sign-off run:
+       1.345 pJ a clock edge and                 run-time copies of the SRAM     no internal or leakage power on
+       128.9 uW, about 1.7 mW each,              views without power groups, so  any SRAM, and the IR run takes
+       and ``power.macro_mw`` only               each SRAM counts exactly 1.6    each 64x256 at 1.6 mW and each
+       adds to Liberty. The 64x28                or 0.4 mW.                      64x28 at 0.4 mW, plus the
+       would count four times its                                                switching of its output nets
+       0.4 mW.                                                                   (at most 0.09 mW). Drop 0.84%
+                                                                                 on VDD and 0.91% on VSS.
 =====  ==============================  ========  ==============================  ==============================
 
 2 Review of the interface changes
@@ -232,10 +234,12 @@ C5     Setup at the top's bus 1        medium    Sizing on extracted wires in   
        band.                                     the data flow are not yet
                                                  built.
 C6     Slew on ``scan_mode`` and       medium    ``scan_mode`` released for      Top sign-off run. Open: slew on
-       long nets, an M2 spacing at               slew repair in the ECO. The     a write-bus port net and a
-       an SRAM pin, and partition                spacing and pin plan are not    missing port buffer on
-       pins moved off straps only                yet fixed at their cause.       ``scan_in[131]``, see
-       after the floorplan.                                                      ``signoff/pending``.
+       long nets, an M2 spacing at               slew repair in the ECO. The     a constant write-bus port net
+       an SRAM pin, and partition                spacing and pin plan are not    and clock-pin slew behind a
+       pins moved off straps only                yet fixed at their cause.       wire buffer, see
+       after the floorplan.                                                      ``signoff/pending``. The
+                                                                                 closing route has no
+                                                                                 violation.
 C7     Flat timing left 49 drivers     medium    The top's SPEF is read before   own_flat_shift. Flat timing
        unannotated and dropped the               each partition's, and unloaded  now annotates every driver.
        wire inside partition pins.               nets count as exact zeros.

@@ -175,6 +175,35 @@ port buffers                ``scan_in[131]`` meets its first flop with no
 M2 spacing                  1, ``net18303`` (gone after round 2)
 ==========================  ====================================================
 
+Sign-off of round 2
+-------------------
+
+``make signoff-top`` (``signoff run ... --record``) on round 2's GDS gave::
+
+    FAIL  slack        40 of 44 items passed, 2609 s
+        fail pending/setup/func/SS: nothing fails under the pending row marlin_iwb:slack:setup/func/SS: remove the row
+        fail pending/hold/*: nothing fails under the pending row marlin_iwb:slack:hold/*: remove the row
+        fail output_hold/shift/FF: -0.021115 ns (at least 0), u_port7/scan_out[8] to scan_out[120]; 11 of 1288 endpoints miss, by 0.118 ns in all
+    OPEN  clocks       11 of 13 items passed, 5344 s
+        fail slew/func/TT: 245.64 ps (at most 60), scan_lockup_124/CLK; 2 of 5897 pins over
+    FAIL  routing      5 of 6 items passed, 5953 s
+        fail pending/rules/Metal_Spacing/M2: nothing fails under the pending row marlin_iwb:routing:rules/Metal_Spacing/M2: remove the row
+    SIGNOFF FAIL marlin_iwb (not signed off): 26 passed; failed: routing, slack; open: clocks, electrical
+
+Setup and hold at the registers now pass in both modes at every corner, the
+port-buffer item passes on this layout (why ``scan_in[131]`` now passes
+was not traced), and the router's result is clean. The run failed on three pending
+rows that no longer fail, which have since been removed, and on the scan
+outputs' shift hold, whose row named the older ``rx{p}_pause`` figure. The
+open items are the scan outputs of the partitions' ``rx_clk`` chains, which
+count from the ``clk_core`` tree's mean in ``shift``, 38 pins over the slew
+limit (worst the constant ``wb0_hdr[27]``, whose tie cell and buffer sit
+450 um from the pin), and two lockup latches behind a wire buffer on a
+``clk_core`` leaf net. The project's scripts on the same layout gave flat
+hold +4.3 ps in ``func`` and +5.1 ps in ``shift`` with every driver
+annotated, and flat setup -192.3 ps on the MAC inputs (class C1). The clock
+tree script gave 634.9 ps of insertion and 178.5 ps of skew at SS.
+
 Not done
 ========
 
