@@ -62,23 +62,49 @@ foreach sram {fakeram7_64x256 fakeram7_64x28} {
 # Ports, 30% of the test period
 # ----------------------------------------------------------------------------
 
+# A MAC port's data, its pause and the scan ports of its partition's nine
+# rx_clk chains (scan_in and scan_out 16p to 16p + 8) count from its own
+# test clock, since only that port's rx_clk flops launch or take them.
+set rx_scan_names {}
 foreach p $mac_ports {
-    set outside [at_mean_arrival rx${p}_test]
+    set outside   [at_mean_arrival rx${p}_test]
+    set scan_names {}
+    for {set k 0} {$k < 9} {incr k} {
+        lappend scan_names "scan_in\[[expr {16 * $p + $k}]\]" "scan_out\[[expr {16 * $p + $k}]\]"
+    }
+    lappend rx_scan_names {*}$scan_names
+
     set inputs  [get_ports "rx${p}_valid rx${p}_sop rx${p}_eop rx${p}_err rx${p}_empty* rx${p}_data*"]
+    set outputs [get_ports rx${p}_pause]
+    foreach port [concat [all_inputs] [all_outputs]] {
+        if {[get_full_name $port] in $scan_names} {
+            if {[get_property $port direction] eq "input"} {
+                lappend inputs $port
+            } else {
+                lappend outputs $port
+            }
+        }
+    }
 
     set_input_delay  {*}$outside -max 3000 $inputs
     set_input_delay  {*}$outside -min    0 $inputs
-    set_output_delay {*}$outside -max 3000 [get_ports rx${p}_pause]
-    set_output_delay {*}$outside -min    0 [get_ports rx${p}_pause]
+    set_output_delay {*}$outside -max 3000 $outputs
+    set_output_delay {*}$outside -min    0 $outputs
 }
 
 set outside [at_mean_arrival clk_test]
-set inputs  [get_ports {fp*_valid fp*_row* fp_phase
-                        ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst*
-                        ahb_hprot* ahb_hmastlock ahb_hwdata* ahb_hready scan_in*}]
+set inputs  {}
+foreach port [get_ports {fp*_valid fp*_row* fp_phase
+                         ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst*
+                         ahb_hprot* ahb_hmastlock ahb_hwdata* ahb_hready scan_in*}] {
+    if {[get_full_name $port] ni $rx_scan_names} {
+        lappend inputs $port
+    }
+}
 set outputs {}
 foreach port [all_outputs] {
-    if {![string match rx*_pause [get_full_name $port]]} {
+    set name [get_full_name $port]
+    if {![string match rx*_pause $name] && $name ni $rx_scan_names} {
         lappend outputs $port
     }
 }

@@ -132,7 +132,9 @@ ports                              clock       direction  external delay
 ``fp_phase``
 ``fp{b}_used``                     clk_core    out        341 ps
 ``ahb_*``                          clk_fab     in, out    1.7 ns
-``scan_in``, ``scan_out``          clk_test    in, out    30% of 10 ns, in
+``scan_in``, ``scan_out``          rx{p}_test  in, out    30% of 10 ns, in
+16p to 16p + 8                                            ``shift`` only
+other ``scan_in``, ``scan_out``    clk_test    in, out    30% of 10 ns, in
                                                           ``shift`` only
 =================================  ==========  =========  ===================
 
@@ -195,8 +197,9 @@ In functional use ``scan_mode`` and ``scan_en`` are tied to 0. In ``shift``
 both are 1 and every clock port carries the same 100 MHz test clock. The
 ``shift`` constraints declare it as ``clk_test`` on ``clk_core`` and
 ``clk_fab`` and as ``rx{p}_test`` on each MAC clock port, all with one
-waveform, so that each MAC port's inputs and ``rx{p}_pause`` count from
-their own clock port, as in ``func``. The block has 132 chains on ``scan_in[131:0]`` and ``scan_out[131:0]``.
+waveform, so that each MAC port's inputs and ``rx{p}_pause``, and the scan
+ports of its partition's ``rx_clk`` chains, count from their own clock port,
+as in ``func``. The block has 132 chains on ``scan_in[131:0]`` and ``scan_out[131:0]``.
 Chains 16p to 16p + 8 are port p's ``rx{p}_clk`` chains, chains 16p + 9 to
 16p + 15 its ``clk_core`` chains, which continue through the top's ``clk_core``
 flops, and chains 128 to 131 hold the ``clk_fab`` flops. No chain holds more
@@ -273,3 +276,25 @@ partition's sign-off run gives +24.2, +12.0 and +4.3 ps at SS, TT and FF in
 The top's own sign-off run meets hold at every corner in both modes at its
 registers, but its scan outputs miss output hold in ``shift`` by 21.1 ps at
 FF (``signoff/pending``), which flat timing does not time.
+
+8 Power and IR drop
+===================
+
+Power at the sustained workload (65-byte packets at line rate on all eight
+ports, the bench's ``workload`` run) and static IR drop are given in the
+following table, at TT, from the sign-off runs of the closing builds. The
+partition's timing model carries no power, so the top's figure covers its
+own cells and the 24 SRAMs, each SRAM at the specification's 1.6 or 0.4 mW,
+and the block's total adds eight partitions. The SRAM power rests on a
+typical-only model and is an estimate.
+
+=========================  ===========  ===========  ===========  ===========
+level                      power        drop VDD     drop VSS     limit
+=========================  ===========  ===========  ===========  ===========
+partition ``iwb_port``     8.49 mW      0.15%        0.11%        1%
+top ``marlin_iwb``         126.7 mW     0.84%        0.91%        2%
+block, sum                 194.6 mW     0.99%        1.02%        3%
+=========================  ===========  ===========  ===========  ===========
+
+Each drop is taken with ideal supplies at the level's own pins, so
+the sum on each rail is the block's drop below the chip's M8 straps.

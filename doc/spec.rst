@@ -130,8 +130,10 @@ The tester drives the same clock into every clock port while the chains shift.
 The partition's ``shift`` constraints declare it once, as ``clk_test``, on
 ``clk_core`` and ``rx_clk``. The top's declare ``clk_test`` on ``clk_core``
 and ``clk_fab`` and one clock of the same waveform on each MAC clock port
-(``rx{p}_test``), so that a MAC port's inputs and ``rx{p}_pause`` count from
-that port's own clock, as in ``func``. No top register takes a MAC clock, so
+(``rx{p}_test``), so that a MAC port's inputs and ``rx{p}_pause``, and the
+scan ports of its partition's ``rx_clk`` chains (``scan_in`` and
+``scan_out`` 16p to 16p + 8), count from that port's own clock, as in
+``func``. No top register takes a MAC clock, so
 under one clock these ports counted from the ``clk_core`` tree's mean, about
 200 ps after the partitions' ``rx_clk`` flops at FF, and ``rx{p}_pause``
 needed more hold delay than its ``func`` budget leaves (record ``top_eco``).

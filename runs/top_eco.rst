@@ -204,6 +204,18 @@ hold +4.3 ps in ``func`` and +5.1 ps in ``shift`` with every driver
 annotated, and flat setup -192.3 ps on the MAC inputs (class C1). The clock
 tree script gave 634.9 ps of insertion and 178.5 ps of skew at SS.
 
+After the recorded run the shift constraints counted each partition's
+``rx_clk`` chains' scan ports (``scan_in`` and ``scan_out`` 16p to
+16p + 8) from that MAC port's test clock, as ``rx{p}_pause`` already was.
+``signoff run --only slack`` on the same layout then gave::
+
+    FAIL  slack        42 of 43 items passed, 1304 s
+        fail pending/output_hold/shift/*: nothing fails under the pending row marlin_iwb:slack:output_hold/shift/*: remove the row
+    figures: period_ns=0.85333 setup_slack_ns=0 hold_slack_ns=0.006225
+
+and the row was removed. The layout itself was built with the earlier
+constraints.
+
 Not done
 ========
 

@@ -52,7 +52,7 @@ on a typical-only SRAM model with a 10% derate and are estimates.
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack and routing fail only on pending rows that no longer fail (setup, func hold, M2 spacing) and on shift output hold; clocks and electrical are open | `make signoff-top`, runs/signoff.csv |
 | top setup at SS, routed | 0 ps | met at every register (0.0 ps is a lockup latch borrowing) | top sign-off |
 | top hold SS / TT / FF, func | 0 ps | met; the flow's extraction reads +8.0 / +13.9 / +6.2 ps | top sign-off, runs/top_eco.rst |
-| top hold, shift | 0 ps | registers met; scan outputs -21.1 ps at FF (11 ports) | top sign-off |
+| top hold, shift | 0 ps | registers met; scan outputs -21.1 ps at FF (11 ports) in the recorded run, all met (+6.2 ps worst hold) with the rx chains' scan ports counted from their MAC test clock | top sign-off; `signoff run --only slack` on the same layout |
 | top slew at SS | 320 ps | 716.6 ps, 38 pins over (a constant write-bus bit driven from 450 um away) | top sign-off |
 | top clock-pin slew at TT | 60 ps | 245.6 ps on 2 lockup latches behind a wire buffer on a clock net; every other clock pin passes | top sign-off |
 | top skew through the hierarchy | 100 ps | 178.5 ps at SS, 126.5 ps at FF | own clock tree |
@@ -101,7 +101,7 @@ Closed:
 Open, each standing in `signoff/pending` with its figure and cause:
 
 - The `clk_core` tree misses skew (178.5 ps at SS against 100 ps) and insertion (634.9 ps against 595 ps). The tree stage of this build already put the registers between 489.5 and 628.0 ps, and the ECO centres gated trees by whole stages only. The SRAM lead is 27.1 ps at SS and 30.9 ps at FF against the planned 60 and 30 ps.
-- In shift, eleven scan outputs of the partitions' `rx_clk` chains miss output hold by up to 21.1 ps at FF, since they count from the `clk_core` tree's mean.
+- In the recorded run, eleven scan outputs of the partitions' `rx_clk` chains missed shift output hold by up to 21.1 ps at FF, since they counted from the `clk_core` tree's mean. The shift constraints now count each rx chain's scan ports from its MAC port's test clock, and `signoff run --only slack` on the same layout then passes every slack item (worst hold +6.2 ps). The layout was built with the earlier constraints, so the next build's shift repair will read the new ones, and no whole sign-off run has been made with them.
 - Clock-pin slew at TT is 245.6 ps on two lockup latches behind `wire26526`, a wire buffer that the global-route repair put on a `clk_core` leaf net. The `clk_fab` pins that missed before now pass.
 - Slew over 320 ps on 38 pins at SS, worst 716.6 ps on the constant `wb0_hdr[27]`, whose tie cell and buffer sit 450 um from its pin.
 - The MAC inputs' budget differs between the levels (review table, C1 and T5). Flat timing counts the 576 ps from the partitions' flops and misses setup by 192.3 ps. A shallow `rx_clk` tree met that reading but lost hold from the edge at FF once routed (`runs/port_rx_tree.rst`), so it was not taken into the flow.
