@@ -240,6 +240,14 @@ if { $eco_clocks } {
   set released [eco_release_wires $block $cells_before $nets_before {}]
   utl::info FLW 78 "ECO: wires of $released clock nets released after the clock edits."
   eco_parasitics $::env(BUILD_DIR)/${eco_in}_clock.spef $corners
+
+  # Early lockup latches and leaves, measured after the edits above; 75 ps
+  # of clock-pin slew at SS stands for the 60 ps limit at TT.
+  lassign [eco_snapshot $block] cells_clock nets_clock
+  set stages [eco_raise_early_sinks $block clk_core 75.0]
+  set released [eco_release_wires $block $cells_clock $nets_clock {}]
+  utl::info FLW 83 "ECO: $stages delay stages ahead of early latches and leaves, wires of $released nets released."
+  eco_parasitics $::env(BUILD_DIR)/${eco_in}_latches.spef $corners
 } else {
 
   # The first round's hold buffers were placed against clock nets estimated
@@ -260,7 +268,11 @@ if { $eco_clocks } {
 # Clock nets stay out of repair, which had put wire buffers on the fabric
 # tree at global route. scan_mode is held at 0 in this mode, so repair would
 # skip its long net: the case is lifted while slew and load are repaired,
-# and set again.
+# and set again. Repair judges the nets that it buffers on placement
+# estimates: on the closing build of the second round, 37 pins that it had
+# left at 320 ps read up to 390 ps once routed and extracted, and a check of
+# repair on that layout left them at exactly 320 ps. Repair therefore aims
+# 10% below the limit.
 set clock_nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] eq "CLOCK" } {
@@ -269,7 +281,7 @@ foreach net [$block getNets] {
 }
 set_dont_touch $clock_nets
 unset_case_analysis [get_ports scan_mode]
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 
 # Setup by sizing and threshold swaps only: rebuffering on extracted wires

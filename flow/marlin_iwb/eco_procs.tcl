@@ -228,3 +228,74 @@ proc eco_hold_figures { label } {
   }
   puts [format "%s setup WNS at SS: %.1f ps" $label [worst_slack -max -corner SS]]
 }
+
+# ----------------------------------------------------------------------------
+# Early leaves and lockup latches on the routed tree
+# ----------------------------------------------------------------------------
+
+# The tree stage lifts each lockup latch that its estimate puts late one
+# level up the tree, to the input of its leaf. On the routed wires of the
+# closing build of the second ECO round that left 44 latches 80 to 140 ps
+# before the register mean at SS, the earliest of them behind a wire buffer
+# that the global-route repair had put on a clk_core leaf net (249 ps of
+# clock-pin slew at SS), and three leaves of registers 56 to 62 ps early.
+# Each latch more than half a delay stage before the register mean gets
+# stages beside its clock pin, rounded to the nearest whole one, and at
+# least one where its clock pin sees more than the slew limit, so that the
+# long wire is driven by the tree and the latch by a short one. Each leaf
+# whose registers arrive, on their mean, more than one and a half stages
+# before the register mean gets stages ahead of it. Returns the number of
+# stages added.
+proc eco_raise_early_sinks { block clock slew_limit } {
+  lassign [::clock_arrival::measure $clock] - pins -
+  set registers {}
+  set latches [dict create]
+  set leaves [dict create]
+  dict for {pin by_corner} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set arrival [expr { [lindex [dict values $by_corner] 0] * 1e12 }]
+    if { [is_latch $inst] } {
+      dict set latches $inst $arrival
+      continue
+    }
+    lappend registers $arrival
+    set driver [pin_driver [$inst findITerm CLK]]
+    if { $driver ne "" && [[$driver getMaster] getName] in $::tree_buffers && [drives_only_registers $driver] } {
+      dict lappend leaves $driver $arrival
+    }
+  }
+  set reference [expr { [tcl::mathop::+ {*}$registers] / [llength $registers] }]
+  utl::info FLW 80 [format "ECO: %s register mean %.1f ps at SS over %d registers." $clock $reference [llength $registers]]
+
+  set stages 0
+  dict for {latch arrival} $latches {
+    set slew [get_property [get_pins "[$latch getName]/CLK"] slew_max]
+    set count [expr { max(0, int(round(($reference - $arrival) / $::delay_step))) }]
+    if { $slew > $slew_limit } {
+      set count [expr { max(1, $count) }]
+    }
+    if { $count == 0 } {
+      continue
+    }
+    for { set i 0 } { $i < $count } { incr i } {
+      delay_input $block [$latch findITerm CLK] "[$latch getName]_eco_delay$i"
+    }
+    incr stages $count
+    utl::info FLW 81 [format "%s: %.1f ps before the mean, %.1f ps of clock-pin slew, %d stages." \
+                        [$latch getName] [expr { $reference - $arrival }] $slew $count]
+  }
+  dict for {driver values} $leaves {
+    set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    if { $reference - $mean <= 1.5 * $::delay_step } {
+      continue
+    }
+    set count [expr { int(round(($reference - $mean) / $::delay_step)) }]
+    for { set i 0 } { $i < $count } { incr i } {
+      delay_input $block [$driver findITerm A] "[$driver getName]_eco_delay$i"
+    }
+    incr stages $count
+    utl::info FLW 82 [format "%s: %d registers %.1f ps before the mean, %d stages." \
+                        [$driver getName] [llength $values] [expr { $reference - $mean }] $count]
+  }
+  return $stages
+}

@@ -5,11 +5,86 @@
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/figures.tcl
 source flow/common/scan.tcl
+
+# ----------------------------------------------------------------------------
+# Constant outputs at their ports
+# ----------------------------------------------------------------------------
+
+# Synthesis drives each constant output port through a buffer from a tie
+# cell that flops share too, and placement kept the buffer beside that tie:
+# wb0_hdr[27] at the east edge was driven from 450 um away with 717 ps of
+# slew at SS, and repair leaves a constant net alone. Each such buffer that
+# stands more than 20 um from its port moves to the port, inside the core,
+# and takes a tie cell of its own beside it; a tie cell left without loads
+# goes. Returns the ports so moved.
+proc place_constant_ports { block } {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set inset [expr { 2 * $dbu }]
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "OUTPUT" || $net eq "NULL" } {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] eq "OUTPUT" } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    set tie ""
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+      if { [$iterm getIoType] eq "OUTPUT" && [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+        set tie $iterm
+      }
+    }
+    if { $tie eq "" } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - 2 * $inset) }]
+    set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - 2 * $inset) }]
+    lassign [$driver getLocation] old_x old_y
+    if { abs($x - $old_x) + abs($y - $old_y) <= 20 * $dbu } {
+      continue
+    }
+    $driver setLocation $x $y
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set new_tie [odb::dbInst_create $block [[$tie getInst] getMaster] "${name}_eco_tie"]
+    $new_tie setLocation [expr { $x - $inset }] $y
+    $new_tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block "${name}_eco_tie_net"]
+    set old_net [[$driver findITerm A] getNet]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $tie_net
+    [$new_tie findITerm [[$tie getMTerm] getName]] connect $tie_net
+    if { [llength [$old_net getITerms]] == 1 } {
+      set old_tie [$tie getInst]
+      $tie disconnect
+      odb::dbInst_destroy $old_tie
+      odb::dbNet_destroy $old_net
+    }
+    lappend ports [$bterm getName]
+  }
+  return $ports
+}
+
 read_db $::env(BUILD_DIR)/4_shift_hold.odb
 set_flow_options
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 free_scan_enable scan_en
+
+# Constant outputs, legal before the routes are made
+set ports [place_constant_ports [ord::get_db_block]]
+utl::info FLW 84 "Drivers of [llength $ports] constant output ports placed at the port: [join $ports {, }]."
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {400 80}
+check_placement -verbose
 
 # Routing resources
 # The top's wires cross the partitions and SRAMs on M5 to M7. M1 carries
@@ -34,8 +109,22 @@ global_route -congestion_iterations 20 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 report_stage_figures "global route, before repair" $::env(BUILD_DIR)/reports/global_route_before_figures.rpt
 global_route -start_incremental
+
+# Clock nets stay out of this repair. On the second pass it put wire
+# buffers on clk_fab leaf nets, and on the closing build one on a clk_core
+# leaf net (wire26526), whose two lockup latches then saw 246 ps of clock-pin
+# slew at TT and arrived 110 ps before the register mean.
+set block [ord::get_db_block]
+set clock_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" } {
+    lappend clock_nets [get_nets [$net getName]]
+  }
+}
+set_dont_touch $clock_nets
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_touch $clock_nets
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {400 80}
 check_placement -verbose
