@@ -198,25 +198,27 @@ T5     Flat timing counts the MAC      high      None yet. Both hold only with  
 
 After the second pass the remaining misses were sorted into classes, each
 worked at its cause. The classes, the work done and the runs that cover them
-are given in the following table. The top's figures are from the closing
-build of record ``top_eco`` and its sign-off run.
+are given in the following table. The top's figures are from its third
+build (record ``top_closing``) and its sign-off run.
 
 =====  ==============================  ========  ==============================  ==============================
 ref    failing case                    severity  fix                             covered by
 =====  ==============================  ========  ==============================  ==============================
-C1     The MAC inputs meet the top's   high      Two attempts. The edge-based    port_mac_budget and
-       sign-off from the clock edge              budget (port_mac_budget) and a  port_rx_tree. Open: flat setup
-       at the port, but flat timing              shallow hand-built ``rx_clk``   -211.3 ps on the layout in
-       counts the same 576 ps from               tree (port_rx_tree), which met  use, and edge hold -13.7 ps at
-       the partitions' mean arrival              the mean-based reading (+0.7    FF on the shallow tree.
-       and misses setup by 211.3 ps.             ps) but lost edge hold at FF
-                                                 once its sparse leaves were
-                                                 routed on M2 and M3.
-C2     The routed ``clk_core`` tree    high      ECO stage moves ``clk_fab``     top_eco. Open: skew and
-       spreads past 100 ps through               leaves beside their registers   insertion through the
-       the hierarchy and past 595 ps             and centres gated trees and     hierarchy, see record.
-       of insertion.                             SRAM feeds on the routed
-                                                 layout.
+C1     The MAC inputs meet the top's   high      Three attempts. The edge-based  port_mac_budget, port_rx_tree
+       sign-off from the clock edge              budget (port_mac_budget), a     and port_rx_tree3. The third
+       at the port, but flat timing              shallow ``rx_clk`` tree         passes both readings on the
+       counts the same 576 ps from               (port_rx_tree) that lost edge   routed partition (edge hold
+       the partitions' mean arrival              hold at FF once routed, and an  +14.6 ps at FF, mean setup
+       and misses setup by 211.3 ps.             early MAC branch with short     +84.2 ps at SS) and its timing
+                                                 nets above the leaves and MAC   groups pass sign-off. Open:
+                                                 hold chains on global-route     the top is not yet built on
+                                                 wires (port_rx_tree3).          it, so flat timing has not run.
+C2     The routed ``clk_core`` tree    high      Two attempts on the routed      top_eco and top_closing. Open:
+       spreads past 100 ps through               layout. The ECO centres gated   skew 164.7 ps and insertion
+       the hierarchy and past 595 ps             trees and SRAM feeds            677.6 ps at SS. The latches
+       of insertion.                             (top_eco), then raises early    belong balanced in the tree
+                                                 latches and leaves by delay     stage, and the insertion needs
+                                                 stages (top_closing).           a shorter tree.
 C3     Timing was repaired on          high      ECO stage on the routed         top_eco, whose attempts and
        estimated wires only, and a               database, in two rounds, with   failures are recorded there.
        full global route again gave              every signal wire routed again
@@ -233,13 +235,13 @@ C5     Setup at the top's bus 1        medium    Sizing on extracted wires in   
        select copies across the                  the ECO. Placement bounds from  data flow is not done.
        band.                                     the data flow are not yet
                                                  built.
-C6     Slew on ``scan_mode`` and       medium    ``scan_mode`` released for      Top sign-off run. Open: slew on
-       long nets, an M2 spacing at               slew repair in the ECO. The     a constant write-bus port net
-       an SRAM pin, and partition                spacing and pin plan are not    and clock-pin slew behind a
-       pins moved off straps only                yet fixed at their cause.       wire buffer, see
-       after the floorplan.                                                      ``signoff/pending``. The
-                                                                                 closing route has no
-                                                                                 violation.
+C6     Slew on ``scan_mode`` and       medium    ``scan_mode`` released for      top_closing and its sign-off
+       long nets, an M2 spacing at               slew repair in the ECO, which   run. The pin plan off the
+       an SRAM pin, and partition                aims 10% below the limit.       straps is not yet in the
+       pins moved off straps only                Constant output ports driven    floorplan stage.
+       after the floorplan.                      from a buffer and tie cell at
+                                                 the port, and global-route
+                                                 repair kept off clock nets.
 C7     Flat timing left 49 drivers     medium    The top's SPEF is read before   own_flat_shift. Flat timing
        unannotated and dropped the               each partition's, and unloaded  now annotates every driver.
        wire inside partition pins.               nets count as exact zeros.

@@ -160,31 +160,31 @@ clock             connection
 
 The clock arrivals that the layout gives, counted from each block pin, are
 given in the following table. They come from the final stage of the top's
-closing build (record ``top_eco``, second ECO round) on its extracted wires,
-with each partition's flops counted as the arrival at its pin plus the
-partition's own insertion. The ``clk_core`` figures miss the 595 ps limit at
-SS by up to 50 ps, so the chip must allow for them until the tree is
-rebuilt. ``clk_fab`` registers arrive 32 ps before the ``clk_core`` mean at
-SS, and the paths between the two are timed with that offset. The SRAM lead
-is the mean of the ``clk_core`` registers less the mean of the SRAM clock
-pins.
+third build (record ``top_closing``) on its extracted wires, with each
+partition's flops counted as the arrival at its pin plus the partition's own
+insertion. The ``clk_core`` figures miss the 595 ps limit at SS by up to
+83 ps, so the chip must allow for them until the tree is rebuilt.
+``clk_fab`` registers arrive 44 ps before the ``clk_core`` mean at SS, and
+the paths between the two are timed with that offset. The SRAM lead is the
+mean of the ``clk_core`` registers less the mean of the SRAM clock pins.
 
 ==============================  ==================  ==================  ==================
 arrival (min, mean, max)        SS                  TT                  FF
 ==============================  ==================  ==================  ==================
-``clk_core`` registers          477, 590, 645 ps    365, 447, 475 ps    287, 365, 402 ps
-``clk_core`` partition flops    604, 616, 629 ps    447, 459, 476 ps    358, 370, 387 ps
-``clk_core`` SRAM clock pins    540, 563, 583 ps    397, 418, 440 ps    314, 334, 357 ps
-SRAM lead                       27.1 ps             28.8 ps             30.9 ps
-``clk_fab`` registers           538, 558, 571 ps    402, 420, 435 ps    323, 339, 356 ps
-``rx{p}_clk`` partition flops   263, 264, 264 ps    191, 192, 193 ps    152, 152, 153 ps
+``clk_core`` registers          513, 596, 678 ps    402, 452, 512 ps    324, 370, 431 ps
+``clk_core`` partition flops    591, 608, 628 ps    435, 452, 474 ps    347, 363, 386 ps
+``clk_core`` SRAM clock pins    538, 556, 582 ps    396, 412, 437 ps    314, 329, 353 ps
+SRAM lead                       40.3 ps             40.0 ps             40.9 ps
+``clk_fab`` registers           529, 552, 566 ps    394, 416, 426 ps    316, 336, 347 ps
+``rx{p}_clk`` partition flops   263, 264, 265 ps    191, 192, 193 ps    152, 153, 154 ps
 ==============================  ==================  ==================  ==================
 
 The ``rx{p}_clk`` row is the MAC contract's reference. The MAC inputs and
 ``rx{p}_pause`` keep the specification's 576 ps, counted from the
 ``rx{p}_clk`` edge at the block pin, and the partition's flops take that
-edge 264 ps later at SS, 192 ps at TT and 152 ps at FF. At SS the earliest
-and the latest ``clk_core`` register figures are lockup latches.
+edge 264 ps later at SS, 192 ps at TT and 153 ps at FF. At SS the earliest
+``clk_core`` register figure is a leaf of ``u_stage7``'s pointers and the
+latest a lockup latch on bus 1's bus tree.
 
 Every reset is active low and may be asserted at any time, without regard to
 its clock. The block synchronizes the release in each domain itself. Each

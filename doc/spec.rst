@@ -516,8 +516,15 @@ The registers that launch SRAM inputs are placed late in the skew window, so
 that they gain the missing 12 ps at FF. What hold is then left on SRAM inputs
 is fixed with the kit's HB hold buffers, inside the top's 10% limit. SRAM clock
 pins count in the skew figures like any register, so the lead stays inside the
-100 ps window of section 6.7. The lead and the hold on SRAM inputs are not yet
-measured, because they need the top's clock tree and routed timing.
+100 ps window of section 6.7.
+
+On the top's third build (record ``top_closing``, the flow's final report on
+extracted wires) the SRAM clock pins lead the register mean by 40.3 ps at SS
+and 40.9 ps at FF, against the planned 60 and 30 ps, so the built lead does
+not shrink from SS to FF as the derivation above assumed. At SS the hold
+slack above is then 40.3 + 71 - 50 - 10 - 30
+= +21 ps, and at FF 40.9 + 35 - 50 - 10 - 17 = -1 ps, which hold repair
+covers. Hold on every SRAM input is met at SS, TT and FF in that build.
 
 The lead costs the partition-to-SRAM write path what it gives the staging
 read. That path has one cycle from the partition's output register to the
@@ -613,8 +620,7 @@ path.
 
 The routed partition's trees are measured at its register clock pins, as given
 in the following table for SS. The figures are the flow's final report of the
-database that the partition's sign-off run checked. The block's insertion and
-skew are not yet measured, since the top's clock tree is not complete.
+database that the partition's sign-off run checked.
 
 ============  ===================  ==========  ==========
 clock         insertion, max       mean        skew
@@ -622,6 +628,21 @@ clock         insertion, max       mean        skew
 ``clk_core``  163.7 ps             156.5 ps    15.9 ps
 ``rx_clk``    239.6 ps             229.1 ps    29.2 ps
 ============  ===================  ==========  ==========
+
+The block's ``clk_core`` tree as built is given in the following table, from
+the flow's final report of the top's third build (record ``top_closing``),
+with SRAM pins, lockup latches and the partitions' flops counted. Neither the
+insertion nor the skew meets its limit. The register mean already stands at
+596 ps at SS, so the tree must get shorter as well as narrower (design review,
+C2).
+
+======  ===================  ==========  ==========
+corner  insertion, max       mean        skew
+======  ===================  ==========  ==========
+SS      677.6 ps             595.9 ps    164.7 ps
+TT      512.3 ps             451.7 ps    116.2 ps
+FF      431.0 ps             369.9 ps    117.4 ps
+======  ===================  ==========  ==========
 
 6.8 Partition port budgets
 --------------------------

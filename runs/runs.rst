@@ -42,4 +42,9 @@ marlin_iwb         closing, global rt   -60.2      -1,026   -54.8      0        
 marlin_iwb         closing, routed      -50.7      -394     -75.7      0         0      5,352        top_eco.rst
 marlin_iwb         ECO round 1, final   -59.9      -777     -14.7      0         1      5,442        top_eco.rst
 marlin_iwb         ECO round 2, final   0.0        0        +6.2       0         0      5,453        top_eco.rst
+iwb_port           early MAC branch     +44.8      0        +7.6       0         0      2,919        port_rx_tree3.rst
+marlin_iwb         third, global rt     -40.4      -156     -41.7      0                5,359        top_closing.rst
+marlin_iwb         third, routed        -61.1      -366     -72.1      0         0      5,359        top_closing.rst
+marlin_iwb         third, round 1       -41.3      -725     -15.2      0         0      5,648        top_closing.rst
+marlin_iwb         third, final         0.0        0        +5.9       0         0      5,665        top_closing.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================
