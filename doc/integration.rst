@@ -249,40 +249,45 @@ given in the interface specification, sections 8.2 and 8.3.
 7 Hold buffers and worst hold slack
 ===================================
 
-The hold-buffer area of each level and its worst hold slack at each corner are
-given in the following table, for each mode. The area is the share of the
-level's own cell area in HB cells.
-
 The figures below are the output of the hold table script
 (``scripts/own/hold_table.py``, run by ``make own-checks``) on the partition
-rebuilt from an empty build folder and the top's closing build (record
-``top_eco``, second ECO round). The slack comes from flat timing across the
-hierarchy in both modes, with each level's final netlist and the parasitics
-of its sign-off run, and every driver annotated. The partition's row covers
-the paths that end inside the eight instances.
+rebuilt from an empty build folder and the top's third build (record
+``top_closing``). The hold-buffer area of each level is given in the
+following table as a share of the level's own cell area.
 
-======================  ==========  =========  =====  ============  ============  ============
-level                   hold cells  share      limit  hold SS       hold TT       hold FF
-======================  ==========  =========  =====  ============  ============  ============
-partition ``iwb_port``  797         2.82%      8%     +25.7 ps      +12.0 ps      +4.3 ps
-top ``marlin_iwb``      3,771       7.06%      10%    +8.0 ps       +13.9 ps      +6.2 ps
-======================  ==========  =========  =====  ============  ============  ============
+======================  ==========  ===============  =========  =====
+level                   hold cells  hold area (um2)  share      limit
+======================  ==========  ===============  =========  =====
+partition ``iwb_port``  797         81.34            2.82%      8%
+top ``marlin_iwb``      4,898       499.90           8.82%      10%
+======================  ==========  ===============  =========  =====
 
-The script gives the worst of both modes. In the same flat timing run
-``shift`` read +25.8, +12.0 and +5.1 ps in the partitions and +8.0, +13.9
-and +8.7 ps at the top, so ``func`` sets every figure above. Alone, the
-partition's sign-off run gives +24.2, +12.0 and +4.3 ps at SS, TT and FF in
-``func`` and +25.8, +12.0 and +4.3 ps in ``shift``.
-The top's own sign-off run meets hold at every corner in both modes at its
-registers, but its scan outputs miss output hold in ``shift`` by 21.1 ps at
-FF (``signoff/pending``), which flat timing does not time.
+The worst hold slack of each level, mode and corner is given in the
+following table, with each level timed alone in its own sign-off run
+(register and output hold) and flat across the hierarchy with each level's
+final netlist and the parasitics of its sign-off run. The partition's flat
+rows cover the paths that end inside the eight instances.
+
+======================  ===========  =========  ========  ========  ========
+level                   timing       mode       SS        TT        FF
+======================  ===========  =========  ========  ========  ========
+partition ``iwb_port``  alone        ``func``   +24.2 ps  +12.0 ps  +4.3 ps
+partition ``iwb_port``  alone        ``shift``  +25.8 ps  +12.0 ps  +4.3 ps
+partition ``iwb_port``  flat         ``func``   +23.5 ps  +12.0 ps  +4.3 ps
+partition ``iwb_port``  flat         ``shift``  +25.8 ps  +12.0 ps  +5.1 ps
+top ``marlin_iwb``      alone        ``func``   +18.7 ps  +14.7 ps  +5.9 ps
+top ``marlin_iwb``      alone        ``shift``  +9.0 ps   +13.8 ps  +5.9 ps
+top ``marlin_iwb``      flat         ``func``   +18.7 ps  +14.7 ps  +5.9 ps
+top ``marlin_iwb``      flat         ``shift``  +2.6 ps   +5.4 ps   +7.3 ps
+======================  ===========  =========  ========  ========  ========
 
 8 Power and IR drop
 ===================
 
 Power at the sustained workload (65-byte packets at line rate on all eight
 ports, the bench's ``workload`` run) and static IR drop are given in the
-following table, at TT, from the sign-off runs of the closing builds. The
+following table, at TT, from the sign-off runs of the partition's rebuild and
+the top's third build (record ``top_closing``). The
 partition's timing model carries no power, so the top's figure covers its
 own cells and the 24 SRAMs, each SRAM at the specification's 1.6 or 0.4 mW,
 and the block's total adds eight partitions. The SRAM power rests on a
@@ -292,8 +297,8 @@ typical-only model and is an estimate.
 level                      power        drop VDD     drop VSS     limit
 =========================  ===========  ===========  ===========  ===========
 partition ``iwb_port``     8.49 mW      0.15%        0.11%        1%
-top ``marlin_iwb``         126.7 mW     0.84%        0.91%        2%
-block, sum                 194.6 mW     0.99%        1.02%        3%
+top ``marlin_iwb``         127.3 mW     0.76%        1.08%        2%
+block, sum                 195.2 mW     0.91%        1.19%        3%
 =========================  ===========  ===========  ===========  ===========
 
 Each drop is taken with ideal supplies at the level's own pins, so

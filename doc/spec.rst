@@ -1002,13 +1002,13 @@ level        sign-off so far
 iwb_port     SIGNOFF PASS in a whole run on its third routed database,
              with the MAC inputs counted from the clock edge (record
              ``port_mac_budget``).
-marlin_iwb   Two whole runs on the second pass (record
-             ``top_second_pass``), the second on the frozen RTL with its
-             figures recorded. DRC, LVS, power, IR drop, equivalence,
-             crossings and the bench on its netlists pass. Slack fails
-             (setup -10.2 ps at SS, hold -26.3 ps at FF in ``func`` and
-             -49.4 ps at the ``rx{p}_pause`` outputs in ``shift``), as do
-             slew on 142 pins at SS and clock-pin slew on 79 pins at TT.
+marlin_iwb   Whole runs on each build, the last on its third build
+             (record ``top_closing``), recorded. DRC, LVS, power, IR
+             drop, equivalence, crossings and the bench on its
+             netlists pass, and hold passes in both modes at every
+             corner. Output setup at two write-bus ports (-2.5 ps at
+             SS), slew on 8 pins and one scan input's port buffer
+             fail.
 ===========  ===========================================================
 
 10.3 Project scripts
@@ -1041,9 +1041,9 @@ floorplan, in CI       the placed partition against utilization, keep-outs,
 =====================  ======================================================
 
 Each script reads the final views of both levels and fails while one is
-missing. On the second pass of both levels, scan shift, the four-state reset,
-SLVT share and utilization with channels pass. Flat timing, the clock tree
-and the hold table fail, with their figures among the open sign-off items. The
+missing. On the top's third build, scan shift, the four-state reset, SLVT
+share and utilization with channels pass. Flat timing and the clock tree
+fail, with their figures among the open sign-off items. The
 floorplan check in CI holds the partition only, and the top's floorplan is
 checked by its own placement stage (section 7.5).
 
@@ -1052,17 +1052,18 @@ checked by its own placement stage (section 7.5).
 
 The figures of the plan and of the targets are given in the following table
 with the measured ones, each with its run. A run is a record in the table of
-runs, a testbench run, or a sign-off run (``iwb_port sign-off`` and
-``marlin_iwb sign-off`` below, both on the databases of the second pass).
-Clock and hold-buffer figures of the top are the flow's final report on
-extracted wires. Figures marked as estimates rest on the typical-only SRAM
+runs, a testbench run, or a sign-off run (``iwb_port sign-off`` on the
+partition's rebuild and ``marlin_iwb sign-off`` on the top's third build).
+The top's insertion, skew, hold-buffer and SLVT figures are the project's
+scripts on the layout of record ``top_closing``, with the parasitics of its
+sign-off run. Figures marked as estimates rest on the typical-only SRAM
 views.
 
 =============================  ===============  ==================================  ========================
 figure                         plan or limit    measured                            run
 =============================  ===============  ==================================  ========================
 partition cells                20,000 planned   16,948 synthesized, 18,096 routed   ``port_mac_budget``
-top's own cells                17,000 planned   19,592 synthesized                  ``top_second_pass``
+top's own cells                17,000 planned   19,560 synthesized, 39,377 routed   ``top_closing``
 ``MERGE_ALIGN``                1 byte           1 byte                              ``port_first_synthesis``
 P                              78 um planned    77.76 um                            ``port_first_placement``
 S                              462.24 um        462.24 um from the measured P       ``top_first_placement``
@@ -1081,16 +1082,15 @@ partition power, TT            none             8.49 mW on the workload         
 hold-buffer area, partition    8% of cells      2.82%                               ``port_mac_budget``
 SLVT share, partition          32% of cells     7.3%                                ``port_mac_budget``
 ``line_rate_pct``              100 (goal)       100.00                              ``workload``
-top setup, SS                  0 at least       -10.2 ps                            ``marlin_iwb sign-off``
-top hold, ``func``             0 at least       -19.7, -13.1 and -26.3 ps at SS,    ``marlin_iwb sign-off``
-                                                TT and FF (estimate)
-top hold, ``shift``            0 at least       -49.4 ps at FF, ``rx6_pause``       ``marlin_iwb sign-off``
-SRAM clock lead, SS and FF     60 and 30 ps     34.9 and 37.8 ps                    ``top_second_pass``
-block insertion                595 ps           596.2 ps at SS, a lockup latch      ``top_second_pass``
-block skew                     100 ps           111.3 ps at SS, 94.8 at TT, 91.2    ``top_second_pass``
-                                                at FF
-hold-buffer area, top          10% of cells     5.65%                               ``top_second_pass``
-SLVT share, top                32% of cells     10.6%                               ``top_second_pass``
+top setup, SS                  0 at least       0.0 ps at registers, -2.5 ps at     ``marlin_iwb sign-off``
+                                                ``wb0_data[482]``
+top hold, ``func`` and         0 at least       met at SS, TT and FF                ``marlin_iwb sign-off``
+``shift``
+SRAM clock lead, SS and FF     60 and 30 ps     40.3 and 40.9 ps                    ``top_closing``
+block insertion                595 ps           664.8 ps at SS                      ``top_closing``
+block skew                     100 ps           142.0 ps at SS, 119.4 at FF         ``top_closing``
+hold-buffer area, top          10% of cells     8.82%                               ``top_closing``
+SLVT share, top                32% of cells     12.31%                              ``top_closing``
 =============================  ===============  ==================================  ========================
 
 10.5 RTL freeze

@@ -98,7 +98,49 @@ ended with no violation. The final database has 39,377 cells, 12.3% of
 them SLVT. The SRAM clock pins lead the register mean by 40.3 ps at SS
 and 40.9 ps at FF.
 
-4 Not done
+4 Sign-off
+==========
+
+``make signoff-top`` (``signoff run ... --record``, 12 threads, 08:53 to
+10:28 UTC) on this build gave::
+
+    FAIL  electrical   6 of 13 items passed, 3113 s
+        fail slew/func/SS: 8 pins over; worst u_stage0/place25520/A 0.36 ns (at most 0.32)
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[131]
+    FAIL  slack        41 of 42 items passed, 3113 s
+        fail output_setup/func/SS: -0.002504 ns (at least 0), u_bus0.out_cell_n[482]$_DFF_P_/QN to wb0_data[482]; 2 of 1156 endpoints miss
+    FAIL  clocks       8 of 13 items passed, 4587 s
+        fail port_skew/func/SS/clk_core: 0.055307 ns (at most 0.042667), u_free_ptr1.offer_ok$_SDFF_PP0_/CLK at 0.5408, mean 0.5961; 47 of 1149 port registers over
+        fail slew/func/TT: 63.408 ps (at most 60), u_reset_fab.stage1_n$_DFF_PN0_/CLK; 2 of 5897 pins over
+    SIGNOFF FAIL marlin_iwb (not signed off): 27 passed; failed: slack, clocks, electrical
+
+Hold, output hold and setup at the registers pass in both modes at every
+corner, so the corrected shift constraints hold on a layout built with
+them. Routing, DRC, LVS, IR drop (0.76% on VDD, 1.08% on VSS) and power
+(127.3 mW) pass. The comparison with the previous build is given in the
+following table.
+
+==============================  ======================  ======================
+sign-off item                   second ECO round        third build
+==============================  ======================  ======================
+slew at SS                      38 pins, 716.6 ps       8 pins, 360.0 ps
+clock-pin slew at TT            2 pins, 245.6 ps        2 pins, 63.4 ps
+output hold in ``shift``        -21.1 ps at FF          met
+output setup at SS              met                     -2.5 ps, 2 ports
+port-register skew, clk_core    42.2 ps                 55.3 ps
+port buffers                    pass                    ``scan_in[131]``
+own clock tree, SS              178.5 ps, 634.9 ps      142.0 ps, 664.8 ps
+==============================  ======================  ======================
+
+The 8 slew pins are nets from the partitions' ``cell_data`` outputs to the
+top's stage buffers, whose drivers the partition sizes for its own output
+load. ``scan_in[131]`` has no port buffer because the top's own chains are
+stitched after the port buffers are placed, and why the item passed on the
+earlier layout was not traced. Why the ECO reads the two write-bus
+outputs better than sign-off, and the cause of the reset synchronizer's
+clock-pin slew, were not traced.
+
+5 Not done
 ==========
 
 The skew and insertion limits of the ``clk_core`` tree still miss. Edits on

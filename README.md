@@ -21,7 +21,7 @@ east edge of the south leg. The routed partition is in
 **Status: not signed off.** The partition `iwb_port` gives SIGNOFF PASS.
 The top `marlin_iwb` was built a third time, from its shift-hold stage to
 GDS with the two-round ECO stage (record `runs/top_closing.rst`). Its whole
-sign-off run on that layout meets hold at every register and port in both modes at SS, TT and FF, and passes DRC, LVS, power, equivalence, the bench on its netlists, crossings and the views check. It fails on setup at two write-bus outputs (-2.5 ps), slew on 8 pins and a scan input without a port buffer; its clock, routing and IR checks had not finished at this commit. Flat timing meets hold in both
+sign-off run on that layout (`make signoff-top`, recorded) meets setup and hold at every register in both modes at SS, TT and FF and passes DRC, LVS, routing, IR drop, power, equivalence, the bench on its netlists, crossings, levels and the views check (SIGNOFF FAIL, 27 checks pass). It fails on output setup at two write-bus ports (-2.5 ps), the skew of the `clk_core` port registers (55.3 ps against 42.7 ps), clock-pin slew on two pins (63.4 ps against 60 ps), slew on 8 pins and one scan input without a port buffer. Flat timing meets hold in both
 modes and misses setup on the MAC inputs, and the `clk_core` tree misses
 the skew and insertion limits. A partition whose MAC inputs pass both
 readings has been built (record `runs/port_rx_tree3.rst`), and its flow
@@ -48,9 +48,12 @@ estimates.
 | partition skew, clk_core / rx_clk | 80 ps | 17.8 / 32.3 ps at SS | own clock tree |
 | partition hold-buffer area | 8% | 2.82% | own hold table |
 | partition static IR drop | 1% | 0.15% | partition sign-off |
-| top sign-off | SIGNOFF PASS | not reached: slack fails on two write-bus outputs, electrical on slew and one port buffer; clocks, routing and IR had not finished at this commit | `make signoff-top` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; slack, clocks and electrical fail, each item in `signoff/pending` | `make signoff-top`, runs/signoff.csv |
 | top setup at SS, routed | 0 ps | met at every register; output setup -2.5 ps at `wb0_data[482]` (2 ports) | top sign-off |
-| top hold SS / TT / FF, func and shift | 0 ps | met at every register and port; the flow's extraction reads +18.7 / +14.7 / +5.9 ps in func | top sign-off, runs/top_closing.rst |
+| top hold SS / TT / FF, func and shift | 0 ps | +18.7 / +14.7 / +5.9 ps func, +9.0 / +13.8 / +5.9 ps shift, output hold included | top sign-off |
+| top clock-pin slew at TT | 60 ps | 63.4 ps on 2 pins (`u_reset_fab.stage1_n`) | top sign-off |
+| top port-register skew, clk_core | 42.7 ps | 55.3 ps at SS, 47 of 1,149 registers over | top sign-off |
+| top static IR drop, VDD / VSS | 2% | 0.76% / 1.08% | top sign-off |
 | top slew at SS | 320 ps | 360.0 ps, 8 pins over, on partition `cell_data` outputs' nets | top sign-off |
 | top skew through the hierarchy | 100 ps | 142.0 ps at SS, 119.4 ps at FF | own clock tree |
 | top insertion from the pin | 595 ps | 664.8 ps at SS | own clock tree |
@@ -76,7 +79,7 @@ with the parasitics of their sign-off runs, in the order that
 | four-state reset | PASS: 8 of 8 partition and 14 of 14 top control outputs known after reset |
 | SLVT share | PASS: 7.28% partition, 12.31% top, 8.35% block (32%) |
 | utilization and channels | PASS: 51.02% (52%), channels 10.80 to 11.66 um (12 um) |
-| hold table | not complete at this commit: hold-buffer share 2.82% and 8.82%, worst flat hold +2.6 ps; the top's level-alone rows wait for its sign-off report |
+| hold table | PASS: hold-buffer share 2.82% and 8.82%, worst hold +4.3 ps with each level alone and +2.6 ps flat (`doc/integration.rst`, section 7) |
 | flat timing | FAIL: MAC inputs -193.0 ps setup inside the partitions; hold +4.3 ps func and +2.6 ps shift, every driver annotated |
 | clock tree | FAIL: top insertion 664.8 ps (595) and skew 142.0 ps (100) at SS, 119.4 ps at FF; partition 247.5 and 32.3 ps pass |
 
@@ -96,7 +99,7 @@ Closed:
 
 Open, each standing in `signoff/pending` with its figure and cause:
 
-- The top's sign-off fails on output setup at `wb0_data[482]` and one more write-bus output (-2.5 ps at SS), on slew over 320 ps at 8 pins (the partitions' `cell_data` outputs into long top nets, worst 360.0 ps) and on `scan_in[131]`, which meets its first flop with no port buffer, since the top's own chains are stitched after the port buffers are placed.
+- The top's sign-off fails on output setup at `wb0_data[482]` and one more write-bus output (-2.5 ps at SS), on slew over 320 ps at 8 pins (the partitions' `cell_data` outputs into long top nets, worst 360.0 ps), on `scan_in[131]`, which meets its first flop with no port buffer, since the top's own chains are stitched after the port buffers are placed, on the skew of the `clk_core` port registers (55.3 ps against 42.7 ps, the free-pointer leaves early) and on clock-pin slew at two pins of the fabric reset synchronizer (63.4 ps against 60 ps).
 - The `clk_core` tree misses skew (142.0 ps at SS against 100 ps) and insertion (664.8 ps against 595 ps). Two attempts on the routed layout narrowed the skew from 178.5 ps, but the latches belong balanced in the tree stage and the insertion needs a shorter tree (review table, C2).
 - The MAC inputs' budget differs between the levels (review table, C1). Flat timing on the closing layout misses setup by 193.0 ps. The third attempt passes both readings on a routed partition (`runs/port_rx_tree3.rst`), and the top is yet to be built on it.
 - A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
