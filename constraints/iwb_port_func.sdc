@@ -53,18 +53,31 @@ set_timing_derate -late  1.05
 set rx_outside [at_mean_arrival rx_clk]
 set mac_inputs [get_ports {rx_valid rx_sop rx_eop rx_err rx_empty* rx_data*}]
 
-# The MAC inputs count from the rx_clk edge at the partition's pin, as they
-# do at the top, where no register of the top takes rx_clk and the budget
-# counts from the edge at the top's port. From there they reach the
-# partition through one port buffer and the channel (64 ps at most, and
-# about 20 ps of clock buffer ahead of the pin), while the partition's flops
-# capture after its own rx_clk tree. Counted from the mean arrival instead,
-# the top had to delay every MAC input by that tree (2,900 hold buffers in
-# the first routed top). The minimum is 20 ps ahead of the edge for the
-# top's clock buffer. Against the mean arrival at SS, the maximum is 640 ps
-# less the tree (about 231 ps).
-set_input_delay  -clock rx_clk -max 640 $mac_inputs
-set_input_delay  -clock rx_clk -min -20 $mac_inputs
+# The MAC inputs are read two ways, and a layout must meet both. By
+# default they count from the rx_clk edge at the partition's pin, as the
+# top's sign-off sees them, since no register of the top takes rx_clk. The
+# top adds one port buffer and the channel (64 ps at most) to the
+# specification's 576 ps, and its clock buffer can put the pin's edge up
+# to 20 ps behind the data, so the inputs may change 20 ps before it.
+#
+# The flow then sets mac_reading to "mean" and reads the file again. That
+# is flat timing's reading: 576 ps from the mean arrival of every rx_clk
+# register, plus the top's port buffer and channel. On the routed top
+# these take 62 ps at SS into the inputs and bring an edge of up to 69 ps,
+# which slows the first cell inside by another 16 ps, so the inputs get
+# 80 ps.
+#
+# OpenSTA keeps one delay for each clock edge at a port, so the two
+# readings can't stand in one file. rx_pause counts from the mean arrival
+# in both, with the 64 ps of the top's buffer and channel, which is the
+# budget that sign-off holds it to.
+if {[info exists ::mac_reading] && $::mac_reading eq "mean"} {
+    set_input_delay  {*}$rx_outside -max 656 $mac_inputs
+    set_input_delay  {*}$rx_outside -min   0 $mac_inputs
+} else {
+    set_input_delay  -clock rx_clk -max 640 $mac_inputs
+    set_input_delay  -clock rx_clk -min -20 $mac_inputs
+}
 set_output_delay {*}$rx_outside -max 640 [get_ports rx_pause]
 set_output_delay {*}$rx_outside -min   0 [get_ports rx_pause]
 

@@ -108,3 +108,79 @@ proc report_stage_figures {stage file {corners {SS TT FF}}} {
   close $channel
   puts [exec cat $file]
 }
+
+# Arrival of the registers that take the MAC inputs against the mean of
+# every rx_clk register, one line a corner. Sign-off wants each port
+# register within 5% of the period of that mean, 64 ps.
+proc report_mac_registers {channel inputs} {
+  set registers [dict create]
+  foreach path [find_timing_paths -path_delay max -from $inputs -group_path_count 1000 -endpoint_path_count 1] {
+    dict set registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  set all   [dict create]
+  set taken [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] rx_clk] {
+    set taking [dict exists $registers [get_full_name [get_cells -of_objects $pin]]]
+    dict for {corner seconds} $corners {
+      dict lappend all $corner [expr {$seconds * 1e12}]
+      if {$taking} {
+        dict lappend taken $corner [expr {$seconds * 1e12}]
+      }
+    }
+  }
+  set failed 0
+  dict for {corner values} $taken {
+    set mean  [expr {[tcl::mathop::+ {*}[dict get $all $corner]] / [llength [dict get $all $corner]]}]
+    set own   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set early [expr {[tcl::mathfunc::min {*}$values] - $mean}]
+    set late  [expr {[tcl::mathfunc::max {*}$values] - $mean}]
+    if {max(-$early, $late) > 64.0} {
+      incr failed
+    }
+    puts $channel [format "MAC registers %-2s  %d at %.1f ps, rx_clk mean %.1f ps, from it %.1f to %.1f ps" \
+      $corner [llength $values] $own $mean $early $late]
+  }
+  return $failed
+}
+
+# Worst setup and hold of the MAC inputs and pause at each corner
+proc report_mac_reading {channel reading} {
+  set inputs [get_ports {rx_valid rx_sop rx_eop rx_err rx_empty* rx_data*}]
+  set failed 0
+  foreach corner {SS TT FF} {
+    set line [format "%-9s %-2s" $reading $corner]
+    foreach {name side} {inputs max inputs min pause max pause min} {
+      if {$name eq "inputs"} {
+        set paths [find_timing_paths -path_delay $side -corner $corner -from $inputs]
+      } else {
+        set paths [find_timing_paths -path_delay $side -corner $corner -to [get_ports rx_pause]]
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      set floor [expr {$side eq "min" ? 5.0 : 0.0}]
+      if {$slack < $floor} {
+        incr failed
+      }
+      append line [format "  %s %s %7.1f" $name [expr {$side eq "max" ? "setup" : "hold"}] $slack]
+    }
+    puts $channel $line
+  }
+  return $failed
+}
+
+# Both readings of the MAC interface into one report
+# The session's SDC counts the MAC inputs from the rx_clk edge at the pin,
+# as the top sees them. Flat timing counts them from the mean arrival of
+# every rx_clk register, so the SDC is read again that way, which leaves
+# the session in that reading. Hold must keep 5 ps in both.
+proc report_mac_readings {file sdc} {
+  set inputs  [get_ports {rx_valid rx_sop rx_eop rx_err rx_empty* rx_data*}]
+  set channel [open $file w]
+  set failed  [report_mac_reading $channel edge]
+  set ::mac_reading mean
+  read_constraints $sdc
+  incr failed [report_mac_reading $channel mean]
+  incr failed [report_mac_registers $channel $inputs]
+  puts $channel [expr {$failed ? "MAC readings: FAIL, $failed figures short" : "MAC readings: PASS"}]
+  close $channel
+  puts [exec cat $file]
+}

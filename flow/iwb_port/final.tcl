@@ -37,3 +37,8 @@ foreach corner $corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_drv.rpt
 report_clock_skew -digits 1 > $report_dir/final_skew.rpt
+
+# MAC interface, both readings
+report_mac_readings $report_dir/final_mac.rpt $sdc_file
+report_checks -path_delay max -corner SS -from [get_ports {rx_valid rx_sop rx_eop rx_err rx_empty* rx_data*}] \
+  -fields {slew cap} -digits 1 > $report_dir/final_mac_setup.rpt

@@ -29,6 +29,19 @@ free_scan_enable scan_en
 # 2 to 3 ps of it, so repair aims at 8 ps.
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# MAC input hold delay
+# Each MAC input gets its own chain, for the reasons given with the
+# procedure. The first pass lays whole HB4xp67_SL cells.
+source flow/iwb_port/mac_hold.tcl
+for {set pass 1} {$pass <= 5} {incr pass} {
+  if {![mac_hold_pass 10.0 [expr {$pass == 1 ? "HB4xp67_ASAP7_75t_SL" : ""}]] && $pass > 1} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 8
 
@@ -46,3 +59,8 @@ report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 > $stage_
 report_checks -path_delay max -corner SS -group_path_count 10 -fields {slew cap fanout} -digits 1 > $stage_dir/reports/repair_setup.rpt
 
 write_db $stage_dir/4_repair.odb
+
+# MAC interface, both readings
+report_mac_readings $stage_dir/reports/repair_mac.rpt $sdc_file
+report_checks -path_delay max -corner SS -from [get_ports {rx_valid rx_sop rx_eop rx_err rx_empty* rx_data*}] \
+  -fields {slew cap} -digits 1 > $stage_dir/reports/repair_mac_setup.rpt

@@ -34,23 +34,32 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # first stages, whose functional crossings carry no hold check. Both are
 # shift paths only, so hold buffers on them cost no functional timing.
 # The input delays count from the register nearest the mean of both trees,
-# chosen when the SDC is read, so the wires are estimated before it. The
-# margin is the functional repair's, which leaves the chains' own scan
-# paths, already repaired there, as they are.
-estimate_parasitics -placement
+# chosen when the SDC is read, so the wires are estimated before it.
+#
+# Repaired on placement estimates, the synchronizers' first stages on
+# rx_clk missed hold by up to 15.6 ps at FF after routing, since the
+# routed rx_clk branches came out later than estimated. The wires are
+# therefore those of a global route, made with the global route stage's
+# settings, which that stage makes afresh. The margin is the functional
+# repair's on routed wires.
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_constraints constraints/iwb_port_shift.sdc
 
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 8
+unset_dont_use [get_lib_cells */HB*_SL]
+repair_timing -hold -hold_margin 12
 
 # Legal placement
+global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_connect
+global_route -end_incremental
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 file mkdir $stage_dir/reports
 foreach corner $corners {
   puts [format "shift hold WNS at %s: %.1f ps" $corner [worst_slack -min -corner $corner]]
