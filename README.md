@@ -25,7 +25,7 @@ sign-off run on that layout (`make signoff-top`, recorded) meets setup and hold 
 modes and misses setup on the MAC inputs, and the `clk_core` tree misses
 the skew and insertion limits. A partition whose MAC inputs pass both
 readings has been built (record `runs/port_rx_tree3.rst`), and its flow
-changes are not yet merged, since the top has not been built on it. The
+is merged (commit `aba6f7c`), but the top has not yet been built on it. The
 RTL is frozen.
 
 ## Targets and results
@@ -35,6 +35,9 @@ partition flow and RTL are those of the figures recorded before it. The
 top's come from the layout that `make gds-top` built on commit `fd1fa6e`,
 from its sign-off run (`make signoff-top`, recorded in `runs/signoff.csv`)
 and from the project's scripts on the same layout (`make own-checks`).
+From commit `aba6f7c` on, the partition's flow is that of record
+`runs/port_rx_tree3.rst`, so `make` builds a new partition and the top
+again, and the partition's figures below are not yet from that flow.
 Figures that include SRAM
 paths rest on a typical-only SRAM model with a 10% derate and are
 estimates.
