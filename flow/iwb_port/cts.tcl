@@ -103,6 +103,22 @@ foreach port [get_ports {rx_valid rx_sop rx_eop rx_err rx_empty* rx_data*}] {
   }
 }
 
+# Output buffers toward the top's stage
+# The cell and event outputs drive the top's wires to its stage buffers,
+# 31 to 38 fF on the routed third top build, where the SDC's 4 fF stands for
+# the load inside a partition's own checks. A BUFx2_R there gave the view a
+# transition of about 260 ps at 36 fF at SS, and sign-off read up to 360 ps
+# at the far pin against 320 ps (record top_closing). A BUFx4f_R drives the
+# same load in about half that transition.
+foreach port [get_ports {cell_valid cell_last cell_data* cell_hdr* evt_*}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      [$iterm getInst] swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+    }
+  }
+}
+
 # clk_core tree
 # Clock wires are estimated on M5 (set_wire_rc -clock), where they will be
 # routed, so the builder doesn't pad the tree for the platform's much
