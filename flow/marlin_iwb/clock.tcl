@@ -329,40 +329,85 @@ proc rehome_late_registers { block clock margin window distance } {
 
 # A lockup latch opens on the falling edge, which the tree's buffers pass
 # about 35 ps later than the rising edge at SS, so a latch on a leaf arrives
-# after every register there. Each late latch is moved up to its leaf
-# buffer's input, ahead by that buffer's delay, and a second time if still
-# late. Registers are not moved: the added load made their neighbours on
-# the upper net later by about as much as they gained.
+# after every register there.
 proc is_latch { inst } {
   return [string match DLL* [[$inst getMaster] getName]]
 }
 
-proc lift_latches { block clock limit } {
-  for { set round 0 } { $round < 2 } { incr round } {
-    set lifted 0
-    lassign [::clock_arrival::measure $clock] name pins means
-    dict for {pin corners} $pins {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if { ![is_latch $inst] } {
-        continue
+# Late lockup latches on taps of their own
+# A latch opens on the falling edge and arrives 35 to 45 ps after its
+# leaf's registers. Moving its pin up the tree put it on a wide upper net,
+# whose estimated wire took another shape and made other leaves later by
+# up to 94 ps; moving it onto a leaf or delay-chain net nearby loaded that
+# net and made its registers 34 ps later. Each latch after the limit gets a
+# buffer of its own instead, placed on the input pin of a tree or delay
+# buffer of its own tree within the distance given, so that the tapped net
+# gains one pin where it already has one. The tap is the one whose arrival,
+# plus the latch's present offset from its leaf's input, comes nearest the
+# target without passing it by more than a few picoseconds.
+proc tap_latches { block clock limit target distance } {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set late {}
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set arrival [expr { [lindex [dict values $corners] 0] * 1e12 }]
+    if { [is_latch $inst] && $arrival > $limit } {
+      set driver [pin_driver [$inst findITerm CLK]]
+      if { $driver ne "" && [$driver findITerm A] ne "NULL" } {
+        lappend late [list $inst $driver $arrival]
       }
-      set arrival [expr { [lindex [dict values $corners] 0] * 1e12 }]
-      set iterm [$inst findITerm CLK]
-      set driver [pin_driver $iterm]
-      if { $arrival <= $limit || $driver == "" || [[$driver getMaster] getName] ni [concat $::tree_buffers $::delay_buffer] } {
-        continue
-      }
-      set upstream [[$driver findITerm A] getNet]
-      $iterm disconnect
-      $iterm connect $upstream
-      incr lifted
-    }
-    utl::info FLW 58 [format "%s round %d: %d latches moved up one tree level." $clock $round $lifted]
-    estimate_parasitics -placement
-    if { $lifted == 0 } {
-      break
     }
   }
+  set taps {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ni [concat $::tree_buffers $::delay_buffer] } {
+      continue
+    }
+    set input [$inst findITerm A]
+    if { [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK" } {
+      continue
+    }
+    if { [catch { pin_arrival $input $clock } tap_arrival] } {
+      continue
+    }
+    lappend taps [list $input [tree_top $inst] $tap_arrival {*}[pin_location $input]]
+  }
+  set tapped 0
+  foreach entry $late {
+    lassign $entry inst driver arrival
+    set top [tree_top $driver]
+    set offset [expr { $arrival - [pin_arrival [$driver findITerm A] $clock] }]
+    set wanted [expr { $target - $offset }]
+    lassign [pin_location [$inst findITerm CLK]] x y
+    set best ""
+    set best_error Inf
+    foreach tap $taps {
+      lassign $tap input tap_top tap_arrival cx cy
+      if { $tap_top != $top || $tap_arrival > $wanted + 5.0 || abs($cx - $x) + abs($cy - $y) > $distance } {
+        continue
+      }
+      set error [expr { abs($tap_arrival - $wanted) }]
+      if { $error < $best_error } {
+        set best $tap
+        set best_error $error
+      }
+    }
+    if { $best eq "" } {
+      continue
+    }
+    lassign $best input tap_top tap_arrival cx cy
+    set buffer [new_buffer $block $::delay_buffer "[$inst getName]_tap" $cx $cy]
+    [$buffer findITerm A] connect [$input getNet]
+    set net [odb::dbNet_create $block "[$inst getName]_tap_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $net
+    incr tapped
+  }
+  utl::info FLW 60 [format "%s: %d of %d late latches on taps of their own." $clock $tapped [llength $late]]
+  estimate_parasitics -placement
 }
 
 # ----------------------------------------------------------------------------

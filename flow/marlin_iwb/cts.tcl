@@ -59,9 +59,16 @@ read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 balance_leaves $block clk_core 30.0
 rehome_late_registers $block clk_core 25.0 10.0 40.0
-lift_latches $block clk_core [expr { [mean_register_arrival clk_core] + 25.0 }]
 
-# The moves above change the loads of upper tree nets, which left some
+# Late lockup latches get taps of their own, aimed at the register mean.
+# The earlier stage lifted them onto the nets above their leaves, which on
+# the third build's placement made u_counters' leaves 94 ps later; the
+# second balance then raised every other leaf to them, and the register
+# mean rose from 478 to 557 ps on estimates (record top_tree3).
+set register_mean [mean_register_arrival clk_core]
+tap_latches $block clk_core [expr { $register_mean + 10.0 }] $register_mean 60.0
+
+# The moves above change the loads of upper tree nets, which can leave some
 # leaves below the window again, so the leaves are balanced once more.
 balance_leaves $block clk_core 30.0 again
 

@@ -272,7 +272,11 @@ if { $eco_clocks } {
 # estimates: on the closing build of the second round, 37 pins that it had
 # left at 320 ps read up to 390 ps once routed and extracted, and a check of
 # repair on that layout left them at exactly 320 ps. Repair therefore aims
-# 10% below the limit.
+# 10% below the limit. On the third build, 8 pins still read up to 360 ps
+# at sign-off: nets from partition outputs, which the partition now drives
+# harder, and one net behind a wire buffer that this repair had placed and
+# the route after it lengthened (record top_closing). Repair aims 20%
+# below the limit.
 set clock_nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] eq "CLOCK" } {
@@ -281,7 +285,7 @@ foreach net [$block getNets] {
 }
 set_dont_touch $clock_nets
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_mode]
 
 # Setup by sizing and threshold swaps only: rebuffering on extracted wires

@@ -233,9 +233,10 @@ proc eco_hold_figures { label } {
 # Early leaves and lockup latches on the routed tree
 # ----------------------------------------------------------------------------
 
-# The tree stage lifts each lockup latch that its estimate puts late one
-# level up the tree, to the input of its leaf. On the routed wires of the
-# closing build of the second ECO round that left 44 latches 80 to 140 ps
+# Up to the third build, the tree stage lifted each lockup latch that its
+# estimate put late one level up the tree, to the input of its leaf; it now
+# gives each a tap of its own. On the routed wires of the closing build of
+# the second ECO round the lifting left 44 latches 80 to 140 ps
 # before the register mean at SS, the earliest of them behind a wire buffer
 # that the global-route repair had put on a clk_core leaf net (249 ps of
 # clock-pin slew at SS), and three leaves of registers 56 to 62 ps early.

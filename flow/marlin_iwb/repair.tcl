@@ -26,6 +26,25 @@ for { set p 0 } { $p < 8 } { incr p } {
 insert_buffer -net [[[$block findBTerm scan_mode] getNet] getName] -buffer_cell BUFx2_ASAP7_75t_R \
   -buffer_name scan_mode_buffer -net_name scan_mode_buffered -location [port_location scan_mode]
 
+# The top's own chains start at scan_in[128] to [131], which the placement
+# stage links to their first flops after the port buffers are placed, so
+# on the third build scan_in[131] met its flop with no buffer (record
+# top_closing). Each such port whose net reaches a flop directly gets one.
+for { set index 128 } { $index < 132 } { incr index } {
+  set port "scan_in\[$index\]"
+  set net [[$block findBTerm $port] getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set buffered 1
+    }
+  }
+  if { !$buffered } {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name scan_in_buffer_$index -net_name scan_in_buffered_$index -location [port_location $port]
+  }
+}
+
 # Constraints on the propagated trees
 # The port budgets count from the mean register arrival, which exists only
 # once the tree is built, so the SDC is read again with the flag set. The
@@ -35,11 +54,32 @@ read_sdc $::env(TOP_SDC)
 free_scan_enable scan_en
 estimate_parasitics -placement
 
+# Slew and load
+# Leaf clock nets stay out of slew repair. On the third build a wire buffer
+# that this repair put on a fabric leaf net gave u_reset_fab.stage1_n 63.4
+# ps of clock-pin slew at TT against 60 ps at sign-off (record
+# top_closing), and wire buffers on leaves move arrivals that the tree stage
+# has balanced. The nets above the leaves keep their repair.
+set leaf_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] in {CLK clk} } {
+      lappend leaf_nets [get_nets [$net getName]]
+      break
+    }
+  }
+}
+set_dont_touch $leaf_nets
+repair_design
+unset_dont_touch $leaf_nets
+
 # Setup, then hold
 # The HB delay cells are freed for hold alone. Hold repair may add buffers
 # up to 10% of the instance count, and their area share, whose limit is
 # 10%, is reported with the figures.
-repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
