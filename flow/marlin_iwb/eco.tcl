@@ -32,7 +32,8 @@ global_route -start_incremental
 
 # Constraints and extracted wires
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+set ::eco_sdc $::env(TOP_SDC)
+read_sdc $::eco_sdc
 free_scan_enable scan_en
 eco_parasitics $::env(BUILD_DIR)/$eco_in.spef $corners
 report_stage_figures "routed, before the ECO" $report_dir/${eco_out}_before_figures.rpt

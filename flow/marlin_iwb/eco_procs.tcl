@@ -80,6 +80,17 @@ proc eco_parasitics { spef corners } {
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
+
+  # The SDC picks the reference register of its port budgets from the
+  # arrivals at the time it is read. Read before the extraction, it put the
+  # write-bus outputs' budget 38.8 ps later than sign-off's reading on the
+  # third build (record top_fourth), so it is read again on these wires.
+  if { [info exists ::eco_sdc] } {
+    read_sdc $::eco_sdc
+    if { $::eco_sdc eq $::env(TOP_SDC) } {
+      free_scan_enable scan_en
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -33,7 +33,8 @@ global_route -start_incremental
 # Nets that the functional ECO changed have no wires yet and keep their
 # global-route estimate.
 set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
+set ::eco_sdc $::env(SHIFT_SDC)
+read_sdc $::eco_sdc
 eco_parasitics $::env(BUILD_DIR)/${eco_out}_func.spef $corners
 eco_hold_figures "shift, before"
 lassign [eco_snapshot $block] cells_before nets_before

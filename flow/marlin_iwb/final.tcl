@@ -23,6 +23,7 @@ write_spef $::env(BUILD_DIR)/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $::env(BUILD_DIR)/6_final.spef
 }
+read_sdc $::env(TOP_SDC)
 
 set report_dir $::env(BUILD_DIR)/reports
 report_stage_figures "final" $report_dir/final_figures.rpt

@@ -107,6 +107,8 @@ global_route -congestion_iterations 20 -allow_congestion -verbose \
 # the post-tree repair made it, since these estimates put the register tree
 # about 50 ps later than extraction does.
 estimate_parasitics -global_routing
+read_sdc $::env(TOP_SDC)
+free_scan_enable scan_en
 report_stage_figures "global route, before repair" $::env(BUILD_DIR)/reports/global_route_before_figures.rpt
 global_route -start_incremental
 

@@ -48,11 +48,15 @@ for { set index 128 } { $index < 132 } { incr index } {
 # Constraints on the propagated trees
 # The port budgets count from the mean register arrival, which exists only
 # once the tree is built, so the SDC is read again with the flag set. The
-# scan enable stays free, so that the shift paths get hold repair too.
+# scan enable stays free, so that the shift paths get hold repair too. The
+# SDC picks its reference register from the arrivals at the time it is
+# read, so the wires are estimated first: read on a routed database before
+# its parasitics, the SDC put the write-bus outputs' budget 38.8 ps later
+# than sign-off's reading (record top_fourth).
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 free_scan_enable scan_en
-estimate_parasitics -placement
 
 # Slew and load
 # Leaf clock nets stay out of slew repair. On the third build a wire buffer
