@@ -47,4 +47,12 @@ marlin_iwb         third, global rt     -40.4      -156     -41.7      0        
 marlin_iwb         third, routed        -61.1      -366     -72.1      0         0      5,359        top_closing.rst
 marlin_iwb         third, round 1       -41.3      -725     -15.2      0         0      5,648        top_closing.rst
 marlin_iwb         third, final         0.0        0        +5.9       0         0      5,665        top_closing.rst
+iwb_port           output buffers       +57.6      0        +9.0       0         0      2,948        top_fourth.rst
+iwb_port           shift margin 30                            +3.3                                   port_shift4.rst
+marlin_iwb         tree stage, latches                                                               top_tree3.rst
+marlin_iwb         fourth, repair       0.0        0        +6.1                        5,040        top_fourth.rst
+marlin_iwb         fourth, global rt    -13.8      -21      -44.3      0                5,109        top_fourth.rst
+marlin_iwb         fourth, routed       -42.9      -228     -33.9      0         0      5,109        top_fourth.rst
+marlin_iwb         fourth, round 1      -113.6     -4,667   -16.2      0         0      5,287        top_fourth.rst
+marlin_iwb         fourth, final        -10.2      -20      +3.5       0         0      5,304        top_fourth.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================
