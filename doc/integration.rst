@@ -160,31 +160,37 @@ clock             connection
 
 The clock arrivals that the layout gives, counted from each block pin, are
 given in the following table. They come from the final stage of the top's
-third build (record ``top_closing``) on its extracted wires, with each
+fourth build (record ``top_fourth``) on its extracted wires, with each
 partition's flops counted as the arrival at its pin plus the partition's own
-insertion. The ``clk_core`` figures miss the 595 ps limit at SS by up to
-83 ps, so the chip must allow for them until the tree is rebuilt.
-``clk_fab`` registers arrive 44 ps before the ``clk_core`` mean at SS, and
-the paths between the two are timed with that offset. The SRAM lead is the
-mean of the ``clk_core`` registers less the mean of the SRAM clock pins.
+insertion. The latest ``clk_core`` sink there is at 591.3 ps at SS, within
+the 595 ps limit; the clock tree script, on the parasitics of the sign-off
+run, reads 604.3 ps at ``u_counters.counts[3][58]``, 9.3 ps over, so the
+chip must allow for that until the tree is rebuilt. ``clk_fab`` registers
+arrive 35 ps before the ``clk_core`` mean at SS, and the paths between the
+two are timed with that offset. The SRAM lead is the mean of the
+``clk_core`` registers less the mean of the SRAM clock pins.
 
 ==============================  ==================  ==================  ==================
 arrival (min, mean, max)        SS                  TT                  FF
 ==============================  ==================  ==================  ==================
-``clk_core`` registers          513, 596, 678 ps    402, 452, 512 ps    324, 370, 431 ps
-``clk_core`` partition flops    591, 608, 628 ps    435, 452, 474 ps    347, 363, 386 ps
-``clk_core`` SRAM clock pins    538, 556, 582 ps    396, 412, 437 ps    314, 329, 353 ps
-SRAM lead                       40.3 ps             40.0 ps             40.9 ps
-``clk_fab`` registers           529, 552, 566 ps    394, 416, 426 ps    316, 336, 347 ps
-``rx{p}_clk`` partition flops   263, 264, 265 ps    191, 192, 193 ps    152, 153, 154 ps
+``clk_core`` registers          477, 533, 591 ps    356, 405, 462 ps    287, 333, 388 ps
+``clk_core`` partition flops    523, 547, 590 ps    386, 408, 447 ps    308, 328, 366 ps
+``clk_core`` SRAM clock pins    469, 485, 503 ps    343, 360, 376 ps    270, 288, 305 ps
+SRAM lead                       47.9 ps             45.1 ps             44.5 ps
+``clk_fab`` registers           460, 498, 554 ps    346, 376, 428 ps    279, 305, 355 ps
+``rx{p}_clk`` partition flops   258, 259, 260 ps    188, 188, 189 ps    149, 150, 150 ps
 ==============================  ==================  ==================  ==================
 
 The ``rx{p}_clk`` row is the MAC contract's reference. The MAC inputs and
 ``rx{p}_pause`` keep the specification's 576 ps, counted from the
 ``rx{p}_clk`` edge at the block pin, and the partition's flops take that
-edge 264 ps later at SS, 192 ps at TT and 153 ps at FF. At SS the earliest
-``clk_core`` register figure is a leaf of ``u_stage7``'s pointers and the
-latest a lockup latch on bus 1's bus tree.
+edge 259 ps later at SS, 188 ps at TT and 150 ps at FF. The partition's
+own figures (record ``top_fourth``, partition final stage) put its MAC
+input hold at +16.1 ps at FF counted from the edge, and its setup at
++18.2 ps at SS counted from the mean register arrival, the reading of flat
+timing. The eight partitions' ``clk_core`` flops spread over 66.8 ps at SS,
+since the feeds of the partitions farthest from the root reach their pins
+later once routed than the tree stage estimated.
 
 Every reset is active low and may be asserted at any time, without regard to
 its clock. The block synchronizes the release in each domain itself. Each

@@ -518,13 +518,13 @@ is fixed with the kit's HB hold buffers, inside the top's 10% limit. SRAM clock
 pins count in the skew figures like any register, so the lead stays inside the
 100 ps window of section 6.7.
 
-On the top's third build (record ``top_closing``, the flow's final report on
-extracted wires) the SRAM clock pins lead the register mean by 40.3 ps at SS
-and 40.9 ps at FF, against the planned 60 and 30 ps, so the built lead does
-not shrink from SS to FF as the derivation above assumed. At SS the hold
-slack above is then 40.3 + 71 - 50 - 10 - 30
-= +21 ps, and at FF 40.9 + 35 - 50 - 10 - 17 = -1 ps, which hold repair
-covers. Hold on every SRAM input is met at SS, TT and FF in that build.
+On the top's fourth build (record ``top_fourth``, the flow's final report on
+extracted wires) the SRAM clock pins lead the register mean by 47.9 ps at SS
+and 44.5 ps at FF, against the planned 60 and 30 ps, so the built lead
+shrinks from SS to FF by far less than the derivation above assumed. At SS
+the hold slack above is then 47.9 + 71 - 50 - 10 - 30 = +29 ps, and at FF
+44.5 + 35 - 50 - 10 - 17 = +3 ps, before hold repair. The third build
+(record ``top_closing``) gave 40.3 and 40.9 ps.
 
 The lead costs the partition-to-SRAM write path what it gives the staging
 read. That path has one cycle from the partition's output register to the
@@ -625,23 +625,25 @@ database that the partition's sign-off run checked.
 ============  ===================  ==========  ==========
 clock         insertion, max       mean        skew
 ============  ===================  ==========  ==========
-``clk_core``  163.7 ps             156.5 ps    15.9 ps
-``rx_clk``    239.6 ps             229.1 ps    29.2 ps
+``clk_core``  164.0 ps             156.8 ps    16.2 ps
+``rx_clk``    228.5 ps             215.4 ps    57.2 ps
 ============  ===================  ==========  ==========
 
 The block's ``clk_core`` tree as built is given in the following table, from
-the flow's final report of the top's third build (record ``top_closing``),
-with SRAM pins, lockup latches and the partitions' flops counted. Neither the
-insertion nor the skew meets its limit. The register mean already stands at
-596 ps at SS, so the tree must get shorter as well as narrower (design review,
-C2).
+the flow's final report of the top's fourth build (record ``top_fourth``),
+with SRAM pins, lockup latches and the partitions' flops counted. The
+insertion meets its limit there (591.3 ps at SS), but the clock tree script
+reads 604.3 ps on the sign-off run's parasitics; the skew misses in both
+readings (design review, C2). The tree stage now gives late lockup latches
+taps of their own (record ``top_tree3``), which took the register mean from
+596 to 533 ps at SS.
 
 ======  ===================  ==========  ==========
 corner  insertion, max       mean        skew
 ======  ===================  ==========  ==========
-SS      677.6 ps             595.9 ps    164.7 ps
-TT      512.3 ps             451.7 ps    116.2 ps
-FF      431.0 ps             369.9 ps    117.4 ps
+SS      591.3 ps             532.7 ps    122.1 ps
+TT      461.7 ps             404.5 ps    118.7 ps
+FF      388.0 ps             332.3 ps    117.8 ps
 ======  ===================  ==========  ==========
 
 6.8 Partition port budgets

@@ -100,4 +100,55 @@ build's lost 41.3 ps; why was not traced.
 4 Sign-off
 ==========
 
-See section 5 of this record once the run ends.
+``make signoff-port`` (recorded, 3 threads) on the partition gave::
+
+    FAIL  rebuilt      1 of 6 items passed
+    FAIL  slack        34 of 36 items passed
+        fail hold/shift/TT: -0.002088 ns (at least 0), scan_in[8] to fifo.entry[4].stored[60]$_DFF_P_/SI; 1 of 4406 endpoints miss
+        fail hold/shift/FF: -0.009294 ns (at least 0), scan_in[8] to fifo.entry[4].stored[60]$_DFF_P_/SI; 5 of 4406 endpoints miss
+    SIGNOFF FAIL iwb_port (not signed off): 26 passed; failed: slack, rebuilt
+
+The committed views were those of the earlier partition; they were renewed
+after the run (commit ``b931e54``). The shift hold miss and an attempt at
+it are in record ``port_shift4``.
+
+``make handoff-top`` and ``make signoff-top`` (recorded, 12 threads, 14:40
+to 16:10 UTC) on the top gave::
+
+    FAIL  electrical   11 of 14 items passed
+        fail slew/func/SS: 8 pins over; worst u_stage2/place23362/A 0.3496 ns (at most 0.32)
+    FAIL  slack        41 of 43 items passed
+        fail setup/func/SS: -0.010182 ns (at least 0), u_bus0.g_copy[2].u_copy/read_valid[1]$_DFF_P_/QN to u_bus0.bus_cell_n[340]$_DFF_P_/D; 3 of 17682 endpoints miss
+    FAIL  clocks       12 of 14 items passed
+        fail port_skew/func/SS/clk_core: 0.043862 ns (at most 0.042667), u_bus1.wb_valid$_SDFF_PP0_/CLK at 0.489, mean 0.5329; 4 of 1149 port registers over
+    FAIL  levels       0 of 1 items passed
+        fail iwb_port: build/signoff/iwb_port/report.json says FAIL
+    SIGNOFF FAIL marlin_iwb (not signed off): 26 passed; failed: slack, clocks, electrical, levels
+
+The other failed items named the pending rows of the third build's misses
+that no longer fail (output setup, clock-pin slew, the port buffer), which
+were then removed. Hold and output hold pass in both modes, worst +3.5 ps
+at FF; IR drop is 0.62% on VDD and 1.55% on VSS; power is 126.4 mW on the
+workload at TT. The comparison with the third build is given in the
+following table.
+
+==============================  ======================  ======================
+sign-off item                   third build             fourth build
+==============================  ======================  ======================
+setup at registers, SS          met                     -10.2 ps, 3 endpoints
+output setup at SS              -2.5 ps, 2 ports        met
+hold, func and shift            met, +5.9 ps at FF      met, +3.5 ps at FF
+slew at SS                      8 pins, 360.0 ps        8 pins, 349.6 ps
+clock-pin slew at TT            2 pins, 63.4 ps         met
+port-register skew, clk_core    55.3 ps, 47 registers   43.9 ps, 4 registers
+port buffers                    ``scan_in[131]``        met
+IR drop VDD / VSS               0.76% / 1.08%           0.62% / 1.55%
+own clock tree, SS              142.0 ps, 664.8 ps      126.7 ps, 604.3 ps
+own flat setup                  -193.0 ps (MAC inputs)  -12.9 ps
+own hold buffers, top           8.82%                   7.09%
+==============================  ======================  ======================
+
+The 8 slew pins are again nets from partition outputs, now driven by
+BUFx4f_R, with 38 to 39 fF of wire over about 90 um to the top's stage
+buffers; the far-end slew is mostly the wire's own. The setup miss is
+class C5. The project's scripts on these layouts are in the README.

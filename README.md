@@ -10,81 +10,86 @@ partitions (`iwb_port`) and a top (`marlin_iwb`).
 
 ![Top routed on its L-shaped floorplan](runs/marlin_iwb_routed.png)
 
-The picture is the routed top of its third build (record
-`runs/top_closing.rst`, drawn by `flow/marlin_iwb/image.tcl`) with its cells
+The picture is the routed top of its fourth build (record
+`runs/top_fourth.rst`, drawn by `flow/marlin_iwb/image.tcl`) with its cells
 coloured by unit: eight partitions along the south and west edges, their
 SRAM groups on the inner side, the AHB-Lite slave and counters at the north
 end of the west leg, and bus pipelines running to the write-bus pins on the
 east edge of the south leg. The routed partition is in
 `runs/iwb_port_routed.png`.
 
-**Status: not signed off.** The partition `iwb_port` gives SIGNOFF PASS.
-The top `marlin_iwb` was built a third time, from its shift-hold stage to
-GDS with the two-round ECO stage (record `runs/top_closing.rst`). Its whole
-sign-off run on that layout (`make signoff-top`, recorded) meets setup and hold at every register in both modes at SS, TT and FF and passes DRC, LVS, routing, IR drop, power, equivalence, the bench on its netlists, crossings, levels and the views check (SIGNOFF FAIL, 27 checks pass). It fails on output setup at two write-bus ports (-2.5 ps), the skew of the `clk_core` port registers (55.3 ps against 42.7 ps), clock-pin slew on two pins (63.4 ps against 60 ps), slew on 8 pins and one scan input without a port buffer. Flat timing meets hold in both
-modes and misses setup on the MAC inputs, and the `clk_core` tree misses
-the skew and insertion limits. A partition whose MAC inputs pass both
-readings has been built (record `runs/port_rx_tree3.rst`), and its flow
-is merged (commit `aba6f7c`), but the top has not yet been built on it. The
-RTL is frozen.
+**Status: not signed off.** Both levels were built a fourth time, the
+partition from its floorplan stage on commit `a01d444` and the top from
+synthesis to GDS on commit `6112bdd`, with the two-round ECO stage (records
+`runs/top_fourth.rst` and `runs/top_tree3.rst`), and both sign-off runs were
+recorded. The partition's run fails on shift hold alone (-9.3 ps at FF on 5
+endpoints behind gated `rx_clk` branches) and, in that run, on its committed
+views, which were renewed after it. The top's run passes hold and output
+hold in both modes at SS, TT and FF, output setup, clock-pin slew, port
+buffers, DRC, LVS, routing, IR drop and power, and fails on setup at three
+of bus 0's bus registers (-10.2 ps), on the skew of four `clk_core` port
+registers (43.9 ps against 42.7 ps), on slew at 8 pins on partition output
+nets (349.6 ps against 320 ps) and on the partition's verdict. Flat timing
+now passes the MAC inputs (-193.0 ps before) and misses setup by 12.9 ps
+inside the partitions; the `clk_core` tree reaches 604.3 ps (595 ps) with
+126.7 ps of skew (100 ps). The RTL is frozen.
 
 ## Targets and results
 
-The partition's figures come from its rebuild on commit `5143120`, whose
-partition flow and RTL are those of the figures recorded before it. The
-top's come from the layout that `make gds-top` built on commit `fd1fa6e`,
-from its sign-off run (`make signoff-top`, recorded in `runs/signoff.csv`)
-and from the project's scripts on the same layout (`make own-checks`).
-From commit `aba6f7c` on, the partition's flow is that of record
-`runs/port_rx_tree3.rst`, so `make` builds a new partition and the top
-again, and the partition's figures below are not yet from that flow.
-Figures that include SRAM
-paths rest on a typical-only SRAM model with a 10% derate and are
-estimates.
+The figures come from the fourth build of both levels: the partition that
+`make views-port` built on commit `a01d444` and the top that `make gds-top`
+built on it on commit `6112bdd`, from their sign-off runs (`make
+signoff-port` and `make signoff-top`, both recorded in `runs/signoff.csv`)
+and from the project's scripts on the same layouts (`make own-checks`, one
+script at a time). Figures that include SRAM paths rest on a typical-only
+SRAM model with a 10% derate and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make signoff-port`, runs/signoff.csv |
-| partition setup at SS, func | 0 ps | +14.2 ps | partition sign-off |
-| partition hold SS / TT / FF, func and shift | 0 ps | +24.2 / +12.0 / +4.3 ps func, +25.8 / +12.0 / +4.3 ps shift | partition sign-off |
-| partition insertion, clk_core / rx_clk | 350 ps | 167.7 / 247.5 ps at SS | own clock tree |
-| partition skew, clk_core / rx_clk | 80 ps | 17.8 / 32.3 ps at SS | own clock tree |
-| partition hold-buffer area | 8% | 2.82% | own hold table |
-| partition static IR drop | 1% | 0.15% | partition sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; slack, clocks and electrical fail, each item in `signoff/pending` | `make signoff-top`, runs/signoff.csv |
-| top setup at SS, routed | 0 ps | met at every register; output setup -2.5 ps at `wb0_data[482]` (2 ports) | top sign-off |
-| top hold SS / TT / FF, func and shift | 0 ps | +18.7 / +14.7 / +5.9 ps func, +9.0 / +13.8 / +5.9 ps shift, output hold included | top sign-off |
-| top clock-pin slew at TT | 60 ps | 63.4 ps on 2 pins (`u_reset_fab.stage1_n`) | top sign-off |
-| top port-register skew, clk_core | 42.7 ps | 55.3 ps at SS, 47 of 1,149 registers over | top sign-off |
-| top static IR drop, VDD / VSS | 2% | 0.76% / 1.08% | top sign-off |
-| top slew at SS | 320 ps | 360.0 ps, 8 pins over, on partition `cell_data` outputs' nets | top sign-off |
-| top skew through the hierarchy | 100 ps | 142.0 ps at SS, 119.4 ps at FF | own clock tree |
-| top insertion from the pin | 595 ps | 664.8 ps at SS | own clock tree |
-| SRAM clock lead, SS / FF | 60 / 30 ps planned | 40.3 / 40.9 ps | runs/top_closing.rst |
-| top hold-buffer area | 10% | 8.82% | own hold table |
-| flat hold, SS / TT / FF | 0 ps | +4.3 ps worst in func, +2.6 ps in shift | own flat timing |
-| flat setup, MAC inputs | 0 ps | -193.0 ps | own flat timing |
-| SLVT share | 32% | 7.28% partition, 12.31% top, 8.35% block | own SLVT share |
+| partition sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass; shift hold and the committed views fail | `make signoff-port`, runs/signoff.csv |
+| partition setup at SS, func | 0 ps | +57.7 ps | partition sign-off |
+| partition hold SS / TT / FF, func and shift | 0 ps | +32.3 / +17.6 / +9.0 ps func, +9.8 / -2.1 / -9.3 ps shift | partition sign-off |
+| partition insertion, clk_core / rx_clk | 350 ps | 164.0 / 237.9 ps at SS | partition final report, own clock tree |
+| partition skew | 80 ps | 63.9 ps at SS | own clock tree |
+| partition hold-buffer area | 8% | 5.31% | own hold table |
+| partition static IR drop | 1% | 0.15% VDD, 0.12% VSS | partition sign-off |
+| partition utilization | 52% | 52.04% | own floorplan figures |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass; slack, clocks, electrical and levels fail, each item in `signoff/pending` | `make signoff-top`, runs/signoff.csv |
+| top setup at SS, routed | 0 ps | -10.2 ps at 3 of bus 0's bus registers; output setup met | top sign-off |
+| top hold SS / TT / FF, func and shift | 0 ps | +19.9 / +12.3 / +3.5 ps func, +20.1 / +12.3 / +3.5 ps shift, output hold met | top sign-off |
+| top clock-pin slew at TT | 60 ps | met | top sign-off |
+| top port-register skew, clk_core | 42.7 ps | 43.9 ps at SS, 4 of 1,149 registers over | top sign-off |
+| top static IR drop, VDD / VSS | 2% | 0.62% / 1.55% | top sign-off |
+| top slew at SS | 320 ps | 349.6 ps, 8 pins over, on partition `cell_data` outputs' nets | top sign-off |
+| top skew through the hierarchy | 100 ps | 126.7 ps at SS, 121.7 ps at FF | own clock tree |
+| top insertion from the pin | 595 ps | 604.3 ps at SS | own clock tree |
+| SRAM clock lead, SS / FF | 60 / 30 ps planned | 47.9 / 44.5 ps | runs/top_fourth.rst |
+| top hold-buffer area | 10% | 7.09% | own hold table |
+| flat hold, SS / TT / FF | 0 ps | +3.5 ps worst in func, +9.0 ps in shift | own flat timing |
+| flat setup | 0 ps | -12.9 ps inside the partitions; MAC inputs met | own flat timing |
+| SLVT share | 32% | 12.14% partition, 10.63% top, 11.85% block | own SLVT share |
+| top power at TT, workload | none | 126.4 mW, 8.76 mW a partition | both sign-off runs |
 | line rate, 65-byte packets on 8 ports | 100% | 100% | bench `workload` |
 | coverage, lines and branches | 90% | 100% at both levels | both sign-off runs, CI |
 | mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20, partition 29 of 30 and 20 of 20 | runs/bench_mutants.rst, both sign-off runs |
-| partition cells | about 20,000 | 16,948 synthesized, 18,096 routed | runs/port_mac_budget.rst |
-| top own cells | about 17,000 | 19,560 synthesized, 39,377 routed with hold and clock buffers | runs/top_closing.rst |
-| utilization and channels | 52%, 12 um | 51.02%, channels 10.80 to 11.66 um | own floorplan figures |
+| partition cells | about 20,000 | 16,948 synthesized, 19,003 routed | partition sign-off |
+| top own cells | about 17,000 | 19,560 synthesized, 36,448 routed with hold and clock buffers | top sign-off |
+| channels | 12 um | 10.80 to 11.66 um | own floorplan figures |
 
 The project's own scripts ran one at a time on both levels' final layouts,
 with the parasitics of their sign-off runs, in the order that
-`make own-checks` gives. Their results are given below.
+`make own-checks` gives, the hold table after the top's sign-off run had
+ended. Their results are given below.
 
 | script | result |
 |---|---|
 | scan shift | PASS: 16 of 16 partition chains and 132 of 132 top chains shift, with X forced on every non-scan flop |
 | four-state reset | PASS: 8 of 8 partition and 14 of 14 top control outputs known after reset |
-| SLVT share | PASS: 7.28% partition, 12.31% top, 8.35% block (32%) |
-| utilization and channels | PASS: 51.02% (52%), channels 10.80 to 11.66 um (12 um) |
-| hold table | PASS: hold-buffer share 2.82% and 8.82%, worst hold +4.3 ps with each level alone and +2.6 ps flat (`doc/integration.rst`, section 7) |
-| flat timing | FAIL: MAC inputs -193.0 ps setup inside the partitions; hold +4.3 ps func and +2.6 ps shift, every driver annotated |
-| clock tree | FAIL: top insertion 664.8 ps (595) and skew 142.0 ps (100) at SS, 119.4 ps at FF; partition 247.5 and 32.3 ps pass |
+| SLVT share | PASS: 12.14% partition, 10.63% top, 11.85% block (32%) |
+| utilization and channels | FAIL: partition 52.04% (52%), from its stronger output buffers; channels 10.80 to 11.66 um (12 um) pass |
+| hold table | FAIL: hold-buffer share 5.31% and 7.09% pass; the partition alone misses shift hold (-9.3 ps at FF); flat +3.5 ps (`doc/integration.rst`, section 7) |
+| flat timing | FAIL: setup -12.9 ps inside the partitions (41 endpoints) and -10.2 ps on bus 0's select; MAC inputs met; hold +3.5 ps func and +9.0 ps shift, every driver annotated |
+| clock tree | FAIL: top insertion 604.3 ps (595) and skew 126.7 ps (100) at SS, 121.7 ps at FF; partition 237.9 and 63.9 ps pass |
 
 ## Closed and open
 
@@ -93,21 +98,24 @@ Closed:
 - Specification, interface specification, integration notes and review tables (`doc/`).
 - Reference model (`model/iwb_model.py`) and the self-checking testbench (`tb/`), whose runs pass on the RTL and on the netlists of both levels.
 - Full-size RTL of both levels, frozen at commit `66beb0b` (declared in the specification, section 10.5). MERGE_ALIGN stays at 1 byte (16,948 cells). Later RTL changes need a reason from a report, a review or a failing test.
-- The partition from synthesis to GDS and views, with SIGNOFF PASS.
-- The top from synthesis to GDS with an ECO stage on the routed database in two rounds, which closes setup and hold at the top's registers in both modes and routes with no violation.
+- Both levels from synthesis to GDS, the top with an ECO stage on the routed database in two rounds; every route ends with no violation, and DRC, LVS, routing, IR drop, power, equivalence and the bench on the netlists pass at both levels.
+- Hold and output hold at the top in both modes at every corner; output setup, clock-pin slew and port buffers at the top (were misses of the third build).
+- The MAC inputs' budget between the levels (review table, C1): flat timing meets it on the fourth build.
 - Hand-off views of both levels (`make handoff`), their committed text views and the pin order (`doc/pin_order.rst`).
 - The hold table per level, mode and corner, each level alone and flat (`doc/integration.rst`, section 7).
-- Flat timing with every net annotated, meeting hold in both modes.
 - CI: function checks, coverage and mutants of both levels, the partition through placement with its floorplan check, and early constraint checks of both levels.
 
 Open, each standing in `signoff/pending` with its figure and cause:
 
-- The top's sign-off fails on output setup at `wb0_data[482]` and one more write-bus output (-2.5 ps at SS), on slew over 320 ps at 8 pins (the partitions' `cell_data` outputs into long top nets, worst 360.0 ps), on `scan_in[131]`, which meets its first flop with no port buffer, since the top's own chains are stitched after the port buffers are placed, on the skew of the `clk_core` port registers (55.3 ps against 42.7 ps, the free-pointer leaves early) and on clock-pin slew at two pins of the fabric reset synchronizer (63.4 ps against 60 ps).
-- The `clk_core` tree misses skew (142.0 ps at SS against 100 ps) and insertion (664.8 ps against 595 ps). Two attempts on the routed layout narrowed the skew from 178.5 ps, but the latches belong balanced in the tree stage and the insertion needs a shorter tree (review table, C2).
-- The MAC inputs' budget differs between the levels (review table, C1). Flat timing on the closing layout misses setup by 193.0 ps. The third attempt passes both readings on a routed partition (`runs/port_rx_tree3.rst`), and the top is yet to be built on it.
+- Partition shift hold: -9.3 ps at FF on 5 endpoints behind the gated `rx_clk` branches, which come out about 21 ps later once routed than on the global routes where shift hold is repaired. A 30 ps margin made repair give up (`runs/port_shift4.rst`). The partition has no repair on its routed extraction.
+- Partition utilization 52.04% against 52%, from the BUFx4f_R output buffers toward the top.
+- Top setup -10.2 ps at three of bus 0's bus registers (review table, C5): placement of the select copies from the data flow is not built.
+- Top slew at 8 pins (349.6 ps) on nets from partition outputs with about 39 fF of wire: the stronger partition buffers did not suffice, and the top does not yet buffer those nets at the partition pins.
+- `clk_core` port-register skew 43.9 ps against 42.7 ps (4 registers of bus 1's gated trees), and the block tree's insertion (604.3 ps) and skew (126.7 ps) (review table, C2). Three attempts: two on the routed layout and the tree stage's latch taps, which took the latest sink from 677.6 to 591.3 ps in the flow's report.
+- Flat setup -12.9 ps inside the partitions, where partition 2's flops arrive 47.8 ps before the top's register mean.
 - A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
-- Placement bounds from the data flow for bus 1's select copies and the partition's pin plan off the supply straps in its floorplan stage are not yet built (review table, C5 and C6).
-- No single `make signoff` from a clean checkout has been run. The closing figures come from a build that restarted at the top's shift-hold stage, on a partition rebuilt earlier from an empty build folder. From synthesis, both levels with both ECO rounds, sign-off and the project's scripts take about six hours on this machine at the pinned thread counts, and the release has not been made.
+- The partition's pin plan off the supply straps in its floorplan stage is not built (review table, C6).
+- No single `make signoff` from a clean checkout has been run. The fourth build restarted the partition at its floorplan stage (synthesis unchanged) and ran the top from synthesis; both sign-off runs and the project's scripts ran on those layouts. The release has not been made.
 
 ## Tools
 
