@@ -86,13 +86,13 @@ R8     SRAM groups of ports 0 and 5    high      Explicit slots. Ports 0 to 3   
                                                  both reach.                     same paths with the top's
                                                                                  clock tree and routing are not
                                                                                  yet covered.
-R9     An 80 ps SRAM clock lead made   high      The lead is stated at SS and    Third build (top_closing): lead
-       of tree delay is about 43 ps              FF (about 60 and 30 ps), SRAM   40.3 ps at SS and 40.9 ps at
+R9     An 80 ps SRAM clock lead made   high      The lead is stated at SS and    Fourth build (top_fourth): lead
+       of tree delay is about 43 ps              FF (about 60 and 30 ps), SRAM   47.9 ps at SS and 44.5 ps at
        at FF, so hold on SRAM inputs             pins count in skew, launching   FF, SRAM pins in the skew
        is about 0 ps for a register              registers sit late in the       script, hold on SRAM inputs
        at the mean and -28 ps for an             window, and what is left is     met at every corner in its
        early one.                                fixed with HB cells inside the  sign-off run, hold buffers
-                                                 10% limit.                      8.82%. The SS lead is under
+                                                 10% limit.                      7.09%. The SS lead is under
                                                                                  the planned 60 ps (C2).
 R10    "Nearest 20,000" kept 1 byte    medium    1 byte unless the partition     port_first_synthesis counted
        at 21,000 cells against 18,500            runs over 20,000 cells, then    16,948, 16,560 and 16,158
@@ -106,8 +106,9 @@ R11    The kit gives both SRAM sizes   medium    The flow and sign-off read     
        and ``power.macro_mw`` only               each SRAM counts exactly 1.6    each 64x256 at 1.6 mW and each
        adds to Liberty. The 64x28                or 0.4 mW.                      64x28 at 0.4 mW, plus the
        would count four times its                                                switching of its output nets
-       0.4 mW.                                                                   (at most 0.09 mW). Drop 0.76%
-                                                                                 on VDD and 1.08% on VSS.
+       0.4 mW.                                                                   (at most 0.09 mW). Drop 0.62%
+                                                                                 on VDD and 1.55% on VSS on the
+                                                                                 fourth build.
 =====  ==============================  ========  ==============================  ==============================
 
 2 Review of the interface changes
@@ -198,8 +199,8 @@ T5     Flat timing counts the MAC      high      None yet. Both hold only with  
 
 After the second pass the remaining misses were sorted into classes, each
 worked at its cause. The classes, the work done and the runs that cover them
-are given in the following table. The top's figures are from its third
-build (record ``top_closing``) and its sign-off run.
+are given in the following table. The figures are from the fourth build
+of both levels (record ``top_fourth``) and their sign-off runs.
 
 =====  ==============================  ========  ==============================  ==============================
 ref    failing case                    severity  fix                             covered by
@@ -209,16 +210,19 @@ C1     The MAC inputs meet the top's   high      Three attempts. The edge-based 
        at the port, but flat timing              shallow ``rx_clk`` tree         passes both readings on the
        counts the same 576 ps from               (port_rx_tree) that lost edge   routed partition (edge hold
        the partitions' mean arrival              hold at FF once routed, and an  +14.6 ps at FF, mean setup
-       and misses setup by 211.3 ps.             early MAC branch with short     +84.2 ps at SS) and its timing
-                                                 nets above the leaves and MAC   groups pass sign-off. Open:
-                                                 hold chains on global-route     the top is not yet built on
-                                                 wires (port_rx_tree3).          it, so flat timing has not run.
-C2     The routed ``clk_core`` tree    high      Two attempts on the routed      top_eco and top_closing. Open:
-       spreads past 100 ps through               layout. The ECO centres gated   skew 164.7 ps and insertion
-       the hierarchy and past 595 ps             trees and SRAM feeds            677.6 ps at SS. The latches
-       of insertion.                             (top_eco), then raises early    belong balanced in the tree
-                                                 latches and leaves by delay     stage, and the insertion needs
-                                                 stages (top_closing).           a shorter tree.
+       and misses setup by 211.3 ps.             early MAC branch with short     +84.2 ps at SS). Covered on
+                                                 nets above the leaves and MAC   the fourth build: flat timing
+                                                 hold chains on global-route     meets the MAC inputs, and the
+                                                 wires (port_rx_tree3).          top's sign-off passes them.
+C2     The routed ``clk_core`` tree    high      Two attempts on the routed      top_eco, top_closing,
+       spreads past 100 ps through               layout. The ECO centres gated   top_tree3 and top_fourth.
+       the hierarchy and past 595 ps             trees and SRAM feeds            Open: 604.3 ps and 126.7 ps
+       of insertion.                             (top_eco), then raises early    at SS in the clock tree
+                                                 latches and leaves by delay     script (flow: 591.3 and
+                                                 stages (top_closing). Third:    122.1 ps), port-register skew
+                                                 the tree stage gives late       43.9 ps on 4 registers. The
+                                                 latches taps of their own       routed tree still spreads past
+                                                 (top_tree3).                    the tree stage's estimate.
 C3     Timing was repaired on          high      ECO stage on the routed         top_eco, whose attempts and
        estimated wires only, and a               database, in two rounds, with   failures are recorded there.
        full global route again gave              every signal wire routed again
@@ -231,22 +235,34 @@ C4     Hold misses at FF on SRAM       high      Hold repaired on extracted     
        synchronizer first stages.                tree. The first stages' hold
                                                  is cut in flat shift only,
                                                  with the scan shift proof.
-C5     Setup at the top's bus 1        medium    Sizing on extracted wires in    top_eco. Placement from the
-       select copies across the                  the ECO. Placement bounds from  data flow is not done.
-       band.                                     the data flow are not yet
-                                                 built.
-C6     Slew on ``scan_mode`` and       medium    ``scan_mode`` released for      top_closing and its sign-off
-       long nets, an M2 spacing at               slew repair in the ECO, which   run. The pin plan off the
-       an SRAM pin, and partition                aims 10% below the limit.       straps is not yet in the
-       pins moved off straps only                Constant output ports driven    floorplan stage.
-       after the floorplan.                      from a buffer and tie cell at
-                                                 the port, and global-route
-                                                 repair kept off clock nets.
+C5     Setup at the top's bus 1        medium    Sizing on extracted wires in    top_eco, top_fourth. Open:
+       select copies across the                  the ECO. Placement bounds from  -10.2 ps at three of bus 0's
+       band.                                     the data flow are not yet       bus registers on the fourth
+                                                 built.                          build.
+C6     Slew on ``scan_mode`` and       medium    ``scan_mode`` released for      top_closing, top_fourth. Open:
+       long nets, an M2 spacing at               slew repair in the ECO, which   8 pins at 349.6 ps on partition
+       an SRAM pin, and partition                aims 20% below the limit.       output nets; partition
+       pins moved off straps only                Constant output ports driven    utilization 52.04%; the pin
+       after the floorplan.                      from a buffer and tie cell at   plan off the straps is not yet
+                                                 the port, repair kept off       in the floorplan stage.
+                                                 clock nets, BUFx4f_R on the
+                                                 partition's outputs.
 C7     Flat timing left 49 drivers     medium    The top's SPEF is read before   own_flat_shift. Flat timing
        unannotated and dropped the               each partition's, and unloaded  now annotates every driver.
        wire inside partition pins.               nets count as exact zeros.
-C8     No single clean run gave        high      The partition was rebuilt from  runs/signoff.csv and the
-       every level's figures.                    an empty build folder (SIGNOFF  README. The top is not signed
-                                                 PASS, equal figures) and the    off.
-                                                 top to GDS with the ECO stage.
+C8     No single clean run gave        high      The fourth build ran the        runs/signoff.csv and the
+       every level's figures.                    partition from its floorplan    README. Neither level is
+                                                 stage and the top from          signed off.
+                                                 synthesis, then both sign-off
+                                                 runs and every project script.
+C9     The flow read the SDC before    high      Every top stage that repairs    top_fourth: output setup met
+       the wires' parasitics, so its             on routes or extraction reads   in sign-off.
+       port budgets counted from                 the SDC again once the wires
+       another reference register:               are there.
+       38.8 ps late at
+       ``wb0_data[482]``.
+C10    Partition shift hold misses     high      A 30 ps shift-hold margin       port_shift4 (failed). Open.
+       by 9.3 ps at FF behind gated              (repair gave up, RSZ-0064).
+       ``rx_clk`` branches that route
+       later than estimated.
 =====  ==============================  ========  ==============================  ==============================

@@ -256,35 +256,38 @@ given in the interface specification, sections 8.2 and 8.3.
 ===================================
 
 The figures below are the output of the hold table script
-(``scripts/own/hold_table.py``, run by ``make own-checks``) on the partition
-rebuilt from an empty build folder and the top's third build (record
-``top_closing``). The hold-buffer area of each level is given in the
-following table as a share of the level's own cell area.
+(``scripts/own/hold_table.py``, run by ``make own-checks``) on the fourth
+build of both levels (record ``top_fourth``), after both sign-off runs.
+The hold-buffer area of each level is given in the following table as a
+share of the level's own cell area.
 
 ======================  ==========  ===============  =========  =====
 level                   hold cells  hold area (um2)  share      limit
 ======================  ==========  ===============  =========  =====
-partition ``iwb_port``  797         81.34            2.82%      8%
-top ``marlin_iwb``      4,898       499.90           8.82%      10%
+partition ``iwb_port``  1,879       156.43           5.31%      8%
+top ``marlin_iwb``      3,688       376.28           7.09%      10%
 ======================  ==========  ===============  =========  =====
 
 The worst hold slack of each level, mode and corner is given in the
 following table, with each level timed alone in its own sign-off run
 (register and output hold) and flat across the hierarchy with each level's
 final netlist and the parasitics of its sign-off run. The partition's flat
-rows cover the paths that end inside the eight instances.
+rows cover the paths that end inside the eight instances. The partition
+alone misses shift hold at TT and FF on the paths from ``scan_in[8]`` and
+from ``fifo.enable_core`` (README, open items); the same paths meet hold in
+flat timing, where the top drives them.
 
 ======================  ===========  =========  ========  ========  ========
 level                   timing       mode       SS        TT        FF
 ======================  ===========  =========  ========  ========  ========
-partition ``iwb_port``  alone        ``func``   +24.2 ps  +12.0 ps  +4.3 ps
-partition ``iwb_port``  alone        ``shift``  +25.8 ps  +12.0 ps  +4.3 ps
-partition ``iwb_port``  flat         ``func``   +23.5 ps  +12.0 ps  +4.3 ps
-partition ``iwb_port``  flat         ``shift``  +25.8 ps  +12.0 ps  +5.1 ps
-top ``marlin_iwb``      alone        ``func``   +18.7 ps  +14.7 ps  +5.9 ps
-top ``marlin_iwb``      alone        ``shift``  +9.0 ps   +13.8 ps  +5.9 ps
-top ``marlin_iwb``      flat         ``func``   +18.7 ps  +14.7 ps  +5.9 ps
-top ``marlin_iwb``      flat         ``shift``  +2.6 ps   +5.4 ps   +7.3 ps
+partition ``iwb_port``  alone        ``func``   +32.3 ps  +17.6 ps  +9.0 ps
+partition ``iwb_port``  alone        ``shift``  +9.8 ps   -2.1 ps   -9.3 ps
+partition ``iwb_port``  flat         ``func``   +32.3 ps  +17.6 ps  +9.0 ps
+partition ``iwb_port``  flat         ``shift``  +32.3 ps  +17.6 ps  +9.0 ps
+top ``marlin_iwb``      alone        ``func``   +19.9 ps  +12.3 ps  +3.5 ps
+top ``marlin_iwb``      alone        ``shift``  +20.1 ps  +12.3 ps  +3.5 ps
+top ``marlin_iwb``      flat         ``func``   +18.3 ps  +11.2 ps  +3.5 ps
+top ``marlin_iwb``      flat         ``shift``  +20.1 ps  +13.9 ps  +9.8 ps
 ======================  ===========  =========  ========  ========  ========
 
 8 Power and IR drop
@@ -292,19 +295,19 @@ top ``marlin_iwb``      flat         ``shift``  +2.6 ps   +5.4 ps   +7.3 ps
 
 Power at the sustained workload (65-byte packets at line rate on all eight
 ports, the bench's ``workload`` run) and static IR drop are given in the
-following table, at TT, from the sign-off runs of the partition's rebuild and
-the top's third build (record ``top_closing``). The
-partition's timing model carries no power, so the top's figure covers its
-own cells and the 24 SRAMs, each SRAM at the specification's 1.6 or 0.4 mW,
-and the block's total adds eight partitions. The SRAM power rests on a
-typical-only model and is an estimate.
+following table, at TT, from the sign-off runs of the fourth build (record
+``top_fourth``). The partition's timing model carries no power, so the
+top's figure covers its own cells and the 24 SRAMs, each SRAM at the
+specification's 1.6 or 0.4 mW, and the block's total adds eight
+partitions. The SRAM power rests on a typical-only model and is an
+estimate.
 
 =========================  ===========  ===========  ===========  ===========
 level                      power        drop VDD     drop VSS     limit
 =========================  ===========  ===========  ===========  ===========
-partition ``iwb_port``     8.49 mW      0.15%        0.11%        1%
-top ``marlin_iwb``         127.3 mW     0.76%        1.08%        2%
-block, sum                 195.2 mW     0.91%        1.19%        3%
+partition ``iwb_port``     8.76 mW      0.15%        0.12%        1%
+top ``marlin_iwb``         126.4 mW     0.62%        1.55%        2%
+block, sum                 196.4 mW     0.78%        1.67%        3%
 =========================  ===========  ===========  ===========  ===========
 
 Each drop is taken with ideal supplies at the level's own pins, so

@@ -131,16 +131,31 @@ pins               count  direction  clock domain       layer  from (um)  to (um
 The pins on the notch's west side are listed from south to north in the
 following table.
 
-===================  =====  =========  ====================  =====  =========  =======  ==============
-pins                 count  direction  clock domain          layer  from (um)  to (um)  pitch (um)
-===================  =====  =========  ====================  =====  =========  =======  ==============
-``clk_fab``          1      input      clock of clk_fab      M4     233.100
-``rst_fab_n``        1      input      asynchronous          M4     235.116
-``scan_en``          1      input      constant              M4     255.516
-``scan_mode``        1      input      constant              M4     256.236
-``scan_in[0:131]``   132    input      clk_test, shift only  M4     257.004    355.836  0.720 to 0.768
-``scan_out[0:131]``  132    output     clk_core              M4     356.556    455.388  0.720 to 0.768
-===================  =====  =========  ====================  =====  =========  =======  ==============
+====================  =====  =========  ====================  =====  =========  =======  ==============
+pins                  count  direction  clock domain          layer  from (um)  to (um)  pitch (um)
+====================  =====  =========  ====================  =====  =========  =======  ==============
+``clk_fab``           1      input      clock of clk_fab      M4     233.100
+``rst_fab_n``         1      input      asynchronous          M4     235.116
+``scan_en``           1      input      constant              M4     255.516
+``scan_mode``         1      input      constant              M4     256.236
+``scan_in[0:8]``      9      input      rx0_test, shift only  M4     257.004    263.052  0.720 to 0.768
+``scan_in[9:15]``     7      input      clk_test, shift only  M4     263.772    268.332  0.720 to 0.768
+``scan_in[16:24]``    9      input      rx1_test, shift only  M4     269.052    275.100  0.720 to 0.768
+``scan_in[25:31]``    7      input      clk_test, shift only  M4     275.868    280.380  0.720 to 0.768
+``scan_in[32:40]``    9      input      rx2_test, shift only  M4     281.148    287.196  0.720 to 0.768
+``scan_in[41:47]``    7      input      clk_test, shift only  M4     287.916    292.476  0.720 to 0.768
+``scan_in[48:56]``    9      input      rx3_test, shift only  M4     293.196    299.244  0.720 to 0.768
+``scan_in[57:63]``    7      input      clk_test, shift only  M4     300.012    304.524  0.720 to 0.768
+``scan_in[64:72]``    9      input      rx4_test, shift only  M4     305.292    311.292  0.720 to 0.768
+``scan_in[73:79]``    7      input      clk_test, shift only  M4     312.060    316.572  0.720 to 0.768
+``scan_in[80:88]``    9      input      rx5_test, shift only  M4     317.340    323.388  0.720 to 0.768
+``scan_in[89:95]``    7      input      clk_test, shift only  M4     324.156    328.668  0.720 to 0.768
+``scan_in[96:104]``   9      input      rx6_test, shift only  M4     329.436    335.436  0.720 to 0.768
+``scan_in[105:111]``  7      input      clk_test, shift only  M4     336.204    340.716  0.720 to 0.768
+``scan_in[112:120]``  9      input      rx7_test, shift only  M4     341.484    347.532  0.720 to 0.768
+``scan_in[121:131]``  11     input      clk_test, shift only  M4     348.252    355.836  0.720 to 0.768
+``scan_out[0:131]``   132    output     clk_core              M4     356.556    455.388  0.720 to 0.768
+====================  =====  =========  ====================  =====  =========  =======  ==============
 
 1.5 North edge of the west leg, y = 462.240
 -------------------------------------------

@@ -1001,16 +1001,19 @@ signed off.
 ===========  ===========================================================
 level        sign-off so far
 ===========  ===========================================================
-iwb_port     SIGNOFF PASS in a whole run on its third routed database,
-             with the MAC inputs counted from the clock edge (record
-             ``port_mac_budget``).
-marlin_iwb   Whole runs on each build, the last on its third build
-             (record ``top_closing``), recorded. DRC, LVS, power, IR
-             drop, equivalence, crossings and the bench on its
-             netlists pass, and hold passes in both modes at every
-             corner. Output setup at two write-bus ports (-2.5 ps at
-             SS), slew on 8 pins and one scan input's port buffer
-             fail.
+iwb_port     SIGNOFF PASS on its third routed database (record
+             ``port_mac_budget``). On the fourth build (record
+             ``top_fourth``), recorded, every check passes but shift
+             hold (-9.3 ps at FF on 5 endpoints) and, in that run,
+             the committed views, since renewed.
+marlin_iwb   Whole runs on each build, the last on its fourth build
+             (record ``top_fourth``), recorded. DRC, LVS, power, IR
+             drop, equivalence, crossings, the bench on its netlists,
+             output setup and clock-pin slew pass, and hold passes in
+             both modes at every corner. Setup at three of bus 0's
+             bus registers (-10.2 ps at SS), the skew of four
+             ``clk_core`` port registers (43.9 ps), slew on 8 pins
+             and the partition's verdict fail.
 ===========  ===========================================================
 
 10.3 Project scripts
@@ -1043,9 +1046,10 @@ floorplan, in CI       the placed partition against utilization, keep-outs,
 =====================  ======================================================
 
 Each script reads the final views of both levels and fails while one is
-missing. On the top's third build, scan shift, the four-state reset, SLVT
-share and utilization with channels pass. Flat timing and the clock tree
-fail, with their figures among the open sign-off items. The
+missing. On the fourth build, scan shift, the four-state reset and SLVT
+share pass. Flat timing, the clock tree, the hold table (on the
+partition's own shift hold) and utilization (52.04% against 52%) fail,
+with their figures among the open sign-off items. The
 floorplan check in CI holds the partition only, and the top's floorplan is
 checked by its own placement stage (section 7.5).
 
@@ -1054,45 +1058,45 @@ checked by its own placement stage (section 7.5).
 
 The figures of the plan and of the targets are given in the following table
 with the measured ones, each with its run. A run is a record in the table of
-runs, a testbench run, or a sign-off run (``iwb_port sign-off`` on the
-partition's rebuild and ``marlin_iwb sign-off`` on the top's third build).
-The top's insertion, skew, hold-buffer and SLVT figures are the project's
-scripts on the layout of record ``top_closing``, with the parasitics of its
-sign-off run. Figures marked as estimates rest on the typical-only SRAM
+runs, a testbench run, or a sign-off run (``iwb_port sign-off`` and
+``marlin_iwb sign-off`` on the fourth build). The insertion, skew,
+hold-buffer and SLVT figures of both levels are the project's scripts on
+the layouts of record ``top_fourth``, with the parasitics of their
+sign-off runs. Figures marked as estimates rest on the typical-only SRAM
 views.
 
 =============================  ===============  ==================================  ========================
 figure                         plan or limit    measured                            run
 =============================  ===============  ==================================  ========================
 partition cells                20,000 planned   16,948 synthesized, 18,096 routed   ``port_mac_budget``
-top's own cells                17,000 planned   19,560 synthesized, 39,377 routed   ``top_closing``
+top's own cells                17,000 planned   19,560 synthesized, 36,448 routed   ``top_fourth``
 ``MERGE_ALIGN``                1 byte           1 byte                              ``port_first_synthesis``
 P                              78 um planned    77.76 um                            ``port_first_placement``
 S                              462.24 um        462.24 um from the measured P       ``top_first_placement``
 channels                       12 um at most    11.66 um south, 10.8 um west        ``own_checks``
-partition utilization          52%              50.6% routed                        ``port_mac_budget``
-partition setup, SS            0 at least       +14.2 ps                            ``iwb_port sign-off``
-partition hold, ``func``       0 at least       +24.2, +12.0 and +4.3 ps at SS, TT  ``iwb_port sign-off``
+partition utilization          52%              52.04% routed                       ``top_fourth``
+partition setup, SS            0 at least       +57.7 ps                            ``iwb_port sign-off``
+partition hold, ``func``       0 at least       +32.3, +17.6 and +9.0 ps at SS, TT  ``iwb_port sign-off``
                                                 and FF
-partition hold, ``shift``      0 at least       +25.8, +12.0 and +4.3 ps            ``iwb_port sign-off``
-partition insertion, SS        350 ps           163.5 ps ``clk_core``, 241.0 ps     ``port_mac_budget``
+partition hold, ``shift``      0 at least       +9.8, -2.1 and -9.3 ps              ``iwb_port sign-off``
+partition insertion, SS        350 ps           164.0 ps ``clk_core``, 228.5 ps     ``top_fourth``
                                                 ``rx_clk``
-partition skew, SS             80 ps            16.5 ps ``clk_core``, 28.9 ps       ``port_mac_budget``
+partition skew, SS             80 ps            16.2 ps ``clk_core``, 57.2 ps       ``top_fourth``
                                                 ``rx_clk``
-partition IR drop              1% of VDD        0.149%                              ``iwb_port sign-off``
-partition power, TT            none             8.49 mW on the workload             ``iwb_port sign-off``
-hold-buffer area, partition    8% of cells      2.82%                               ``port_mac_budget``
-SLVT share, partition          32% of cells     7.3%                                ``port_mac_budget``
+partition IR drop              1% of VDD        0.154%                              ``iwb_port sign-off``
+partition power, TT            none             8.76 mW on the workload             ``iwb_port sign-off``
+hold-buffer area, partition    8% of cells      5.31%                               ``top_fourth``
+SLVT share, partition          32% of cells     12.1%                               ``top_fourth``
 ``line_rate_pct``              100 (goal)       100.00                              ``workload``
-top setup, SS                  0 at least       0.0 ps at registers, -2.5 ps at     ``marlin_iwb sign-off``
-                                                ``wb0_data[482]``
+top setup, SS                  0 at least       -10.2 ps at 3 of bus 0's bus        ``marlin_iwb sign-off``
+                                                registers, outputs met
 top hold, ``func`` and         0 at least       met at SS, TT and FF                ``marlin_iwb sign-off``
 ``shift``
-SRAM clock lead, SS and FF     60 and 30 ps     40.3 and 40.9 ps                    ``top_closing``
-block insertion                595 ps           664.8 ps at SS                      ``top_closing``
-block skew                     100 ps           142.0 ps at SS, 119.4 at FF         ``top_closing``
-hold-buffer area, top          10% of cells     8.82%                               ``top_closing``
-SLVT share, top                32% of cells     12.31%                              ``top_closing``
+SRAM clock lead, SS and FF     60 and 30 ps     47.9 and 44.5 ps                    ``top_fourth``
+block insertion                595 ps           604.3 ps at SS                      ``top_fourth``
+block skew                     100 ps           126.7 ps at SS, 121.7 at FF         ``top_fourth``
+hold-buffer area, top          10% of cells     7.09%                               ``top_fourth``
+SLVT share, top                32% of cells     10.63%                              ``top_fourth``
 =============================  ===============  ==================================  ========================
 
 10.5 RTL freeze
