@@ -67,6 +67,8 @@ port_inputs_repair       := flow/iwb_port/repair.tcl flow/iwb_port/mac_hold.tcl 
 port_inputs_shift_hold   := flow/iwb_port/shift_hold.tcl $(PORT_TIMED) constraints/iwb_port_shift.sdc
 port_inputs_global_route := flow/iwb_port/global_route.tcl flow/iwb_port/mac_hold.tcl $(PORT_TIMED)
 port_inputs_detail_route := flow/iwb_port/detail_route.tcl $(PORT_COMMON)
+port_inputs_eco          := flow/iwb_port/eco.tcl flow/iwb_port/eco_extract.tcl flow/marlin_iwb/eco_procs.tcl \
+                            $(PORT_TIMED) constraints/iwb_port_shift.sdc
 port_inputs_fill         := flow/iwb_port/fill.tcl $(PORT_COMMON)
 port_inputs_final        := flow/iwb_port/final.tcl $(PORT_TIMED)
 port_inputs_views        := flow/iwb_port/views.tcl $(PORT_COMMON) $(PORT_SDC)
@@ -138,7 +140,13 @@ $(PORT)/5_global_route.odb: $(PORT)/4_shift_hold.odb $(call port_stamp,global_ro
 $(PORT)/5_route.odb: $(PORT)/5_global_route.odb $(call port_stamp,detail_route)
 	$(call port_stage,detail_route)
 
-$(PORT)/5_fill.odb: $(PORT)/5_route.odb $(call port_stamp,fill)
+# Shift hold from the routed partition's extraction, in two sessions: the
+# edits go into the global-routed database, which is then routed again
+$(PORT)/5_eco.odb: $(PORT)/5_global_route.odb $(PORT)/5_route.odb $(call port_stamp,eco)
+	$(call port_stage,eco_extract)
+	$(call port_stage,eco)
+
+$(PORT)/5_fill.odb: $(PORT)/5_eco.odb $(call port_stamp,fill)
 	$(call port_stage,fill)
 
 $(PORT)/6_final.odb: $(PORT)/5_fill.odb $(call port_stamp,final)
@@ -152,7 +160,7 @@ place-port: $(PORT)/3_place_dp.odb
 
 cts-port: $(PORT)/4_shift_hold.odb
 
-route-port: $(PORT)/5_route.odb
+route-port: $(PORT)/5_eco.odb
 
 final-port: $(PORT)/6_final.odb
 

@@ -5,8 +5,9 @@
 source flow/common/libraries.tcl
 source flow/iwb_port/settings.tcl
 
-read_db $stage_dir/5_route.odb
+read_db $stage_dir/5_eco.odb
 
+# The database is the ECO stage's, routed again with its hold buffers.
 # Fillers carry only the M1 rails, which the grid already draws, so they go
 # in after routing without new wires. The sign-off deck wants every row
 # filled, and the taps stay where they are. Each gap takes fillers of its

@@ -292,8 +292,11 @@ set_case_analysis 0 [get_ports scan_mode]
 # Setup by sizing and threshold swaps only: rebuffering on extracted wires
 # builds trees from global routes that do not reach every pin (RSZ-0074).
 # The detailed route after the ECO routes every net again, which moved
-# slack by up to 11 ps on the first ECO, so both margins cover that.
-repair_timing -setup -setup_margin 12 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+# slack by up to 11 ps on the first ECO. On the fourth build the second
+# round met setup with a 12 ps margin and its reroute left bus 0's select
+# path at -10.2 ps (record top_fourth), a loss of 22 ps, so the setup
+# margin is 25 ps.
+repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10
 unset_dont_touch $clock_nets

@@ -123,9 +123,18 @@ foreach net [$block getNets] {
     lappend clock_nets [get_nets [$net getName]]
   }
 }
+# The repair stage's buffers halfway on long partition output nets stay
+# too, since the estimate reads those nets as short.
+set output_buffers [get_cells -quiet output_buffer_*]
 set_dont_touch $clock_nets
 repair_design
+if { [llength $output_buffers] } {
+  set_dont_touch $output_buffers
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100
+if { [llength $output_buffers] } {
+  unset_dont_touch $output_buffers
+}
 unset_dont_touch $clock_nets
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {400 80}

@@ -45,6 +45,93 @@ for { set index 128 } { $index < 132 } { incr index } {
   }
 }
 
+# Long nets from the partitions' outputs
+# On the fourth build, sign-off read 8 pins over the 320 ps slew limit, up
+# to 349.6 ps, each at the far end of a net from partition 2's cell_data
+# outputs to the stage's first buffer 83 to 89 um away (record top_fourth).
+# Routed in the channel beside the partition, such a net carried 5.4 kOhm
+# and 38 fF in the extraction, about 205 ps of RC, which no driver strength
+# mends (a BUFx12f on a like net read 356 ps), where the wire estimate reads
+# 32 Ohm and 0.17 fF a micron. Each net that a partition output drives to
+# loads more than 80 um from its pin gets a buffer halfway, which quarters
+# the RC of each part. Halfway is taken along the path that leaves the pin
+# outward and runs first along the partition's edge, in the channel, since
+# the straight midpoint often falls on the partition itself, from where the
+# legalizer would put the buffer back beside the pin. The buffers stay out
+# of the repair below, which would otherwise take them out again on paths
+# that the estimate reads as short.
+set dbu [$block getDbUnitsPerMicron]
+set output_buffers 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "iwb_port" } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x0 y0
+    set far 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach load [$net getITerms] {
+      if { [$load getIoType] ne "INPUT" } {
+        continue
+      }
+      lassign [$load getAvgXY] - x y
+      set far [expr { max($far, (abs($x - $x0) + abs($y - $y0)) / double($dbu)) }]
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      incr loads
+    }
+    if { $loads == 0 || $far <= 80.0 } {
+      continue
+    }
+    # The pin's edge, and a start 1 um outside it
+    set to_edge [dict create \
+      east  [expr { [$box xMax] - $x0 }] west  [expr { $x0 - [$box xMin] }] \
+      north [expr { [$box yMax] - $y0 }] south [expr { $y0 - [$box yMin] }]]
+    set side [lindex [lsort -stride 2 -index 1 -real $to_edge] 0]
+    set px [expr { $x0 / double($dbu) }]
+    set py [expr { $y0 / double($dbu) }]
+    switch $side {
+      east  { set px [expr { [$box xMax] / double($dbu) + 1.0 }] }
+      west  { set px [expr { [$box xMin] / double($dbu) - 1.0 }] }
+      north { set py [expr { [$box yMax] / double($dbu) + 1.0 }] }
+      south { set py [expr { [$box yMin] / double($dbu) - 1.0 }] }
+    }
+    set tx [expr { $sum_x / $loads / $dbu }]
+    set ty [expr { $sum_y / $loads / $dbu }]
+    set along_y [expr { $side in {east west} }]
+    set first  [expr { $along_y ? abs($ty - $py) : abs($tx - $px) }]
+    set second [expr { $along_y ? abs($tx - $px) : abs($ty - $py) }]
+    set half   [expr { ($first + $second) / 2.0 }]
+    set sx [expr { $tx >= $px ? 1.0 : -1.0 }]
+    set sy [expr { $ty >= $py ? 1.0 : -1.0 }]
+    if { $along_y } {
+      if { $half <= $first } {
+        set location [list $px [expr { $py + $sy * $half }]]
+      } else {
+        set location [list [expr { $px + $sx * ($half - $first) }] $ty]
+      }
+    } else {
+      if { $half <= $first } {
+        set location [list [expr { $px + $sx * $half }] $py]
+      } else {
+        set location [list $tx [expr { $py + $sy * ($half - $first) }]]
+      }
+    }
+    set name "output_buffer_$output_buffers"
+    insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name $name \
+      -net_name "${name}_net" -location $location
+    incr output_buffers
+  }
+}
+utl::info FLW 84 "Repair: $output_buffers buffers halfway on partition output nets over 80 um."
+
 # Constraints on the propagated trees
 # The port budgets count from the mean register arrival, which exists only
 # once the tree is built, so the SDC is read again with the flag set. The
@@ -84,9 +171,15 @@ unset_dont_touch $leaf_nets
 # The HB delay cells are freed for hold alone. Hold repair may add buffers
 # up to 10% of the instance count, and their area share, whose limit is
 # 10%, is reported with the figures.
+if { $output_buffers } {
+  set_dont_touch [get_cells output_buffer_*]
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+if { $output_buffers } {
+  unset_dont_touch [get_cells output_buffer_*]
+}
 
 # Legal placement
 # Repair puts buffers on long wires where they fall, some over a partition,
