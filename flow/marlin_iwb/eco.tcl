@@ -243,9 +243,13 @@ if { $eco_clocks } {
   eco_parasitics $::env(BUILD_DIR)/${eco_in}_clock.spef $corners
 
   # Early lockup latches and leaves, measured after the edits above; 75 ps
-  # of clock-pin slew at SS stands for the 60 ps limit at TT.
+  # of clock-pin slew at SS stands for the 60 ps limit at TT. A leaf gets
+  # stages from one whole stage early: on the fourth build, u_bus1.wb_valid's
+  # leaf, left by a threshold of one and a half stages, sat 43.9 ps before
+  # the mean at sign-off against the port registers' 42.7 ps (record
+  # top_fourth).
   lassign [eco_snapshot $block] cells_clock nets_clock
-  set stages [eco_raise_early_sinks $block clk_core 75.0]
+  set stages [eco_raise_early_sinks $block clk_core 75.0 1.0]
   set released [eco_release_wires $block $cells_clock $nets_clock {}]
   utl::info FLW 83 "ECO: $stages delay stages ahead of early latches and leaves, wires of $released nets released."
   eco_parasitics $::env(BUILD_DIR)/${eco_in}_latches.spef $corners

@@ -255,10 +255,10 @@ proc eco_hold_figures { label } {
 # stages beside its clock pin, rounded to the nearest whole one, and at
 # least one where its clock pin sees more than the slew limit, so that the
 # long wire is driven by the tree and the latch by a short one. Each leaf
-# whose registers arrive, on their mean, more than one and a half stages
+# whose registers arrive, on their mean, more than leaf_steps stages
 # before the register mean gets stages ahead of it. Returns the number of
 # stages added.
-proc eco_raise_early_sinks { block clock slew_limit } {
+proc eco_raise_early_sinks { block clock slew_limit { leaf_steps 1.5 } } {
   lassign [::clock_arrival::measure $clock] - pins -
   set registers {}
   set latches [dict create]
@@ -298,7 +298,7 @@ proc eco_raise_early_sinks { block clock slew_limit } {
   }
   dict for {driver values} $leaves {
     set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
-    if { $reference - $mean <= 1.5 * $::delay_step } {
+    if { $reference - $mean <= $leaf_steps * $::delay_step } {
       continue
     }
     set count [expr { int(round(($reference - $mean) / $::delay_step)) }]
