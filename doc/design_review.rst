@@ -261,8 +261,13 @@ C9     The flow read the SDC before    high      Every top stage that repairs   
        another reference register:               are there.
        38.8 ps late at
        ``wb0_data[482]``.
-C10    Partition shift hold misses     high      A 30 ps shift-hold margin       port_shift4 (failed). Open.
-       by 9.3 ps at FF behind gated              (repair gave up, RSZ-0064).
-       ``rx_clk`` branches that route
-       later than estimated.
+C10    Partition shift hold misses     high      A 30 ps shift-hold margin       port_shift4 (failed), port_eco.
+       by 9.3 ps at FF behind gated              (repair gave up, RSZ-0064).     Covered: the partition's
+       ``rx_clk`` branches that route            Then an ECO stage: the routed   sign-off reads shift hold
+       later than estimated.                     partition's extraction read     +7.4 ps at FF.
+                                                 into the global-routed
+                                                 database, hold repaired in
+                                                 shift to 10 ps (21 buffers),
+                                                 and the partition routed
+                                                 again from its guides.
 =====  ==============================  ========  ==============================  ==============================

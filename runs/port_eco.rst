@@ -67,3 +67,26 @@ iteration, as the detailed route stage's 6,827). The final stage reads
 setup +54.2 ps at SS (was +57.6 ps), functional hold +32.2 / +17.9 /
 +10.2 ps at SS / TT / FF, cell area 2,949.0 um2 (was 2,947.6 um2) and
 hold buffers 5.36% of it.
+
+4 Sign-off
+==========
+
+``signoff run signoff/iwb_port.toml -j 3 --record`` (the command of
+``make signoff-port``; the target itself would have rebuilt the ECO stage,
+whose stamp the top's ECO change to ``flow/marlin_iwb/eco_procs.tcl`` had
+renewed, on a layout that the change does not touch) ran twice on this
+layout. The first run failed on slack only, with the two pending rows of
+shift hold that no longer failed::
+
+    fail pending/hold/shift/TT: nothing fails under the pending row iwb_port:slack:hold/shift/TT: remove the row
+    fail pending/hold/shift/FF: nothing fails under the pending row iwb_port:slack:hold/shift/FF: remove the row
+
+With the rows removed and the renewed views committed (commit ``b696920``),
+the second gave::
+
+    PASS  slack        36 of 36 items passed
+    SIGNOFF PASS iwb_port: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+Hold at sign-off: +32.2 / +17.9 / +10.2 ps in ``func`` and +32.2 / +17.9 /
++7.4 ps in ``shift`` at SS / TT / FF; setup +54.3 ps at SS; power 8.76 mW;
+IR drop 0.15%.

@@ -49,6 +49,7 @@ marlin_iwb         third, round 1       -41.3      -725     -15.2      0        
 marlin_iwb         third, final         0.0        0        +5.9       0         0      5,665        top_closing.rst
 iwb_port           output buffers       +57.6      0        +9.0       0         0      2,948        top_fourth.rst
 iwb_port           shift margin 30                            +3.3                                   port_shift4.rst
+iwb_port           shift hold ECO       +54.2      0        +10.2      0         0      2,949        port_eco.rst
 marlin_iwb         tree stage, latches                                                               top_tree3.rst
 marlin_iwb         fourth, repair       0.0        0        +6.1                        5,040        top_fourth.rst
 marlin_iwb         fourth, global rt    -13.8      -21      -44.3      0                5,109        top_fourth.rst
