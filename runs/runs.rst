@@ -56,4 +56,8 @@ marlin_iwb         fourth, global rt    -13.8      -21      -44.3      0        
 marlin_iwb         fourth, routed       -42.9      -228     -33.9      0         0      5,109        top_fourth.rst
 marlin_iwb         fourth, round 1      -113.6     -4,667   -16.2      0         0      5,287        top_fourth.rst
 marlin_iwb         fourth, final        -10.2      -20      +3.5       0         0      5,304        top_fourth.rst
+marlin_iwb         fifth, repair        0.0        0        +5.7                        5,063        top_fifth.rst
+marlin_iwb         fifth, global rt     -51.0      -323     -44.0      0                5,132        top_fifth.rst
+marlin_iwb         fifth, routed        -47.5      -246     -35.8      0         0      5,132        top_fifth.rst
+marlin_iwb         fifth, round 1       -69.3      -500     -18.0      0         0      5,331        top_fifth.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================

@@ -18,27 +18,31 @@ end of the west leg, and bus pipelines running to the write-bus pins on the
 east edge of the south leg. The routed partition is in
 `runs/iwb_port_routed.png`.
 
-**Status: not signed off.** Both levels were built a fourth time, the
-partition from its floorplan stage on commit `a01d444` and the top from
-synthesis to GDS on commit `6112bdd`, with the two-round ECO stage (records
-`runs/top_fourth.rst` and `runs/top_tree3.rst`), and both sign-off runs were
-recorded. The partition's run fails on shift hold alone (-9.3 ps at FF on 5
-endpoints behind gated `rx_clk` branches) and, in that run, on its committed
-views, which were renewed after it. The top's run passes hold and output
-hold in both modes at SS, TT and FF, output setup, clock-pin slew, port
-buffers, DRC, LVS, routing, IR drop and power, and fails on setup at three
-of bus 0's bus registers (-10.2 ps), on the skew of four `clk_core` port
-registers (43.9 ps against 42.7 ps), on slew at 8 pins on partition output
-nets (349.6 ps against 320 ps) and on the partition's verdict. Flat timing
-now passes the MAC inputs (-193.0 ps before) and misses setup by 12.9 ps
-inside the partitions; the `clk_core` tree reaches 604.3 ps (595 ps) with
-126.7 ps of skew (100 ps). The RTL is frozen.
+**Status: not signed off.** The partition is signed off: its sign-off run
+(recorded) gives SIGNOFF PASS with 28 checks, on the layout of commit
+`b72c231`, whose new ECO stage repairs shift hold from the routed
+extraction (record `runs/port_eco.rst`; shift hold +7.4 ps at FF, was
+-9.3 ps). The top is not: the figures of the top below are those of its
+fourth build (commit `6112bdd`, record `runs/top_fourth.rst`), built on the
+earlier partition, whose sign-off run passes hold and output hold in both
+modes at SS, TT and FF, output setup, clock-pin slew, port buffers, DRC,
+LVS, routing, IR drop and power, and fails on setup at three of bus 0's
+bus registers (-10.2 ps), on the skew of four `clk_core` port registers
+(43.9 ps against 42.7 ps), on slew at 8 pins on partition output nets
+(349.6 ps against 320 ps) and on the partition's verdict of that time. A
+fifth top build on the signed-off partition, with a fix for each of those
+misses, is recorded in `runs/top_fifth.rst` as far as it has run. Flat
+timing on the fourth build passes the MAC inputs and misses setup by
+12.9 ps inside the partitions; the `clk_core` tree reaches 604.3 ps (595 ps)
+with 126.7 ps of skew (100 ps). The RTL is frozen.
 
 ## Targets and results
 
-The figures come from the fourth build of both levels: the partition that
-`make views-port` built on commit `a01d444` and the top that `make gds-top`
-built on it on commit `6112bdd`, from their sign-off runs (`make
+The partition's sign-off figures come from its ECO build (commit `b72c231`,
+sign-off recorded on commit `b696920`); every other figure comes from the
+fourth build of both levels: the partition that `make views-port` built on
+commit `a01d444` and the top that `make gds-top` built on it on commit
+`6112bdd`, from their sign-off runs (`make
 signoff-port` and `make signoff-top`, both recorded in `runs/signoff.csv`)
 and from the project's scripts on the same layouts (`make own-checks`, one
 script at a time). Figures that include SRAM paths rest on a typical-only
@@ -46,9 +50,9 @@ SRAM model with a 10% derate and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass; shift hold and the committed views fail | `make signoff-port`, runs/signoff.csv |
-| partition setup at SS, func | 0 ps | +57.7 ps | partition sign-off |
-| partition hold SS / TT / FF, func and shift | 0 ps | +32.3 / +17.6 / +9.0 ps func, +9.8 / -2.1 / -9.3 ps shift | partition sign-off |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | partition sign-off (recorded), runs/port_eco.rst |
+| partition setup at SS, func | 0 ps | +54.3 ps | partition sign-off |
+| partition hold SS / TT / FF, func and shift | 0 ps | +32.2 / +17.9 / +10.2 ps func, +32.2 / +17.9 / +7.4 ps shift | partition sign-off |
 | partition insertion, clk_core / rx_clk | 350 ps | 164.0 / 237.9 ps at SS | partition final report, own clock tree |
 | partition skew | 80 ps | 63.9 ps at SS | own clock tree |
 | partition hold-buffer area | 8% | 5.31% | own hold table |
@@ -95,6 +99,7 @@ ended. Their results are given below.
 
 Closed:
 
+- The partition's sign-off: SIGNOFF PASS (recorded), after its shift hold ECO stage on the routed extraction (`runs/port_eco.rst`).
 - Specification, interface specification, integration notes and review tables (`doc/`).
 - Reference model (`model/iwb_model.py`) and the self-checking testbench (`tb/`), whose runs pass on the RTL and on the netlists of both levels.
 - Full-size RTL of both levels, frozen at commit `66beb0b` (declared in the specification, section 10.5). MERGE_ALIGN stays at 1 byte (16,948 cells). Later RTL changes need a reason from a report, a review or a failing test.
@@ -107,7 +112,6 @@ Closed:
 
 Open, each standing in `signoff/pending` with its figure and cause:
 
-- Partition shift hold: -9.3 ps at FF on 5 endpoints behind the gated `rx_clk` branches, which come out about 21 ps later once routed than on the global routes where shift hold is repaired. A 30 ps margin made repair give up (`runs/port_shift4.rst`). The partition has no repair on its routed extraction.
 - Partition utilization 52.04% against 52%, from the BUFx4f_R output buffers toward the top.
 - Top setup -10.2 ps at three of bus 0's bus registers (review table, C5): placement of the select copies from the data flow is not built.
 - Top slew at 8 pins (349.6 ps) on nets from partition outputs with about 39 fF of wire: the stronger partition buffers did not suffice, and the top does not yet buffer those nets at the partition pins.
