@@ -200,7 +200,9 @@ T5     Flat timing counts the MAC      high      None yet. Both hold only with  
 After the second pass the remaining misses were sorted into classes, each
 worked at its cause. The classes, the work done and the runs that cover them
 are given in the following table. The figures are from the fourth build
-of both levels (record ``top_fourth``) and their sign-off runs.
+of both levels (record ``top_fourth``) and their sign-off runs, except
+where a row names the partition's ECO build (record ``port_eco``) or the
+top's fifth build (record ``top_fifth``).
 
 =====  ==============================  ========  ==============================  ==============================
 ref    failing case                    severity  fix                             covered by
@@ -235,18 +237,22 @@ C4     Hold misses at FF on SRAM       high      Hold repaired on extracted     
        synchronizer first stages.                tree. The first stages' hold
                                                  is cut in flat shift only,
                                                  with the scan shift proof.
-C5     Setup at the top's bus 1        medium    Sizing on extracted wires in    top_eco, top_fourth. Open:
-       select copies across the                  the ECO. Placement bounds from  -10.2 ps at three of bus 0's
-       band.                                     the data flow are not yet       bus registers on the fourth
-                                                 built.                          build.
-C6     Slew on ``scan_mode`` and       medium    ``scan_mode`` released for      top_closing, top_fourth. Open:
-       long nets, an M2 spacing at               slew repair in the ECO, which   8 pins at 349.6 ps on partition
-       an SRAM pin, and partition                aims 20% below the limit.       output nets; partition
-       pins moved off straps only                Constant output ports driven    utilization 52.04%; the pin
-       after the floorplan.                      from a buffer and tie cell at   plan off the straps is not yet
-                                                 the port, repair kept off       in the floorplan stage.
-                                                 clock nets, BUFx4f_R on the
-                                                 partition's outputs.
+C5     Setup at the top's bus 1        medium    Sizing on extracted wires in    top_eco, top_fourth,
+       select copies across the                  the ECO, with a 25 ps margin    top_fifth. Open: -46.2 ps at
+       band.                                     on the fifth build. Placement   three of bus 0's bus
+                                                 bounds from the data flow are   registers on the fifth build,
+                                                 not yet built.                  lost in the ECO's reroute.
+C6     Slew on ``scan_mode`` and       medium    ``scan_mode`` released for      top_closing, top_fourth,
+       long nets, an M2 spacing at               slew repair in the ECO, which   top_fifth. The partition output
+       an SRAM pin, and partition                aims 20% below the limit.       nets pass; open: 1 pin at
+       pins moved off straps only                Constant output ports driven    329.8 ps inside the top;
+       after the floorplan.                      from a buffer and tie cell at   partition utilization 52.07%;
+                                                 the port, repair kept off       the pin plan off the straps is
+                                                 clock nets, BUFx4f_R on the     not yet in the floorplan stage.
+                                                 partition's outputs, and a
+                                                 top buffer halfway on each
+                                                 partition output net over
+                                                 80 um (top_fifth).
 C7     Flat timing left 49 drivers     medium    The top's SPEF is read before   own_flat_shift. Flat timing
        unannotated and dropped the               each partition's, and unloaded  now annotates every driver.
        wire inside partition pins.               nets count as exact zeros.

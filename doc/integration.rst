@@ -160,7 +160,10 @@ clock             connection
 
 The clock arrivals that the layout gives, counted from each block pin, are
 given in the following table. They come from the final stage of the top's
-fourth build (record ``top_fourth``) on its extracted wires, with each
+fourth build (record ``top_fourth``) on its extracted wires (the fifth
+build, record ``top_fifth``, ends at 568.1 ps latest with 115.8 ps of skew
+in the same reading, and its SRAM lead is 47.0 ps at SS and 45.6 ps at FF;
+the clock tree script reads 569.1 ps and 108.3 ps on it), with each
 partition's flops counted as the arrival at its pin plus the partition's own
 insertion. The latest ``clk_core`` sink there is at 591.3 ps at SS, within
 the 595 ps limit; the clock tree script, on the parasitics of the sign-off
@@ -256,38 +259,37 @@ given in the interface specification, sections 8.2 and 8.3.
 ===================================
 
 The figures below are the output of the hold table script
-(``scripts/own/hold_table.py``, run by ``make own-checks``) on the fourth
-build of both levels (record ``top_fourth``), after both sign-off runs.
+(``scripts/own/hold_table.py``, run by ``make own-checks``) on the
+partition of record ``port_eco`` and the top's fifth build (record
+``top_fifth``), after both sign-off runs.
 The hold-buffer area of each level is given in the following table as a
 share of the level's own cell area.
 
 ======================  ==========  ===============  =========  =====
 level                   hold cells  hold area (um2)  share      limit
 ======================  ==========  ===============  =========  =====
-partition ``iwb_port``  1,879       156.43           5.31%      8%
-top ``marlin_iwb``      3,688       376.28           7.09%      10%
+partition ``iwb_port``  1,900       157.96           5.36%      8%
+top ``marlin_iwb``      3,319       338.68           6.33%      10%
 ======================  ==========  ===============  =========  =====
 
 The worst hold slack of each level, mode and corner is given in the
 following table, with each level timed alone in its own sign-off run
 (register and output hold) and flat across the hierarchy with each level's
 final netlist and the parasitics of its sign-off run. The partition's flat
-rows cover the paths that end inside the eight instances. The partition
-alone misses shift hold at TT and FF on the paths from ``scan_in[8]`` and
-from ``fifo.enable_core`` (README, open items); the same paths meet hold in
-flat timing, where the top drives them.
+rows cover the paths that end inside the eight instances. The top misses
+hold by 1.4 ps at FF on one of bus 1's scan hops (README, open items).
 
 ======================  ===========  =========  ========  ========  ========
 level                   timing       mode       SS        TT        FF
 ======================  ===========  =========  ========  ========  ========
-partition ``iwb_port``  alone        ``func``   +32.3 ps  +17.6 ps  +9.0 ps
-partition ``iwb_port``  alone        ``shift``  +9.8 ps   -2.1 ps   -9.3 ps
-partition ``iwb_port``  flat         ``func``   +32.3 ps  +17.6 ps  +9.0 ps
-partition ``iwb_port``  flat         ``shift``  +32.3 ps  +17.6 ps  +9.0 ps
-top ``marlin_iwb``      alone        ``func``   +19.9 ps  +12.3 ps  +3.5 ps
-top ``marlin_iwb``      alone        ``shift``  +20.1 ps  +12.3 ps  +3.5 ps
-top ``marlin_iwb``      flat         ``func``   +18.3 ps  +11.2 ps  +3.5 ps
-top ``marlin_iwb``      flat         ``shift``  +20.1 ps  +13.9 ps  +9.8 ps
+partition ``iwb_port``  alone        ``func``   +32.2 ps  +17.9 ps  +10.2 ps
+partition ``iwb_port``  alone        ``shift``  +32.2 ps  +17.9 ps  +7.4 ps
+partition ``iwb_port``  flat         ``func``   +32.2 ps  +17.9 ps  +10.2 ps
+partition ``iwb_port``  flat         ``shift``  +32.2 ps  +17.9 ps  +10.2 ps
+top ``marlin_iwb``      alone        ``func``   +16.1 ps  +7.9 ps   -1.4 ps
+top ``marlin_iwb``      alone        ``shift``  +19.4 ps  +7.9 ps   -1.4 ps
+top ``marlin_iwb``      flat         ``func``   +16.1 ps  +7.9 ps   -1.4 ps
+top ``marlin_iwb``      flat         ``shift``  +27.4 ps  +17.3 ps  +8.3 ps
 ======================  ===========  =========  ========  ========  ========
 
 8 Power and IR drop
@@ -296,7 +298,8 @@ top ``marlin_iwb``      flat         ``shift``  +20.1 ps  +13.9 ps  +9.8 ps
 Power at the sustained workload (65-byte packets at line rate on all eight
 ports, the bench's ``workload`` run) and static IR drop are given in the
 following table, at TT, from the sign-off runs of the fourth build (record
-``top_fourth``). The partition's timing model carries no power, so the
+``top_fourth``); on the fifth build the top's power is again 126.4 mW and
+its drop 0.89% on VDD and 1.26% on VSS. The partition's timing model carries no power, so the
 top's figure covers its own cells and the 24 SRAMs, each SRAM at the
 specification's 1.6 or 0.4 mW, and the block's total adds eight
 partitions. The SRAM power rests on a typical-only model and is an

@@ -1001,19 +1001,18 @@ signed off.
 ===========  ===========================================================
 level        sign-off so far
 ===========  ===========================================================
-iwb_port     SIGNOFF PASS on its third routed database (record
-             ``port_mac_budget``). On the fourth build (record
-             ``top_fourth``), recorded, every check passes but shift
-             hold (-9.3 ps at FF on 5 endpoints) and, in that run,
-             the committed views, since renewed.
-marlin_iwb   Whole runs on each build, the last on its fourth build
-             (record ``top_fourth``), recorded. DRC, LVS, power, IR
-             drop, equivalence, crossings, the bench on its netlists,
-             output setup and clock-pin slew pass, and hold passes in
-             both modes at every corner. Setup at three of bus 0's
-             bus registers (-10.2 ps at SS), the skew of four
-             ``clk_core`` port registers (43.9 ps), slew on 8 pins
-             and the partition's verdict fail.
+iwb_port     SIGNOFF PASS, recorded, on the layout of its shift hold
+             ECO stage (record ``port_eco``, commit ``b72c231``):
+             28 checks pass, shift hold +7.4 ps at FF (-9.3 ps on
+             the fourth build).
+marlin_iwb   Whole runs on each build, the last on its fifth build
+             (record ``top_fifth``), recorded: 27 checks pass, among
+             them DRC, LVS, power, IR drop, equivalence, crossings,
+             the bench on its netlists, output timing, port-register
+             skew, clock-pin slew and the partition's verdict. Setup at
+             three of bus 0's bus registers (-46.2 ps at SS), hold on
+             one of bus 1's scan hops (-1.4 ps at FF) and slew at one
+             pin (329.8 ps) fail.
 ===========  ===========================================================
 
 10.3 Project scripts
@@ -1046,9 +1045,10 @@ floorplan, in CI       the placed partition against utilization, keep-outs,
 =====================  ======================================================
 
 Each script reads the final views of both levels and fails while one is
-missing. On the fourth build, scan shift, the four-state reset and SLVT
-share pass. Flat timing, the clock tree, the hold table (on the
-partition's own shift hold) and utilization (52.04% against 52%) fail,
+missing. On the fifth build, scan shift, the four-state reset and SLVT
+share pass. Flat timing and the hold table (on the top's own setup and
+hold misses), the clock tree (108.3 ps of skew) and utilization (52.07%
+against 52%) fail,
 with their figures among the open sign-off items. The
 floorplan check in CI holds the partition only, and the top's floorplan is
 checked by its own placement stage (section 7.5).
@@ -1058,10 +1058,11 @@ checked by its own placement stage (section 7.5).
 
 The figures of the plan and of the targets are given in the following table
 with the measured ones, each with its run. A run is a record in the table of
-runs, a testbench run, or a sign-off run (``iwb_port sign-off`` and
-``marlin_iwb sign-off`` on the fourth build). The insertion, skew,
-hold-buffer and SLVT figures of both levels are the project's scripts on
-the layouts of record ``top_fourth``, with the parasitics of their
+runs, a testbench run, or a sign-off run (``iwb_port sign-off`` on the
+layout of record ``port_eco``, ``marlin_iwb sign-off`` on the fifth
+build). Rows that name ``top_fourth`` keep that build's figures. The
+insertion, skew, hold-buffer and SLVT figures are the project's scripts on
+the layouts of the record that each row names, with the parasitics of their
 sign-off runs. Figures marked as estimates rest on the typical-only SRAM
 views.
 
@@ -1069,34 +1070,34 @@ views.
 figure                         plan or limit    measured                            run
 =============================  ===============  ==================================  ========================
 partition cells                20,000 planned   16,948 synthesized, 18,096 routed   ``port_mac_budget``
-top's own cells                17,000 planned   19,560 synthesized, 36,448 routed   ``top_fourth``
+top's own cells                17,000 planned   19,560 synthesized, 36,751 routed   ``top_fifth``
 ``MERGE_ALIGN``                1 byte           1 byte                              ``port_first_synthesis``
 P                              78 um planned    77.76 um                            ``port_first_placement``
 S                              462.24 um        462.24 um from the measured P       ``top_first_placement``
 channels                       12 um at most    11.66 um south, 10.8 um west        ``own_checks``
-partition utilization          52%              52.04% routed                       ``top_fourth``
-partition setup, SS            0 at least       +57.7 ps                            ``iwb_port sign-off``
-partition hold, ``func``       0 at least       +32.3, +17.6 and +9.0 ps at SS, TT  ``iwb_port sign-off``
-                                                and FF
-partition hold, ``shift``      0 at least       +9.8, -2.1 and -9.3 ps              ``iwb_port sign-off``
+partition utilization          52%              52.07% routed                       ``port_eco``
+partition setup, SS            0 at least       +54.3 ps                            ``iwb_port sign-off``
+partition hold, ``func``       0 at least       +32.2, +17.9 and +10.2 ps at SS,    ``iwb_port sign-off``
+                                                TT and FF
+partition hold, ``shift``      0 at least       +32.2, +17.9 and +7.4 ps            ``iwb_port sign-off``
 partition insertion, SS        350 ps           164.0 ps ``clk_core``, 228.5 ps     ``top_fourth``
                                                 ``rx_clk``
 partition skew, SS             80 ps            16.2 ps ``clk_core``, 57.2 ps       ``top_fourth``
                                                 ``rx_clk``
 partition IR drop              1% of VDD        0.154%                              ``iwb_port sign-off``
 partition power, TT            none             8.76 mW on the workload             ``iwb_port sign-off``
-hold-buffer area, partition    8% of cells      5.31%                               ``top_fourth``
+hold-buffer area, partition    8% of cells      5.36%                               ``port_eco``
 SLVT share, partition          32% of cells     12.1%                               ``top_fourth``
 ``line_rate_pct``              100 (goal)       100.00                              ``workload``
-top setup, SS                  0 at least       -10.2 ps at 3 of bus 0's bus        ``marlin_iwb sign-off``
+top setup, SS                  0 at least       -46.2 ps at 3 of bus 0's bus        ``marlin_iwb sign-off``
                                                 registers, outputs met
-top hold, ``func`` and         0 at least       met at SS, TT and FF                ``marlin_iwb sign-off``
+top hold, ``func`` and         0 at least       -1.4 ps at FF on 1 endpoint         ``marlin_iwb sign-off``
 ``shift``
-SRAM clock lead, SS and FF     60 and 30 ps     47.9 and 44.5 ps                    ``top_fourth``
-block insertion                595 ps           604.3 ps at SS                      ``top_fourth``
-block skew                     100 ps           126.7 ps at SS, 121.7 at FF         ``top_fourth``
-hold-buffer area, top          10% of cells     7.09%                               ``top_fourth``
-SLVT share, top                32% of cells     10.63%                              ``top_fourth``
+SRAM clock lead, SS and FF     60 and 30 ps     47.0 and 45.6 ps                    ``top_fifth``
+block insertion                595 ps           569.1 ps at SS                      ``top_fifth``
+block skew                     100 ps           108.3 ps                            ``top_fifth``
+hold-buffer area, top          10% of cells     6.33%                               ``top_fifth``
+SLVT share, top                32% of cells     10.79%                              ``top_fifth``
 =============================  ===============  ==================================  ========================
 
 10.5 RTL freeze

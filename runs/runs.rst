@@ -60,4 +60,5 @@ marlin_iwb         fifth, repair        0.0        0        +5.7                
 marlin_iwb         fifth, global rt     -51.0      -323     -44.0      0                5,132        top_fifth.rst
 marlin_iwb         fifth, routed        -47.5      -246     -35.8      0         0      5,132        top_fifth.rst
 marlin_iwb         fifth, round 1       -69.3      -500     -18.0      0         0      5,331        top_fifth.rst
+marlin_iwb         fifth, final         -46.2      -73      -1.4       0         0      5,351        top_fifth.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================

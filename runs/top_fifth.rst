@@ -61,6 +61,7 @@ detailed route, extracted   -47.5 ps   -24.4 / -27.9 / -35.8  122.5, 565.8 ps  4
 round 1, ECO view           0.0 ps     +22.6 / +16.7 / +10.0  114.4, 565.8 ps  6.00%
 round 1, rerouted           -69.3 ps   +16.6 / +5.7 / -18.0   112.3, 568.3 ps  6.08%
 round 2, ECO view           0.0 ps     +26.8 / +17.4 / +10.0  112.3, 568.3 ps  6.19%
+final, extracted            -46.2 ps   +16.1 / +7.9 / -1.4    115.8, 568.1 ps  6.19%
 ==========================  =========  =====================  ===============  ============
 
 The first round gave 87 delay stages to early latches and leaves (31 on
@@ -69,3 +70,90 @@ the fourth build), ``clkbuf_leaf_142_clk_core_regs`` among them at
 build), worst at ``u_counters.counts[7][131]``. The second round's setup
 repair, sizing and threshold swaps only, met zero and left 20 endpoints
 inside its 25 ps margin (RSZ-0062).
+
+The second round's reroute, which routes every signal wire again from
+the guides, lost what the round had repaired. The final stage reads
+setup -46.2 ps at SS on three endpoints (TNS -72.5 ps), all of bus 0's
+select copies to its bus registers (class 5), worst::
+
+    Startpoint: u_bus0.g_copy[5].u_copy/read_valid[0]$_DFF_P_
+    Endpoint:   u_bus0.bus_cell_n[424]$_DFF_P_
+    clock network delay, launch 571.2 ps, capture 481.6 ps
+    wire28844/Y (BUFx12f_ASAP7_75t_R)   38.0 fF   slew 19.0 ps
+    _26870_/C (AO221x2)                           slew 324.1 ps, wire 107.8 ps
+    slack -46.2 ps
+
+Two causes stand in that path: the capture register's gated bus tree
+arrives 89.6 ps before the select copy's, and one net of 38 fF, driven by
+a BUFx12f, reaches its load with 324.1 ps of slew and 107.8 ps of wire
+delay, the long-wire effect that the partition output buffers address,
+here on a net inside the top that the ECO's slew repair, which judges the
+nets that it buffers on placement estimates, did not see. Hold at FF is
+-1.4 ps on one of bus 1's bus-register hops
+(``u_bus1.bus_cell_n[180]`` to ``[204]``), repaired in the second round
+to +10.0 ps. The tree is tighter than on the fourth build (115.8 ps of
+skew and 568.1 ps latest, against 122.1 and 591.3 ps); the SRAM clock
+pins lead the register mean by 47.0 ps at SS and 45.6 ps at FF. The final
+database has 36,751 cells and 5,350.9 um2 of cell area, 10.8% of the cells
+SLVT. Every route ended with no violation.
+
+4 Sign-off
+==========
+
+``make handoff-top`` and ``make signoff-top`` (recorded, 12 threads, 21:25
+to 23:00 UTC; both with ``-o build/iwb_port/5_eco.odb``, so that the
+partition's ECO stage, whose stamp a change to the file that it shares
+with the top had renewed, was not built again under the running top) gave::
+
+    FAIL  slack        39 of 42 items passed
+        fail hold/func/FF: -0.001378 ns (at least 0), u_bus1.bus_cell_n[180]$_DFF_P_/QN to u_bus1.bus_cell_n[204]$_DFF_P_/SI; 1 of 17542 endpoints miss
+        fail hold/shift/FF: -0.001378 ns (at least 0), as above; 1 of 11709 endpoints miss
+        fail setup/func/SS: -0.046215 ns (at least 0), u_bus0.g_copy[5].u_copy/read_valid[0]$_DFF_P_/QN to u_bus0.bus_cell_n[424]$_DFF_P_/D; 3 of 17682 endpoints miss
+    FAIL  clocks       13 of 14 items passed
+        fail pending/port_skew/*: nothing fails under the pending row marlin_iwb:clocks:port_skew/*: remove the row
+    (electrical, open under its pending row)
+        fail slew/func/SS: 1 pins over; worst _26870_/C 0.3298 ns (at most 0.32)
+    SIGNOFF FAIL marlin_iwb (not signed off): 27 passed; failed: slack, clocks; open: electrical
+
+The slew item, open under its pending row, now names one pin where the
+fourth build had eight: the partition output nets pass. The port-register
+skew passes, and its pending row was removed after the run; so was the
+partition's verdict (``levels`` passes). Hold and setup now miss on the
+paths that the second round's reroute moved, and stand in
+``signoff/pending`` with the slew pin. IR drop is 0.89% on VDD and 1.26%
+on VSS, power 126.4 mW on the workload at TT.
+
+The project's scripts on these layouts (``make own-*``, one at a time,
+3 threads): scan shift, four-state reset and SLVT share pass; the clock
+tree reads 569.1 ps of insertion (met) and 108.3 ps of skew (fail; 126.7 ps
+on the fourth build); flat timing meets setup inside the partitions
+(+9.9 ps, was -12.9 ps) and the MAC inputs, and fails on the top's
+-46.2 ps and -1.4 ps; the hold table fails on the top's -1.4 ps, with
+hold-buffer shares of 5.36% and 6.33%; utilization reads 52.07%.
+
+==============================  ======================  ======================
+sign-off item                   fourth build            fifth build
+==============================  ======================  ======================
+setup at registers, SS          -10.2 ps, 3 endpoints   -46.2 ps, 3 endpoints
+hold, func and shift            met, +3.5 ps at FF      -1.4 ps, 1 endpoint
+slew at SS                      8 pins, 349.6 ps        1 pin, 329.8 ps
+port-register skew, clk_core    43.9 ps, 4 registers    met
+partition's verdict             FAIL                    PASS
+IR drop VDD / VSS               0.62% / 1.55%           0.89% / 1.26%
+own clock tree, SS              126.7 ps, 604.3 ps      108.3 ps, 569.1 ps
+own flat setup                  -12.9 ps (partitions)   -46.2 ps (top only)
+own hold buffers, top           7.09%                   6.33%
+==============================  ======================  ======================
+
+5 What the next build should take
+=================================
+
+Each of the three misses was made by the second round's reroute, which
+routes every signal wire again from the guides: the round met setup and
+hold on its own view. A reroute that keeps the wires of untouched nets
+(as the partition's ECO stage now does at global route, record
+``port_eco``) would keep the repaired paths as repaired. For bus 0's
+select, the launch copy's clock arrives at 571.2 ps in the setup path
+(late derate included) against a register mean of 517.5 ps in the final
+figures, and the capturing bus registers sit on an early gated branch; a leaf late by more
+than a stage could give up a delay stage, as early leaves gain one.
