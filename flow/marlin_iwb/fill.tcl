@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(BUILD_DIR)/5_eco2.odb
+read_db $::env(BUILD_DIR)/5_eco_vt.odb
 
 # Fillers carry only the M1 rails, which the grid already draws, so they go
 # in after routing without new wires. Each gap takes fillers of its

@@ -63,6 +63,8 @@ top_inputs_detail_route := $(TOP_FLOW)/detail_route.tcl $(TOP_COMMON)
 top_inputs_eco          := $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_COMMON) $(TOP_SDC)
 top_inputs_eco_shift    := $(TOP_FLOW)/eco_shift.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_COMMON) $(TOP_SHIFT_SDC)
 top_inputs_eco_route    := $(TOP_FLOW)/eco_route.tcl $(TOP_COMMON)
+top_inputs_eco_split    := $(TOP_FLOW)/eco_split.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_COMMON) $(TOP_SDC)
+top_inputs_eco_vt       := $(TOP_FLOW)/eco_vt.tcl $(TOP_FLOW)/eco_vt_extract.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_FLOW)/clock.tcl $(TOP_COMMON) $(TOP_SDC)
 top_inputs_fill         := $(TOP_FLOW)/fill.tcl $(TOP_COMMON)
 top_inputs_final        := $(TOP_FLOW)/final.tcl $(TOP_COMMON) $(TOP_SDC)
 
@@ -128,10 +130,12 @@ $(TOP)/5_route.odb: $(TOP)/5_global_route.odb $(call top_stamp,detail_route)
 # Slew, setup and hold that still miss on the extracted wires are repaired
 # in the functional mode, then hold in scan shift. The incremental global
 # route gives the changed nets new guides, and the detailed route runs once.
-# The first round also centres the clock trees. The second starts from the
-# first one's routed result, whose clock nets are extracted from real wires,
-# and repairs timing alone.
-ECO_ROUND2        := ECO_IN=5_eco ECO_OUT=5_eco2 ECO_DRC=5_eco_route_drc.rpt ECO_CLOCKS=0
+# The first round also centres the clock trees. Between the rounds, nets
+# whose extracted slew is high get a buffer halfway. The second round starts
+# from the first one's routed result, whose clock nets are extracted from
+# real wires, and repairs timing alone. A last stage changes threshold
+# flavours only, on the extraction of the last route, and routes nothing.
+ECO_ROUND2        := ECO_IN=5_eco_split ECO_OUT=5_eco2 ECO_DRC=5_eco_route_drc.rpt ECO_CLOCKS=0
 
 $(TOP)/5_eco_func.odb: $(TOP)/5_route.odb $(call top_stamp,eco)
 	$(call top_corner_stage,eco)
@@ -142,7 +146,10 @@ $(TOP)/5_eco_shift.odb: $(TOP)/5_eco_func.odb $(call top_stamp,eco_shift)
 $(TOP)/5_eco.odb: $(TOP)/5_eco_shift.odb $(call top_stamp,eco_route)
 	$(call top_stage,eco_route)
 
-$(TOP)/5_eco2_func.odb: $(TOP)/5_eco.odb $(call top_stamp,eco)
+$(TOP)/5_eco_split.odb: $(TOP)/5_eco.odb $(call top_stamp,eco_split)
+	$(call top_corner_stage,eco_split)
+
+$(TOP)/5_eco2_func.odb: $(TOP)/5_eco_split.odb $(call top_stamp,eco)
 	$(call top_corner_stage,eco,$(ECO_ROUND2))
 
 $(TOP)/5_eco2_shift.odb: $(TOP)/5_eco2_func.odb $(call top_stamp,eco_shift)
@@ -151,10 +158,14 @@ $(TOP)/5_eco2_shift.odb: $(TOP)/5_eco2_func.odb $(call top_stamp,eco_shift)
 $(TOP)/5_eco2.odb: $(TOP)/5_eco2_shift.odb $(call top_stamp,eco_route)
 	$(call top_stage,eco_route,$(ECO_ROUND2))
 
-eco-top: $(TOP)/5_eco2.odb
+$(TOP)/5_eco_vt.odb: $(TOP)/5_eco2.odb $(call top_stamp,eco_vt)
+	$(call top_stage,eco_vt_extract)
+	$(call top_corner_stage,eco_vt)
+
+eco-top: $(TOP)/5_eco_vt.odb
 
 # Fill
-$(TOP)/5_fill.odb: $(TOP)/5_eco2.odb $(call top_stamp,fill)
+$(TOP)/5_fill.odb: $(TOP)/5_eco_vt.odb $(call top_stamp,fill)
 	$(call top_stage,fill)
 
 route-top: $(TOP)/5_fill.odb
