@@ -50,7 +50,7 @@ guides say; the full reroute from the guides therefore stays.
 2 What was built
 ================
 
-Two stages around the second round, with the flow of this commit; the
+Two stages around the second round, with the flow of commit ``2e28c00``; the
 first round's result (``5_eco.odb`` of the fifth build) is kept, since
 nothing before it changed.
 
@@ -99,3 +99,47 @@ writes (extraction drops them from its session's block, record
 extraction read hold +10.0 ps at TT and +1.9 ps at FF on the same layout:
 the SDC places its port budgets from the arrivals when it is read, so
 every reading here reads it again after the extraction.
+
+3 Results
+=========
+
+``make gds-top image-top`` at 12 threads on commit ``2e28c00``, from the
+fifth build's first ECO round (``5_eco.odb``; every stage before it is
+unchanged). The split stage buffered 313 nets, among them four scan input
+nets that reached ``u_port4``'s pins with 507 to 724 ps of slew at SS. The
+flow's figures at each step, as in record ``top_fifth``:
+
+=============================  =========  =====================  ===============  ============
+step                           setup WNS  hold WNS SS / TT / FF  skew, latest     hold buffers
+=============================  =========  =====================  ===============  ============
+round 1, rerouted (fifth)      -69.3 ps   +16.6 / +5.7 / -18.0   112.3, 568.3 ps  6.08%
+split, round 2 before repair   -67.6 ps   +16.8 / -2.9 / -19.6   111.8, 567.6 ps  6.04%
+round 2, ECO view              0.0 ps     +20.8 / +15.5 / +10.0  111.8, 567.6 ps  6.15%
+round 2, rerouted              -18.8 ps   +19.8 / +8.2 / -1.1    108.3, 568.2 ps  6.15%
+threshold ECO, final           0.0 ps     +21.9 / +15.7 / +3.6   108.3, 568.2 ps  6.15%
+=============================  =========  =====================  ===============  ============
+
+The second round's slew repair found 1 violation (67 on the fifth build).
+Its reroute lost 18.8 ps of setup (46.2 ps on the fifth build), again on
+bus 0's select copies to its bus registers, and 11.1 ps of hold at FF. The
+threshold stage made 67 cells one flavour faster and 2 slower (SLVT share
+10.7% to 10.8%); the final stage, which extracts and reads the layout
+afresh, reads setup met with no negative slack, hold +3.6 ps at FF and no
+slew, load or fanout violation (``final_drv.rpt`` empty). The final
+database has 37,005 cells and 5,373.8 um2 of cell area; the SRAM clock
+pins lead the register mean by 46.3 ps at SS and 45.1 ps at FF. Every route
+ended with no violation.
+
+The first make run of this build read the fifth build's extraction in the
+threshold stage: the change that adds its extraction session had been made
+to ``top.mk`` after make had read it. Its swaps were made on the wrong
+wires, and its final stage read setup -18.8 ps. The stage was run again by
+make with its extraction (the result above).
+
+Open weakness: in the threshold stage's own session, the worst setup slack
+at SS read -991.3 ps after its setup swaps and -1,041.3 ps at its end,
+where its own path search found no path under 3 ps, report_checks in the
+session found none, and a fresh session that read the same extraction and
+made the same 69 swaps read 0.0 ps, as the final stage does. The cause was
+not found. The stage's figures after its swaps are therefore not used;
+the final stage's and sign-off's are.
