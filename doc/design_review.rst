@@ -202,7 +202,7 @@ worked at its cause. The classes, the work done and the runs that cover them
 are given in the following table. The figures are from the fourth build
 of both levels (record ``top_fourth``) and their sign-off runs, except
 where a row names the partition's ECO build (record ``port_eco``) or the
-top's fifth build (record ``top_fifth``).
+top's fifth or sixth build (records ``top_fifth`` and ``top_sixth``).
 
 =====  ==============================  ========  ==============================  ==============================
 ref    failing case                    severity  fix                             covered by
@@ -217,18 +217,24 @@ C1     The MAC inputs meet the top's   high      Three attempts. The edge-based 
                                                  hold chains on global-route     meets the MAC inputs, and the
                                                  wires (port_rx_tree3).          top's sign-off passes them.
 C2     The routed ``clk_core`` tree    high      Two attempts on the routed      top_eco, top_closing,
-       spreads past 100 ps through               layout. The ECO centres gated   top_tree3 and top_fourth.
-       the hierarchy and past 595 ps             trees and SRAM feeds            Open: 604.3 ps and 126.7 ps
-       of insertion.                             (top_eco), then raises early    at SS in the clock tree
-                                                 latches and leaves by delay     script (flow: 591.3 and
-                                                 stages (top_closing). Third:    122.1 ps), port-register skew
-                                                 the tree stage gives late       43.9 ps on 4 registers. The
-                                                 latches taps of their own       routed tree still spreads past
-                                                 (top_tree3).                    the tree stage's estimate.
+       spreads past 100 ps through               layout. The ECO centres gated   top_tree3, top_fourth,
+       the hierarchy and past 595 ps             trees and SRAM feeds            top_fifth and top_sixth.
+       of insertion.                             (top_eco), then raises early    Insertion 569.2 ps, met.
+                                                 latches and leaves by delay     Open: skew 101.0 ps at SS
+                                                 stages (top_closing). Third:    and 102.0 ps at FF in the
+                                                 the tree stage gives late       clock tree script on the
+                                                 latches taps of their own       sixth build, at the earliest
+                                                 (top_tree3). Fourth: leaves     SRAM clock pins.
+                                                 raised from one stage early
+                                                 (top_fifth).
 C3     Timing was repaired on          high      ECO stage on the routed         top_eco, whose attempts and
-       estimated wires only, and a               database, in two rounds, with   failures are recorded there.
-       full global route again gave              every signal wire routed again
-       569,000 router violations.                from the kept guides.
+       estimated wires only, and a               database, in two rounds, with   failures are recorded there,
+       full global route again gave              every signal wire routed again  and top_sixth. A detailed
+       569,000 router violations.                from the kept guides; since     route that keeps untouched
+                                                 top_sixth, a threshold stage    wires failed three times
+                                                 on the last route's own         (353,665 and 360,554
+                                                 extraction, which changes no    violations at 10% of the
+                                                 wire.                           first pass).
 C4     Hold misses at FF on SRAM       high      Hold repaired on extracted      top_eco, shift hold in the
        inputs and bus hops, shift                wires. Each MAC clock port      top's sign-off run.
        output hold at                            gets its own test clock in
@@ -238,29 +244,35 @@ C4     Hold misses at FF on SRAM       high      Hold repaired on extracted     
                                                  is cut in flat shift only,
                                                  with the scan shift proof.
 C5     Setup at the top's bus 1        medium    Sizing on extracted wires in    top_eco, top_fourth,
-       select copies across the                  the ECO, with a 25 ps margin    top_fifth. Open: -46.2 ps at
-       band.                                     on the fifth build. Placement   three of bus 0's bus
-                                                 bounds from the data flow are   registers on the fifth build,
-                                                 not yet built.                  lost in the ECO's reroute.
+       select copies across the                  the ECO, with a 25 ps margin    top_fifth, top_sixth. Covered
+       band.                                     (top_fifth); then a threshold   on the sixth build: the top's
+                                                 stage after the last reroute,   sign-off reads setup met
+                                                 which swaps flavours on the     (0.0 ps at SS, +33.6 ps at
+                                                 extraction and routes nothing   TT). Placement bounds from
+                                                 (top_sixth).                    the data flow are not built.
 C6     Slew on ``scan_mode`` and       medium    ``scan_mode`` released for      top_closing, top_fourth,
-       long nets, an M2 spacing at               slew repair in the ECO, which   top_fifth. The partition output
-       an SRAM pin, and partition                aims 20% below the limit.       nets pass; open: 1 pin at
-       pins moved off straps only                Constant output ports driven    329.8 ps inside the top;
-       after the floorplan.                      from a buffer and tie cell at   partition utilization 52.07%;
-                                                 the port, repair kept off       the pin plan off the straps is
-                                                 clock nets, BUFx4f_R on the     not yet in the floorplan stage.
-                                                 partition's outputs, and a
-                                                 top buffer halfway on each
+       long nets, an M2 spacing at               slew repair in the ECO, which   top_fifth, top_sixth. Slew
+       an SRAM pin, and partition                aims 20% below the limit.       passes on the sixth build;
+       pins moved off straps only                Constant output ports driven    open: partition utilization
+       after the floorplan.                      from a buffer and tie cell at   52.07%; the pin plan off the
+                                                 the port, repair kept off       straps is not yet in the
+                                                 clock nets, BUFx4f_R on the     floorplan stage.
+                                                 partition's outputs, a top
+                                                 buffer halfway on each
                                                  partition output net over
-                                                 80 um (top_fifth).
+                                                 80 um (top_fifth), and a
+                                                 buffer halfway on each routed
+                                                 net over 230 ps of extracted
+                                                 slew between the ECO rounds
+                                                 (313 nets, top_sixth).
 C7     Flat timing left 49 drivers     medium    The top's SPEF is read before   own_flat_shift. Flat timing
        unannotated and dropped the               each partition's, and unloaded  now annotates every driver.
        wire inside partition pins.               nets count as exact zeros.
 C8     No single clean run gave        high      The fourth build ran the        runs/signoff.csv and the
-       every level's figures.                    partition from its floorplan    README. Neither level is
-                                                 stage and the top from          signed off.
-                                                 synthesis, then both sign-off
-                                                 runs and every project script.
+       every level's figures.                    partition from its floorplan    README. Open: no clean-
+                                                 stage and the top from          checkout make signoff; the
+                                                 synthesis, then both sign-off   sixth build restarted the
+                                                 runs and every project script.  top at its split stage.
 C9     The flow read the SDC before    high      Every top stage that repairs    top_fourth: output setup met
        the wires' parasitics, so its             on routes or extraction reads   in sign-off.
        port budgets counted from                 the SDC again once the wires

@@ -160,10 +160,11 @@ clock             connection
 
 The clock arrivals that the layout gives, counted from each block pin, are
 given in the following table. They come from the final stage of the top's
-fourth build (record ``top_fourth``) on its extracted wires (the fifth
-build, record ``top_fifth``, ends at 568.1 ps latest with 115.8 ps of skew
-in the same reading, and its SRAM lead is 47.0 ps at SS and 45.6 ps at FF;
-the clock tree script reads 569.1 ps and 108.3 ps on it), with each
+fourth build (record ``top_fourth``) on its extracted wires (the sixth
+build, record ``top_sixth``, ends at 568.2 ps latest with 108.3 ps of skew
+in the same reading, and its SRAM lead is 46.3 ps at SS and 45.1 ps at FF;
+the clock tree script reads 569.2 ps of insertion and 101.0 ps of skew at
+SS, 102.0 ps at FF, on it), with each
 partition's flops counted as the arrival at its pin plus the partition's own
 insertion. The latest ``clk_core`` sink there is at 591.3 ps at SS, within
 the 595 ps limit; the clock tree script, on the parasitics of the sign-off
@@ -260,8 +261,9 @@ given in the interface specification, sections 8.2 and 8.3.
 
 The figures below are the output of the hold table script
 (``scripts/own/hold_table.py``, run by ``make own-checks``) on the
-partition of record ``port_eco`` and the top's fifth build (record
-``top_fifth``), after both sign-off runs.
+partition of record ``port_eco`` and the top's sixth build (record
+``top_sixth``), after both sign-off runs (the top's first run of that
+build).
 The hold-buffer area of each level is given in the following table as a
 share of the level's own cell area.
 
@@ -269,15 +271,15 @@ share of the level's own cell area.
 level                   hold cells  hold area (um2)  share      limit
 ======================  ==========  ===============  =========  =====
 partition ``iwb_port``  1,900       157.96           5.36%      8%
-top ``marlin_iwb``      3,319       338.68           6.33%      10%
+top ``marlin_iwb``      3,312       337.99           6.29%      10%
 ======================  ==========  ===============  =========  =====
 
 The worst hold slack of each level, mode and corner is given in the
 following table, with each level timed alone in its own sign-off run
 (register and output hold) and flat across the hierarchy with each level's
 final netlist and the parasitics of its sign-off run. The partition's flat
-rows cover the paths that end inside the eight instances. The top misses
-hold by 1.4 ps at FF on one of bus 1's scan hops (README, open items).
+rows cover the paths that end inside the eight instances. Every row meets
+hold; the least margin is the top's, +3.4 ps at FF flat.
 
 ======================  ===========  =========  ========  ========  ========
 level                   timing       mode       SS        TT        FF
@@ -286,10 +288,10 @@ partition ``iwb_port``  alone        ``func``   +32.2 ps  +17.9 ps  +10.2 ps
 partition ``iwb_port``  alone        ``shift``  +32.2 ps  +17.9 ps  +7.4 ps
 partition ``iwb_port``  flat         ``func``   +32.2 ps  +17.9 ps  +10.2 ps
 partition ``iwb_port``  flat         ``shift``  +32.2 ps  +17.9 ps  +10.2 ps
-top ``marlin_iwb``      alone        ``func``   +16.1 ps  +7.9 ps   -1.4 ps
-top ``marlin_iwb``      alone        ``shift``  +19.4 ps  +7.9 ps   -1.4 ps
-top ``marlin_iwb``      flat         ``func``   +16.1 ps  +7.9 ps   -1.4 ps
-top ``marlin_iwb``      flat         ``shift``  +27.4 ps  +17.3 ps  +8.3 ps
+top ``marlin_iwb``      alone        ``func``   +21.9 ps  +15.7 ps  +3.6 ps
+top ``marlin_iwb``      alone        ``shift``  +26.6 ps  +15.7 ps  +7.4 ps
+top ``marlin_iwb``      flat         ``func``   +21.9 ps  +15.7 ps  +3.4 ps
+top ``marlin_iwb``      flat         ``shift``  +26.6 ps  +15.7 ps  +3.4 ps
 ======================  ===========  =========  ========  ========  ========
 
 8 Power and IR drop
@@ -299,7 +301,13 @@ Power at the sustained workload (65-byte packets at line rate on all eight
 ports, the bench's ``workload`` run) and static IR drop are given in the
 following table, at TT, from the sign-off runs of the fourth build (record
 ``top_fourth``); on the fifth build the top's power is again 126.4 mW and
-its drop 0.89% on VDD and 1.26% on VSS. The partition's timing model carries no power, so the
+its drop 0.89% on VDD and 1.26% on VSS. The first sign-off run of the
+sixth build (record ``top_sixth``) reads 56.4 mW (29.6 mW of it in the
+macros) and 0.74% and 1.56% of drop. The difference from 126.4 mW equals
+eight partitions at 8.76 mW, so the earlier top figures may already hold
+the partitions, in which case the block sum below counts them twice; which
+reading is right was not settled from the tool's reports, and the sum is
+open. The partition's timing model carries no power, so the
 top's figure covers its own cells and the 24 SRAMs, each SRAM at the
 specification's 1.6 or 0.4 mW, and the block's total adds eight
 partitions. The SRAM power rests on a typical-only model and is an

@@ -1005,14 +1005,17 @@ iwb_port     SIGNOFF PASS, recorded, on the layout of its shift hold
              ECO stage (record ``port_eco``, commit ``b72c231``):
              28 checks pass, shift hold +7.4 ps at FF (-9.3 ps on
              the fourth build).
-marlin_iwb   Whole runs on each build, the last on its fifth build
-             (record ``top_fifth``), recorded: 27 checks pass, among
-             them DRC, LVS, power, IR drop, equivalence, crossings,
-             the bench on its netlists, output timing, port-register
-             skew, clock-pin slew and the partition's verdict. Setup at
-             three of bus 0's bus registers (-46.2 ps at SS), hold on
-             one of bus 1's scan hops (-1.4 ps at FF) and slew at one
-             pin (329.8 ps) fail.
+marlin_iwb   Whole runs on each build, the last on its sixth build
+             (record ``top_sixth``), recorded: 27 checks pass, among
+             them setup (0.0 ps at SS), hold (+3.6 ps at FF), slew,
+             DRC, LVS, power, IR drop, equivalence, crossings, the
+             bench on its netlists, output timing, port-register skew
+             and clock-pin slew. The run fails only on three pending
+             rows that no longer failed (removed since) and on the
+             partition's verdict, whose GDS had been streamed again
+             after the partition's recorded run. The partition's
+             sign-off was recorded again on that GDS; the top's second
+             run had not ended when this was written.
 ===========  ===========================================================
 
 10.3 Project scripts
@@ -1045,13 +1048,12 @@ floorplan, in CI       the placed partition against utilization, keep-outs,
 =====================  ======================================================
 
 Each script reads the final views of both levels and fails while one is
-missing. On the fifth build, scan shift, the four-state reset and SLVT
-share pass. Flat timing and the hold table (on the top's own setup and
-hold misses), the clock tree (108.3 ps of skew) and utilization (52.07%
-against 52%) fail,
-with their figures among the open sign-off items. The
-floorplan check in CI holds the partition only, and the top's floorplan is
-checked by its own placement stage (section 7.5).
+missing. On the sixth build, scan shift, the four-state reset and SLVT
+share pass. The clock tree (101.0 ps of skew at SS and 102.0 ps at FF)
+and utilization (52.07% against 52%) fail, with their figures among the
+open sign-off items. The floorplan check in CI holds the partition only,
+and the top's floorplan is checked by its own placement stage
+(section 7.5).
 
 10.4 Planned and measured figures
 ---------------------------------
@@ -1059,7 +1061,7 @@ checked by its own placement stage (section 7.5).
 The figures of the plan and of the targets are given in the following table
 with the measured ones, each with its run. A run is a record in the table of
 runs, a testbench run, or a sign-off run (``iwb_port sign-off`` on the
-layout of record ``port_eco``, ``marlin_iwb sign-off`` on the fifth
+layout of record ``port_eco``, ``marlin_iwb sign-off`` on the sixth
 build). Rows that name ``top_fourth`` keep that build's figures. The
 insertion, skew, hold-buffer and SLVT figures are the project's scripts on
 the layouts of the record that each row names, with the parasitics of their
@@ -1070,7 +1072,7 @@ views.
 figure                         plan or limit    measured                            run
 =============================  ===============  ==================================  ========================
 partition cells                20,000 planned   16,948 synthesized, 18,096 routed   ``port_mac_budget``
-top's own cells                17,000 planned   19,560 synthesized, 36,751 routed   ``top_fifth``
+top's own cells                17,000 planned   19,560 synthesized, 37,005 routed   ``top_sixth``
 ``MERGE_ALIGN``                1 byte           1 byte                              ``port_first_synthesis``
 P                              78 um planned    77.76 um                            ``port_first_placement``
 S                              462.24 um        462.24 um from the measured P       ``top_first_placement``
@@ -1089,15 +1091,15 @@ partition power, TT            none             8.76 mW on the workload         
 hold-buffer area, partition    8% of cells      5.36%                               ``port_eco``
 SLVT share, partition          32% of cells     12.1%                               ``top_fourth``
 ``line_rate_pct``              100 (goal)       100.00                              ``workload``
-top setup, SS                  0 at least       -46.2 ps at 3 of bus 0's bus        ``marlin_iwb sign-off``
-                                                registers, outputs met
-top hold, ``func`` and         0 at least       -1.4 ps at FF on 1 endpoint         ``marlin_iwb sign-off``
-``shift``
-SRAM clock lead, SS and FF     60 and 30 ps     47.0 and 45.6 ps                    ``top_fifth``
-block insertion                595 ps           569.1 ps at SS                      ``top_fifth``
-block skew                     100 ps           108.3 ps                            ``top_fifth``
+top setup, SS                  0 at least       0.0 ps, no negative slack,          ``marlin_iwb sign-off``
+                                                outputs met
+top hold, ``func`` and         0 at least       +3.6 ps func and +7.4 ps shift      ``marlin_iwb sign-off``
+``shift``                                       at FF
+SRAM clock lead, SS and FF     60 and 30 ps     46.3 and 45.1 ps                    ``top_sixth``
+block insertion                595 ps           569.2 ps at SS                      ``top_sixth``
+block skew                     100 ps           101.0 ps at SS, 102.0 ps at FF      ``top_sixth``
 hold-buffer area, top          10% of cells     6.33%                               ``top_fifth``
-SLVT share, top                32% of cells     10.79%                              ``top_fifth``
+SLVT share, top                32% of cells     10.83%                              ``top_sixth``
 =============================  ===============  ==================================  ========================
 
 10.5 RTL freeze

@@ -61,7 +61,7 @@ marlin_iwb         fifth, global rt     -51.0      -323     -44.0      0        
 marlin_iwb         fifth, routed        -47.5      -246     -35.8      0         0      5,132        top_fifth.rst
 marlin_iwb         fifth, round 1       -69.3      -500     -18.0      0         0      5,331        top_fifth.rst
 marlin_iwb         fifth, final         -46.2      -73      -1.4       0         0      5,351        top_fifth.rst
-marlin_iwb         DR keeping wires                                                                 top_sixth.rst
+marlin_iwb         DR keeping wires                                                                  top_sixth.rst
 marlin_iwb         threshold trial      0.0        0        +3.8       0                5,351        top_sixth.rst
 marlin_iwb         sixth, split         -67.6      -364     -19.6      0                5,367        top_sixth.rst
 marlin_iwb         sixth, round 2       -18.8      -86      -1.1       0         0      5,374        top_sixth.rst

@@ -143,3 +143,66 @@ session found none, and a fresh session that read the same extraction and
 made the same 69 swaps read 0.0 ps, as the final stage does. The cause was
 not found. The stage's figures after its swaps are therefore not used;
 the final stage's and sign-off's are.
+
+4 Sign-off
+==========
+
+``make signoff-top`` (handoff, then ``signoff run`` recorded, 12 threads,
+01:40 to 04:02 UTC)::
+
+    FAIL  electrical   13 of 14 items passed
+        fail pending/slew/*: nothing fails under the pending row marlin_iwb:electrical:slew/*: remove the row
+    FAIL  slack        42 of 45 items passed
+        fail pending/setup/func/SS: nothing fails under the pending row marlin_iwb:slack:setup/func/SS: remove the row
+        fail pending/hold/func/FF: nothing fails under the pending row marlin_iwb:slack:hold/func/FF: remove the row
+        fail pending/hold/shift/FF: nothing fails under the pending row marlin_iwb:slack:hold/shift/FF: remove the row
+    PASS  clocks       13 of 13 items passed
+    FAIL  levels       0 of 1 items passed
+        fail iwb_port: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL marlin_iwb (not signed off): 27 passed; failed: slack, electrical, levels
+
+Setup is 0.0 ps at SS (+33.6 ps at TT, +97.5 ps at FF), hold +21.9,
++15.7 and +3.6 ps in ``func`` and +26.6, +15.7 and +7.4 ps in ``shift``, and
+no pin is over the slew limit. IR drop is 0.74% on VDD and 1.56% on VSS;
+power 56.4 mW on the workload at TT (see the integration notes, section 8,
+on its difference from the fifth build's 126.4 mW). The three pending rows
+were removed. ``levels`` failed because the top's make had streamed the
+partition's GDS again (same layout, new file) after the partition's last
+recorded run; ``make signoff-port NUM_CORES=3`` (recorded, 02:27 to 03:23
+UTC) then gave SIGNOFF PASS iwb_port with 28 checks on that file, and a
+second top run (``signoff run signoff/marlin_iwb.toml -j 12 --record --out
+build/signoff/marlin_iwb_rerun``, from 03:44 UTC) was started.
+
+The project's scripts on these layouts (``make own-<script>``, 3 threads,
+on the first top run's parasitics): scan shift, four-state reset, SLVT
+share (10.83% at the top), flat timing (setup met, hold +3.4 ps worst, at
+the top at FF) and the hold table (shares 5.36% and 6.29%) pass; the clock
+tree reads 569.2 ps of insertion (met) and 101.0 ps of skew at SS, 102.0 ps
+at FF (fail; 108.3 ps on the fifth build), from ``u_stage4/u_ram.beat0``'s
+clock pin to ``u_port2``'s latest flop at SS and to
+``u_stage4/cfg_merge_wait[5]`` at FF; utilization reads 52.07% (fail).
+Scan shift first failed on its input (``iwb_port: final netlist missing``):
+the partition's sign-off netlist was older than its final database, which
+the partition's make had written again, unchanged, at the start of this
+session; it passed after the partition's sign-off ran again.
+
+==============================  ======================  ======================
+sign-off item                   fifth build             sixth build
+==============================  ======================  ======================
+setup at registers, SS          -46.2 ps, 3 endpoints   0.0 ps, none negative
+hold, func and shift            -1.4 ps at FF           +3.6 ps at FF
+slew at SS                      1 pin, 329.8 ps         met
+IR drop VDD / VSS               0.89% / 1.26%           0.74% / 1.56%
+own clock tree, SS              108.3 ps, 569.1 ps      101.0 ps, 569.2 ps
+own flat setup / hold           -46.2 / -1.4 ps         met / +3.4 ps
+own hold buffers, top           6.33%                   6.29%
+==============================  ======================  ======================
+
+5 What the next build should take
+=================================
+
+The block skew misses by 1.0 ps at SS and 2.0 ps at FF, at the earliest
+SRAM clock pins. The threshold stage can slow the earliest SRAM feed
+buffers (BUFx12, one per three SRAMs) by one flavour without moving a wire,
+which raises those pins by a few picoseconds; their hold and the read
+paths' setup are then judged by the same stage.
