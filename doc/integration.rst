@@ -302,15 +302,12 @@ ports, the bench's ``workload`` run) and static IR drop are given in the
 following table, at TT, from the sign-off runs of the fourth build (record
 ``top_fourth``); on the fifth build the top's power is again 126.4 mW and
 its drop 0.89% on VDD and 1.26% on VSS. The first sign-off run of the
-sixth build (record ``top_sixth``) reads 56.4 mW (29.6 mW of it in the
-macros) and 0.74% and 1.56% of drop. The difference from 126.4 mW equals
-eight partitions at 8.76 mW, so the earlier top figures may already hold
-the partitions, in which case the block sum below counts them twice; which
-reading is right was not settled from the tool's reports, and the sum is
-open. The partition's timing model carries no power, so the
-top's figure covers its own cells and the 24 SRAMs, each SRAM at the
-specification's 1.6 or 0.4 mW, and the block's total adds eight
-partitions. The SRAM power rests on a typical-only model and is an
+sixth build (record ``top_sixth``), whose partition verdict failed, read
+56.4 mW; its second run, with the partition's own run linked, reads
+126.5 mW, 99.6 mW of it in macros, which is the first run's 29.6 mW of
+SRAMs plus eight times the partition's signed-off 8.76 mW: the partitions
+enter the top's figure, and the top's figure is the block's total. The sum row below, which adds the partitions again, counts them
+twice; the block's power is the top's figure. Each SRAM counts at the specification's 1.6 or 0.4 mW. The SRAM power rests on a typical-only model and is an
 estimate.
 
 =========================  ===========  ===========  ===========  ===========

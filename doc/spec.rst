@@ -995,8 +995,9 @@ placement, routing, the power grid and static drop, DRC and LVS. The design is
 signed off when one full run gives SIGNOFF PASS at every level and the
 project's own scripts below pass in that run.
 
-The state of each level is given in the following table. The design is not
-signed off.
+The state of each level is given in the following table. Both levels give
+SIGNOFF PASS; the design is not signed off, since the clock tree and
+utilization scripts fail and no single run has given every figure.
 
 ===========  ===========================================================
 level        sign-off so far
@@ -1005,17 +1006,15 @@ iwb_port     SIGNOFF PASS, recorded, on the layout of its shift hold
              ECO stage (record ``port_eco``, commit ``b72c231``):
              28 checks pass, shift hold +7.4 ps at FF (-9.3 ps on
              the fourth build).
-marlin_iwb   Whole runs on each build, the last on its sixth build
-             (record ``top_sixth``), recorded: 27 checks pass, among
-             them setup (0.0 ps at SS), hold (+3.6 ps at FF), slew,
-             DRC, LVS, power, IR drop, equivalence, crossings, the
-             bench on its netlists, output timing, port-register skew
-             and clock-pin slew. The run fails only on three pending
-             rows that no longer failed (removed since) and on the
-             partition's verdict, whose GDS had been streamed again
-             after the partition's recorded run. The partition's
-             sign-off was recorded again on that GDS; the top's second
-             run had not ended when this was written.
+marlin_iwb   SIGNOFF PASS, recorded, on its sixth build (record
+             ``top_sixth``, second run): 30 checks pass, among them
+             setup (0.0 ps at SS), hold (+3.6 ps at FF), slew, DRC,
+             LVS, power, IR drop, equivalence, crossings, the bench on
+             its netlists, output timing, port-register skew, clock-pin
+             slew and the partition's verdict. The first run on the
+             same layout failed only on three pending rows that no
+             longer failed and on the partition's verdict, whose GDS
+             had been streamed again after its recorded run.
 ===========  ===========================================================
 
 10.3 Project scripts

@@ -22,7 +22,7 @@ marlin_iwb,exceptions,14
 marlin_iwb,hold_slack_ns,0.003639
 marlin_iwb,max_delays_ns,15.5465
 marlin_iwb,period_ns,0.85333
-marlin_iwb,power_mw,56.4043
+marlin_iwb,power_mw,126.455
 marlin_iwb,setup_slack_ns,0
 marlin_iwb,synth_cells,19560
 marlin_iwb,timed_endpoints,31979

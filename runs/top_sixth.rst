@@ -206,3 +206,24 @@ SRAM clock pins. The threshold stage can slow the earliest SRAM feed
 buffers (BUFx12, one per three SRAMs) by one flavour without moving a wire,
 which raises those pins by a few picoseconds; their hold and the read
 paths' setup are then judged by the same stage.
+
+6 Second sign-off run
+=====================
+
+With the three pending rows removed (commit ``37b4629``) and the
+partition's sign-off recorded on its current GDS, ``signoff run
+signoff/marlin_iwb.toml -j 12 --record --out
+build/signoff/marlin_iwb_rerun`` (recorded, 03:44 to 05:59 UTC) on the same
+layout gave::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS marlin_iwb: 30 passed; not applicable: frozen, antenna, faults, record
+
+Its figures equal the first run's, except power: 126.5 mW on the
+workload at TT, 99.6 mW of it in macros, which is the first run's 29.6 mW
+of SRAMs plus eight times the partition's 8.76 mW; with ``levels`` failed,
+the first run had counted no partition power. The project's scripts were
+run on the first run's parasitics of the same layout (section 4).

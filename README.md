@@ -18,32 +18,35 @@ end of the west leg, and bus pipelines running to the write-bus pins on the
 east edge of the south leg. The routed partition is in
 `runs/iwb_port_routed.png`.
 
-**Status: not signed off.** The partition is signed off: its sign-off run,
-recorded again in this session on the same layout (commit `b72c231`), gives
-SIGNOFF PASS with 28 checks. The top's sixth build (record
-`runs/top_sixth.rst`, `make gds-top image-top` with the flow of commit
-`2e28c00`, from the fifth build's first ECO round) adds two ECO stages: a
-buffer halfway on each routed net over 230 ps of extracted slew before the
-second round, and a last stage that changes only threshold flavours on the
-extraction of the last route, so that no wire moves after it. Its first
-sign-off run (recorded) passes setup (0.0 ps at SS, no negative slack),
-hold (+3.6 ps at FF) and slew, with DRC, LVS, routing, IR drop, power,
-clocks and output timing; it gives SIGNOFF FAIL only on the three pending
-rows that no longer failed (removed) and on the partition's verdict
-(`levels`), since the partition's GDS had been streamed again after its
-last recorded run. A second top sign-off run with both corrected was
-running when this commit was made; its verdict is not in this README. The
-project's scripts still fail on the clock tree (101.0 ps of skew at SS and
-102.0 ps at FF, against 100 ps) and on partition utilization (52.07%
-against 52%). The RTL is frozen.
+**Status: both levels give SIGNOFF PASS; the block is not signed off by
+the project's own definition**, since two of the project's scripts still
+fail and no single clean-checkout `make signoff` has been run. The
+partition's sign-off run, recorded again in this session on the same
+layout (commit `b72c231`), gives SIGNOFF PASS with 28 checks. The top's
+sixth build (record `runs/top_sixth.rst`, `make gds-top image-top` with
+the flow of commit `2e28c00`, from the fifth build's first ECO round) adds
+two ECO stages: a buffer halfway on each routed net over 230 ps of
+extracted slew before the second round, and a last stage that changes only
+threshold flavours on the extraction of the last route, so that no wire
+moves after it. Its second sign-off run (recorded, `signoff run
+signoff/marlin_iwb.toml -j 12 --record --out build/signoff/marlin_iwb_rerun`
+on commit `37b4629`) gives SIGNOFF PASS with 30 checks: setup 0.0 ps at SS
+with no negative slack, hold +3.6 ps at FF, no slew miss. Its first run had
+failed only on three pending rows that no longer failed (removed) and on
+the partition's verdict (`levels`), since the partition's GDS had been
+streamed again after its last recorded run. The project's scripts still
+fail on the clock tree (101.0 ps of skew at SS and 102.0 ps at FF, against
+100 ps) and on partition utilization (52.07% against 52%). The RTL is
+frozen.
 
 ## Targets and results
 
 The figures come from the partition of its ECO build (commit `b72c231`;
 sign-off recorded again on commit `2e28c00` with `make signoff-port`) and
 the top's sixth build on it (`make gds-top` on commit `2e28c00`), from
-their sign-off runs (recorded in `runs/signoff.csv`; the top's first run of
-this build) and from the project's scripts on the same layouts
+their sign-off runs (recorded in `runs/signoff.csv`; the top's second run of
+this build, the project's scripts on the first run's parasitics of the same
+layout) and from the project's scripts on the same layouts
 (`make own-<script>`, one script at a time, on the parasitics of those
 runs). Figures that include SRAM paths rest on a typical-only SRAM model
 with a 10% derate and are estimates.
@@ -58,7 +61,7 @@ with a 10% derate and are estimates.
 | partition hold-buffer area | 8% | 5.36% | own hold table |
 | partition static IR drop | 1% | 0.15% VDD, 0.12% VSS | partition sign-off |
 | partition utilization | 52% | 52.07% | own floorplan figures |
-| top sign-off | SIGNOFF PASS | first run: SIGNOFF FAIL, 27 checks pass; fails only on three pending rows that no longer failed (removed) and on `levels` (the partition's GDS had been streamed again after its recorded run); second run not finished at this commit | top sign-off (recorded), runs/top_sixth.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (second run; the first failed only on removed pending rows and `levels`) | top sign-off (recorded), runs/top_sixth.rst |
 | top setup at SS, routed | 0 ps | 0.0 ps, no negative slack (+33.6 ps at TT); output setup met | top sign-off |
 | top hold SS / TT / FF, func and shift | 0 ps | +21.9 / +15.7 / +3.6 ps func, +26.6 / +15.7 / +7.4 ps shift | top sign-off |
 | top clock-pin slew at TT | 60 ps | met | top sign-off |
@@ -72,7 +75,7 @@ with a 10% derate and are estimates.
 | flat hold, SS / TT / FF | 0 ps | +3.4 ps worst, func and shift (the top at FF); the partitions +10.2 ps | own flat timing |
 | flat setup | 0 ps | met: 0.0 ps, no negative slack; MAC inputs met | own flat timing |
 | SLVT share | 32% | 12.13% partition, 10.83% top, 11.87% block | own SLVT share |
-| top power at TT, workload | none | 56.4 mW in the first run of the sixth build, 29.6 mW of it in the SRAMs; the fifth build's run read 126.4 mW, and the difference equals eight partitions at 8.76 mW, which was not settled from the tool's reports (`doc/integration.rst`, section 8) | top sign-off |
+| top power at TT, workload | none | 126.5 mW, the eight partitions (8.76 mW each, from their sign-off) and the 24 SRAMs included (99.6 mW in macros); the first run, whose partition verdict failed, read 56.4 mW without the partitions | top sign-off |
 | line rate, 65-byte packets on 8 ports | 100% | 100% | bench `workload` |
 | coverage, lines and branches | 90% | 100% at both levels | both sign-off runs, CI |
 | mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20, partition 29 of 30 and 20 of 20 | runs/bench_mutants.rst, both sign-off runs |
@@ -103,6 +106,7 @@ results are given below.
 Closed:
 
 - The partition's sign-off: SIGNOFF PASS (recorded, again in this session on the same layout), after its shift hold ECO stage on the routed extraction (`runs/port_eco.rst`).
+- The top's sign-off: SIGNOFF PASS with 30 checks (recorded, second run on the sixth build, `runs/top_sixth.rst`).
 - Top setup, hold and slew (review table, C3, C5, C6): the sixth build's sign-off passes all three (`runs/top_sixth.rst`), through a buffer halfway on each routed net over 230 ps of extracted slew between the ECO rounds and a last ECO stage that changes only threshold flavours on the last route's own extraction.
 - Flat timing and the hold table on the sixth build (setup met, hold +3.4 ps worst flat; hold-buffer shares 5.36% and 6.29%).
 - Specification, interface specification, integration notes and review tables (`doc/`).
@@ -116,12 +120,10 @@ Closed:
 
 Open:
 
-- The top's verdict. Its first sign-off run on the sixth build gave SIGNOFF FAIL on three pending rows that no longer failed (removed) and on `levels`: the partition's GDS had been streamed again, unchanged in content, by the top's make after the partition's last recorded run, so no run of the partition had judged that file. The partition's sign-off was then recorded again on it (SIGNOFF PASS), and a second top run was started (`signoff run signoff/marlin_iwb.toml -j 12 --record --out build/signoff/marlin_iwb_rerun`); it had not ended at this commit.
 - The block tree's skew, 101.0 ps at SS and 102.0 ps at FF against 100 ps (review table, C2; `signoff/pending`), from the earliest SRAM clock pins to the latest partition flops and top registers. Slowing the earliest SRAM feeds by one threshold flavour in the threshold stage, which moves no wire, is the next step and is not built.
 - Partition utilization 52.07% against 52% (`signoff/pending`), from the BUFx4f_R output buffers toward the top and the shift hold ECO's buffers.
 - The threshold stage's own session reads a worst setup slack near -1,000 ps after its swaps, which its path search, a fresh session with the same swaps, the final stage and sign-off do not find; the cause is not found, and the stage's figures after its swaps are not used (`runs/top_sixth.rst`, section 3).
 - Sign-off's slew item does not cover the partitions' input pins, whose timing model carries no slew limit: on the fifth build four scan input nets reached `u_port4`'s pins with 507 to 724 ps at SS. The split stage now buffers them; no check of the project holds them.
-- The top's power figure differs between builds by eight partitions' power (`doc/integration.rst`, section 8), not settled.
 - A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
 - The partition's pin plan off the supply straps in its floorplan stage is not built (review table, C6).
 - No single `make signoff` from a clean checkout has been run. The partition restarted at its ECO stage (unchanged result), the top at its split stage from the fifth build's first ECO round; the release has not been made.
