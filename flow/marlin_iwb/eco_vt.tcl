@@ -26,6 +26,40 @@ read_db $::env(BUILD_DIR)/$eco_in.odb
 set_flow_options
 set block [ord::get_db_block]
 
+# ----------------------------------------------------------------------------
+# SRAM clock feeds
+# ----------------------------------------------------------------------------
+
+# The project's clock-tree script read the sixth build's clk_core skew
+# through the hierarchy at 101.0 ps at SS and 102.0 ps at FF, against
+# 100 ps (record top_sixth). The earliest sinks were the SRAM clock pins
+# of stages 4 and 2 (u_stage4/u_ram.beat0 at 468.2 ps and u_stage2/
+# u_ram.beat0 at 468.9 ps at SS, u_stage4/u_ram.beat0 at 269.0 ps at FF),
+# the latest a partition register at 569.2 ps at SS and a top register at
+# 371.0 ps at FF. Each stage's three SRAMs hang on the last BUFx12_L of
+# its clock feed. Those two feed buffers go one flavour slower, which moves
+# no wire. Read flat on the sixth build's sign-off parasitics with this
+# change, the skew was 93.2 ps at SS and 97.9 ps at FF; the earliest sinks
+# then were u_stage0's SRAM at SS and u_stage4's at FF (273.2 ps). In this
+# stage's view the SRAMs' hold and read paths in those stages kept at least
+# 16.3 ps of hold and 15.5 ps of setup, and the block's worst setup and
+# hold slack did not change. The swaps come before any timing here, so
+# the setup and hold repairs below see them.
+set slow_feeds {clock_feed_stage4_2 clock_feed_stage2_3}
+foreach name $slow_feeds {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    error "threshold ECO: clock feed $name not found"
+  }
+  set before [[$inst getMaster] getName]
+  set after [regsub {_ASAP7_75t_L$} $before {_ASAP7_75t_R}]
+  if { $after eq $before } {
+    error "threshold ECO: clock feed $name is $before, not an L flavour"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $after]
+  utl::info FLW 95 "Threshold ECO: clock feed $name from $before to $after."
+}
+
 # Both modes' hold paths are timed: the functional SDC with the scan enable
 # free, as in the ECO rounds, so that scan hops are judged with the data
 # paths.
