@@ -54,9 +54,11 @@ port_stage = mkdir -p $(PORT)/logs && $(OPENROAD) flow/iwb_port/$(1).tcl 2>&1 | 
 # when the hash changes. A stamp made for the first time is dated at the
 # epoch, so that databases built before the stamps existed are kept. The
 # hashes are taken only when make runs, so 'make -n' lists every stage.
+# Paths in the stamps count from the checkout, so that a build folder can be
+# taken up again from a checkout laid at another path.
 port_stamp        = $(PORT)/stamps/$(1).sha
 
-port_inputs_synth        := $(PORT_RTL) $(PORT_SDC) $(PORT_CONFIG) flow/synth/asap7.mk
+port_inputs_synth        := $(PORT_RTL) $(PORT_SDC) flow/iwb_port/config.mk flow/synth/asap7.mk
 port_inputs_floorplan    := flow/iwb_port/floorplan.tcl $(PORT_COMMON)
 port_inputs_scan         := flow/iwb_port/scan.tcl $(PORT_COMMON)
 port_inputs_pdn          := flow/iwb_port/pdn.tcl $(PORT_COMMON)
@@ -67,7 +69,7 @@ port_inputs_repair       := flow/iwb_port/repair.tcl flow/iwb_port/mac_hold.tcl 
 port_inputs_shift_hold   := flow/iwb_port/shift_hold.tcl $(PORT_TIMED) constraints/iwb_port_shift.sdc
 port_inputs_global_route := flow/iwb_port/global_route.tcl flow/iwb_port/mac_hold.tcl $(PORT_TIMED)
 port_inputs_detail_route := flow/iwb_port/detail_route.tcl $(PORT_COMMON)
-port_inputs_eco          := flow/iwb_port/eco.tcl flow/iwb_port/eco_extract.tcl flow/marlin_iwb/eco_procs.tcl \
+port_inputs_eco          := flow/iwb_port/eco.tcl flow/iwb_port/eco_extract.tcl flow/iwb_port/eco_area.tcl flow/marlin_iwb/eco_procs.tcl \
                             $(PORT_TIMED) constraints/iwb_port_shift.sdc
 port_inputs_fill         := flow/iwb_port/fill.tcl $(PORT_COMMON)
 port_inputs_final        := flow/iwb_port/final.tcl $(PORT_TIMED)
@@ -144,6 +146,7 @@ $(PORT)/5_route.odb: $(PORT)/5_global_route.odb $(call port_stamp,detail_route)
 # edits go into the global-routed database, which is then routed again
 $(PORT)/5_eco.odb: $(PORT)/5_global_route.odb $(PORT)/5_route.odb $(call port_stamp,eco)
 	$(call port_stage,eco_extract)
+	$(call port_stage,eco_area)
 	$(call port_stage,eco)
 
 $(PORT)/5_fill.odb: $(PORT)/5_eco.odb $(call port_stamp,fill)

@@ -81,6 +81,32 @@ unset_dont_use [get_lib_cells */HB*_SL]
 repair_timing -hold -hold_margin 10
 eco_port_hold "ECO, after"
 
+# Smaller cells from the area stage (eco_area.tcl), judged there in the
+# functional mode. Each is judged here in shift mode as well, and goes back
+# to its former master where the hold slack through its output would fall
+# below the same 10 ps.
+set area_kept 0
+set area_back 0
+set swap_file [open $stage_dir/5_area_swaps.txt r]
+foreach line [split [string trim [read $swap_file]] "\n"] {
+  lassign $line name before after
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    error "area ECO: $name not found"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $after]
+  set slack [get_property [get_pins $name/Y] slack_min]
+  if { $slack ne "" && $slack ne "INF" && $slack < 10.0 } {
+    $inst swapMaster [[ord::get_db] findMaster $before]
+    incr area_back
+  } else {
+    incr area_kept
+  }
+}
+close $swap_file
+utl::info FLW 106 "Area ECO in shift mode: $area_kept swaps kept, $area_back taken back."
+eco_port_hold "ECO, area swaps"
+
 # Legal placement of the new buffers alone, then their guides
 eco_legalize $block $cells_before
 global_route -end_incremental

@@ -40,6 +40,26 @@ if {$source_stage eq "6_final"} {
 
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 
+# Input slew limit
+# write_timing_model gives the partition's input pins no max_transition, so
+# a level above, its sign-off included, judges no slew at them: on the top's
+# fifth build four scan input nets reached u_port4's pins with 507 to 724 ps
+# at SS, and nothing failed. Each input pin gets the limit of the kit's cells
+# that the port buffers present there (320 ps, the libraries'
+# default_max_transition).
+set view_file $view_dir/${design}_$corner.lib
+set channel [open $view_file r]
+set view [read $channel]
+close $channel
+set limited [regsub -all {(\n(\s*)direction : input;)} $view "\\1\n\\2max_transition : 320;" view]
+if { $limited == 0 } {
+  error "views: no input pin found in $view_file"
+}
+set channel [open $view_file w]
+puts -nonewline $channel $view
+close $channel
+utl::info FLW 107 "Views: max_transition 320 ps on $limited input pins and buses of $view_file."
+
 # Views that don't depend on the corner, from the slow session
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef

@@ -26,40 +26,6 @@ read_db $::env(BUILD_DIR)/$eco_in.odb
 set_flow_options
 set block [ord::get_db_block]
 
-# ----------------------------------------------------------------------------
-# SRAM clock feeds
-# ----------------------------------------------------------------------------
-
-# The project's clock-tree script read the sixth build's clk_core skew
-# through the hierarchy at 101.0 ps at SS and 102.0 ps at FF, against
-# 100 ps (record top_sixth). The earliest sinks were the SRAM clock pins
-# of stages 4 and 2 (u_stage4/u_ram.beat0 at 468.2 ps and u_stage2/
-# u_ram.beat0 at 468.9 ps at SS, u_stage4/u_ram.beat0 at 269.0 ps at FF),
-# the latest a partition register at 569.2 ps at SS and a top register at
-# 371.0 ps at FF. Each stage's three SRAMs hang on the last BUFx12_L of
-# its clock feed. Those two feed buffers go one flavour slower, which moves
-# no wire. Read flat on the sixth build's sign-off parasitics with this
-# change, the skew was 93.2 ps at SS and 97.9 ps at FF; the earliest sinks
-# then were u_stage0's SRAM at SS and u_stage4's at FF (273.2 ps). In this
-# stage's view the SRAMs' hold and read paths in those stages kept at least
-# 16.3 ps of hold and 15.5 ps of setup, and the block's worst setup and
-# hold slack did not change. The swaps come before any timing here, so
-# the setup and hold repairs below see them.
-set slow_feeds {clock_feed_stage4_2 clock_feed_stage2_3}
-foreach name $slow_feeds {
-  set inst [$block findInst $name]
-  if { $inst eq "NULL" } {
-    error "threshold ECO: clock feed $name not found"
-  }
-  set before [[$inst getMaster] getName]
-  set after [regsub {_ASAP7_75t_L$} $before {_ASAP7_75t_R}]
-  if { $after eq $before } {
-    error "threshold ECO: clock feed $name is $before, not an L flavour"
-  }
-  $inst swapMaster [[ord::get_db] findMaster $after]
-  utl::info FLW 95 "Threshold ECO: clock feed $name from $before to $after."
-}
-
 # Both modes' hold paths are timed: the functional SDC with the scan enable
 # free, as in the ECO rounds, so that scan hops are judged with the data
 # paths.
@@ -280,6 +246,94 @@ proc vt_counts { block } {
     }
   }
   return $counts
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock feeds
+# ----------------------------------------------------------------------------
+
+# The project's clock-tree script read the sixth build's clk_core skew
+# through the hierarchy at 101.0 ps at SS and 102.0 ps at FF, against
+# 100 ps (record top_sixth; this stage's own reading, which places the
+# partitions' flops at their mean insertion, was 108.3 ps at SS). The
+# earliest sinks were the SRAM clock pins of stages 4 and 2, the latest a
+# partition register at SS and a top register at FF. Each stage's three
+# SRAMs hang on the last buffer of its clock feed (BUFx12_L). Where this
+# stage reads the skew through the hierarchy over skew_trigger at SS or FF,
+# the feeds whose SRAM pins lie within feed_window of the earliest SRAM
+# pin at that corner go one flavour slower, which moves no wire. On the
+# sixth build this picks clock_feed_stage4_2 and clock_feed_stage2_3, and
+# flat on its sign-off parasitics the skew then read 93.2 ps at SS and
+# 97.9 ps at FF (record top_seventh). The setup and hold repairs below then
+# judge the SRAMs' read and input paths.
+set skew_trigger 95.0
+set feed_window  5.0
+
+# Arrivals of clk_core at the registers, SRAM pins and partition flops
+proc hierarchy_arrivals { corner } {
+  global partition_insertion
+  set block [ord::get_db_block]
+  set registers {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if { $clock ne "clk_core" } {
+      continue
+    }
+    dict for {pin by_corner} $pins {
+      lappend registers [expr { [dict get $by_corner $corner] * 1e12 }]
+    }
+  }
+  set srams [dict create]
+  set ports {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [string match fakeram7_* $master] } {
+      dict set srams [$inst getName] [dict get [macro_pin_arrivals [$inst getName]/clk clk_core] $corner]
+    } elseif { $master eq "iwb_port" } {
+      lappend ports [expr { [dict get [macro_pin_arrivals [$inst getName]/clk_core clk_core] $corner] \
+                              + [dict get $partition_insertion $corner] }]
+    }
+  }
+  return [list $registers $srams $ports]
+}
+
+set slow_feeds {}
+foreach corner {SS FF} {
+  lassign [hierarchy_arrivals $corner] registers srams ports
+  set all [concat $registers [dict values $srams] $ports]
+  set skew [expr { [tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all] }]
+  set earliest [tcl::mathfunc::min {*}[dict values $srams]]
+  utl::info FLW 96 [format "Threshold ECO: skew through the hierarchy %.1f ps at %s, earliest SRAM pin %.1f ps." \
+    $skew $corner $earliest]
+  if { $skew <= $skew_trigger } {
+    continue
+  }
+  dict for {sram arrival} $srams {
+    if { $arrival > $earliest + $feed_window } {
+      continue
+    }
+    set net [[[$block findInst $sram] findITerm clk] getNet]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [lsearch -exact $slow_feeds [[$iterm getInst] getName]] < 0 } {
+        lappend slow_feeds [[$iterm getInst] getName]
+      }
+    }
+  }
+}
+foreach name $slow_feeds {
+  set inst [$block findInst $name]
+  set before [[$inst getMaster] getName]
+  set slower [vt_step [vt_of $before] slower]
+  if { ![string match BUF* $before] || $slower eq "" } {
+    utl::info FLW 97 "Threshold ECO: clock feed $name ($before) left as it is."
+    continue
+  }
+  vt_swap $inst $slower
+  utl::info FLW 95 "Threshold ECO: clock feed $name from $before to [[$inst getMaster] getName]."
+}
+# The port budgets' reference registers are taken again after the change
+if { [llength $slow_feeds] } {
+  read_sdc $::eco_sdc
+  free_scan_enable scan_en
 }
 
 set before [vt_counts $block]

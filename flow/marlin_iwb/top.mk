@@ -49,7 +49,7 @@ TOP_VIEW_FILES    := $(SRAM_VIEWS) $(PORT)/views/iwb_port.lef \
 TOP_COMMON        := $(TOP_SCRIPTS) $(TOP_FLOW)/figures.tcl flow/common/scan.tcl $(TOP_VIEW_FILES)
 
 top_inputs_synth        := $(sort $(wildcard rtl/lib/*.sv) $(wildcard rtl/top/*.sv)) $(TOP_SDC) \
-                           $(TOP_CONFIG) flow/synth/asap7.mk $(TOP_VIEW_FILES)
+                           flow/marlin_iwb/config.mk flow/synth/asap7.mk $(TOP_VIEW_FILES)
 top_inputs_floorplan    := $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)
 top_inputs_macros       := $(TOP_FLOW)/macros.tcl $(TOP_COMMON)
 top_inputs_pdn          := $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)
