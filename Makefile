@@ -264,10 +264,16 @@ include flow/common/ci.mk
 # Sign-off of every level
 # ============================================================================
 
-# Each part goes on when another fails, so that every miss is known
+# Each part goes on when another fails, so that every miss is known. The
+# project's scripts read the sign-off runs' parasitics, so they start only
+# when both levels are done; with make -j2 the partition's sign-off run goes
+# on beside the top's build.
 .PHONY: signoff
 signoff:
-	$(MAKE) -k signoff-port views-port signoff-top own-checks
+	status=0; \
+	$(MAKE) -k signoff-port views-port signoff-top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 # ============================================================================
 # Hand-off views and pin order
