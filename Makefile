@@ -266,8 +266,8 @@ include flow/common/ci.mk
 
 # Each part goes on when another fails, so that every miss is known. The
 # project's scripts read the sign-off runs' parasitics, so they start only
-# when both levels are done; with make -j2 the partition's sign-off run goes
-# on beside the top's build.
+# when both levels are done. Run it without -j: the flow's synthesis steps
+# share files and fail when make runs them side by side.
 .PHONY: signoff
 signoff:
 	status=0; \
