@@ -1,0 +1,124 @@
+..
+   ==========================================================================
+   closing_run.rst : make signoff from an empty build folder
+   ==========================================================================
+
+===================================
+Closing run
+===================================
+
+1 Run
+=====
+
+The closing run is one ``make signoff`` on a new checkout of commit
+``c031239``, with ``build/`` linked to an empty folder on the cache disk.
+It builds the partition from synthesis to GDS and its views, runs the
+partition's sign-off, builds the top from synthesis to GDS on those views,
+runs the top's sign-off and then every project script. Partition stages
+run at 8 threads, top stages and the top's sign-off at 12.
+
+It was started at 08:03:52 UTC. A first start at 07:53 with ``make -j2
+signoff`` stopped in the partition's synthesis, where make ran two of the
+flow's synthesis steps side by side and one read the other's half-written
+memory list::
+
+    File "/opt/orfs/flow/scripts/mem_dump.py", line 112, in <module>
+      json_data = json.load(file)
+    json.decoder.JSONDecodeError: Expecting value: line 1 column 1 (char 0)
+
+The recipe's comment now says that ``make signoff`` runs without ``-j``.
+The build folder was emptied before the second start.
+
+The run is longer than one working session (section 4), so it goes on in
+the next session from the same build folder. The stage stamps hold the
+content of each stage's inputs, so a stage that has ended is not run again
+while its inputs are unchanged.
+
+2 Partition
+===========
+
+The partition was built in 61 minutes, views included:
+
+==================  ========  ==========================================
+stage               ended     note
+==================  ========  ==========================================
+synthesis           08:04:43  16,948 cells
+floorplan to CTS    08:07:31  scan, grid, placement
+repair, shift hold  08:11:04
+global route        08:13:40
+detailed route      08:36:16  23 minutes
+extraction          08:36:36
+area ECO            08:38:53  216 swaps, record ``port_area``
+ECO and its route   09:00:23  shift hold repair, swap list in shift mode
+fill, final, GDS    09:02:57
+views, SS TT FF     09:04:27  one session a corner
+==================  ========  ==========================================
+
+The area stage made the same 216 swaps as its trial (record
+``port_area``): 123 hold buffers and 93 data buffers one size smaller,
+7.45 um2 less, 52.043% to 51.913% of the core before the ECO. The ECO
+session kept all 216 in shift mode (``FLW-0106``). Its log::
+
+    [INFO FLW-0105] Area ECO: 216 swaps, 7.45 um2 less, 51.913%.
+    [INFO FLW-0106] Area ECO in shift mode: 216 swaps kept, 0 taken back.
+    ECO, rerouted shift hold WNS at FF: 5.5 ps
+
+The final stage, on its own extraction, against the partition of commit
+``b72c231`` (record ``port_eco``):
+
+=============================  ======================  ======================
+figure                         ``b72c231``             closing run
+=============================  ======================  ======================
+setup WNS at SS                +54.2 ps                +46.0 ps
+hold WNS SS / TT / FF, func    +32.2 / +17.9 / +10.2   +32.5 / +17.8 / +10.1
+cell area                      2,949.0 um2             2,941.6 um2
+utilization, project script    52.07%                  51.94%
+hold buffers                   5.36%                   5.19%
+SLVT share                     12.1%                   12.1%
+=============================  ======================  ======================
+
+The final stage reads the ``clk_core`` tree at 163.7 ps of insertion and
+16.3 ps of skew at SS, and ``rx_clk`` at 229.2 ps and 56.9 ps.
+
+The partition's utilization (51.94%, ``scripts/own/floorplan_figures.py``
+run on the partition alone, which fails the whole script while the top is
+missing) now meets the requirements' 52%. The ECO's shift hold at FF reads
+5.5 ps after its route, against 7.4 ps at sign-off on ``b72c231``.
+
+3 Partition sign-off
+====================
+
+The run's own partition sign-off (``make signoff-port``, 8 threads, 19
+minutes) failed on one item::
+
+    FAIL  rebuilt      1 of 6 items passed, 1 s
+    SIGNOFF FAIL iwb_port (not signed off): 27 passed; failed: rebuilt
+
+The committed timing views and constraints were those of commit
+``b72c231``'s layout, and the rebuilt ones differ in their timing values
+and in the new ``max_transition`` of each input (924 to 937 entries per
+corner). The views were copied from ``build/handoff`` and committed
+(commit ``e078a55``), and ``make signoff-port NUM_CORES=4`` was run again
+on the same layout, beside the top's build (37 minutes)::
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 455 s
+    SIGNOFF PASS iwb_port: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+The following table gives its figures, recorded in ``runs/signoff.csv``.
+
+=======================  ==========================================
+figure                   value
+=======================  ==========================================
+setup WNS at SS          +46.0 ps
+hold SS / TT / FF        +32.5 / +17.8 / +10.1 ps ``func``,
+                         +32.5 / +17.8 / +6.8 ps ``shift``
+worst shift hold         ``scan_in[0]`` to ``fifo.write_side.in_data[84]``
+static IR drop           0.155% VDD, 0.122% VSS
+power at TT              8.754 mW on the workload
+cell area                2,941.6 um2
+=======================  ==========================================
+
+Shift hold at FF is 0.6 ps below the partition of commit ``b72c231``
+(+7.4 ps). Flat hold inside a block reads 4 to 6 ps worse than the block
+alone, so the flat timing script on this layout is the reading to watch.

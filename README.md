@@ -10,33 +10,34 @@ partitions (`iwb_port`) and a top (`marlin_iwb`).
 
 ![Top routed on its L-shaped floorplan](runs/marlin_iwb_routed.png)
 
-The picture is the routed top of its sixth build (record
-`runs/top_sixth.rst`, drawn by `flow/marlin_iwb/image.tcl`) with its cells
+The picture is the routed top of its seventh build (record
+`runs/top_seventh.rst`, drawn by `flow/marlin_iwb/image.tcl`; the sixth
+build has the same wires) with its cells
 coloured by unit: eight partitions along the south and west edges, their
 SRAM groups on the inner side, the AHB-Lite slave and counters at the north
 end of the west leg, and bus pipelines running to the write-bus pins on the
 east edge of the south leg. The routed partition is in
 `runs/iwb_port_routed.png`.
 
-**Status: both levels give SIGNOFF PASS; the block is not signed off by
-the project's own definition**, since two of the project's scripts still
-fail and no single clean-checkout `make signoff` has been run. The
-partition's sign-off run, recorded again in this session on the same
-layout (commit `b72c231`), gives SIGNOFF PASS with 28 checks. The top's
-sixth build (record `runs/top_sixth.rst`, `make gds-top image-top` with
-the flow of commit `2e28c00`, from the fifth build's first ECO round) adds
-two ECO stages: a buffer halfway on each routed net over 230 ps of
-extracted slew before the second round, and a last stage that changes only
-threshold flavours on the extraction of the last route, so that no wire
-moves after it. Its second sign-off run (recorded, `signoff run
-signoff/marlin_iwb.toml -j 12 --record --out build/signoff/marlin_iwb_rerun`
-on commit `37b4629`) gives SIGNOFF PASS with 30 checks: setup 0.0 ps at SS
-with no negative slack, hold +3.6 ps at FF, no slew miss. Its first run had
-failed only on three pending rows that no longer failed (removed) and on
-the partition's verdict (`levels`), since the partition's GDS had been
-streamed again after its last recorded run. The project's scripts still
-fail on the clock tree (101.0 ps of skew at SS and 102.0 ps at FF, against
-100 ps) and on partition utilization (52.07% against 52%). The RTL is
+**Status: not signed off.** The closing run, one `make signoff` from an
+empty build folder on commit `c031239` (record `runs/closing_run.rst`), is
+under way and has not ended. Its partition, built with the new area stage
+(record `runs/port_area.rst`), gives SIGNOFF PASS once its committed views
+were renewed from it (commit `e078a55`), and its utilization of 51.94% now
+meets the 52% target. The top is being built on that partition; its
+sign-off and the project's scripts have not run yet. The run takes longer
+than one working session and goes on from the same build folder.
+
+The last top with a sign-off verdict is the sixth build (record
+`runs/top_sixth.rst`, on the partition of commit `b72c231`): SIGNOFF PASS
+with 30 checks in its second run (recorded, commit `37b4629`), setup 0.0 ps
+at SS with no negative slack, hold +3.6 ps at FF, no slew miss. On it the
+project's clock-tree script fails (101.0 ps of skew at SS and 102.0 ps at
+FF, against 100 ps). The seventh build (record `runs/top_seventh.rst`)
+slowed the two earliest SRAM clock feeds by one threshold flavour, and its
+final stage read 100.5 ps at SS and 95.3 ps at FF; its sign-off run was
+cut short when the machine was shut down, and its build was lost. The
+closing run's top carries that change as a general rule. The RTL is
 frozen.
 
 ## Targets and results
