@@ -66,4 +66,10 @@ marlin_iwb         threshold trial      0.0        0        +3.8       0        
 marlin_iwb         sixth, split         -67.6      -364     -19.6      0                5,367        top_sixth.rst
 marlin_iwb         sixth, round 2       -18.8      -86      -1.1       0         0      5,374        top_sixth.rst
 marlin_iwb         sixth, final         0.0        0        +3.6       0         0      5,374        top_sixth.rst
+iwb_port           area trial           +36.7      0        +9.0                        2,967        port_area.rst
+marlin_iwb         seventh, final       0.0        0        +3.6       0         0      5,374        top_seventh.rst
+iwb_port           closing, final       +46.0      0        +10.1      0         0      2,942        closing_run.rst
+marlin_iwb         closing, repair      0.0        0        +6.0                        5,212        closing_run.rst
+marlin_iwb         tree trials                                                                       top_tree4.rst
+marlin_iwb         closing, global rt   -52.3      -202     -46.1      0                5,272        closing_run.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================

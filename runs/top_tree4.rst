@@ -1,0 +1,88 @@
+..
+   ==========================================================================
+   top_tree4.rst : marlin_iwb tree stage on the closing run's placement
+   ==========================================================================
+
+==========================================
+marlin_iwb tree stage, late channel leaves
+==========================================
+
+1 Cause
+=======
+
+On the closing run's placement (record ``closing_run``) the top's tree
+stage built a ``clk_core`` tree about 40 ps later than the fifth build's
+from the same flow: register mean 558.2 ps and latest sink 585.1 ps at SS
+on estimates, against a latest of 543.5 ps on the fifth build. Its first
+leaf balance aimed high::
+
+    [INFO FLW-0056] clk_core round 0: 351 leaves, target 534.2 ps, 1666 delay stages.
+
+The target is the latest leaf less 30 ps. A probe on the stage's input
+(``3_2_place_dp.odb``, the builder's tree before any balance, 3 threads)
+listed the 366 leaves by the mean arrival of their registers:
+
+=================================  ==============  =====  ==========
+leaf                               location (um)   sinks  mean (ps)
+=================================  ==============  =====  ==========
+``clkbuf_leaf_169_clk_core_regs``  89.2, 12.8      19     564.2
+``clkbuf_leaf_168_clk_core_regs``  89.6, 33.4      3      553.0
+``clkbuf_leaf_167_clk_core_regs``  89.9, 76.9      3      541.6
+``clkbuf_leaf_0_clk_core_regs``    83.4, 92.3      12     540.7
+``clkbuf_leaf_166_clk_core_regs``  117.8, 89.1     2      538.8
+mean of all 5,786 sinks                                   410.9
+=================================  ==============  =====  ==========
+
+All five hang behind two wire buffers that the builder's own net repair
+added (``wire25458`` at 314 ps, ``load_slew25457`` at 403 ps). The first
+three lie in the channel between ``u_port4`` and ``u_port0`` (x 83.8 to
+95.5 um), at its closed south end. Their registers are ``u_stage4``'s
+configuration registers (``cfg_xoff``, ``cfg_xon``, ``cfg_merge_wait``),
+which the placer puts beside the partition pins that they drive: each
+partition has its configuration pins at the south end of its east edge
+(y 9.4 to 27.8 um), and every such channel holds the same registers.
+
+2 Trials
+========
+
+Each trial ran the tree stage on the same placed database in a scratch
+folder, 3 threads. The figures are the stage's own, at SS on placement
+estimates: registers (lockup latches included) and the earliest SRAM clock
+pin, whose difference to the latest sink is the skew through the
+hierarchy as the stage sees it.
+
+==========================================  =============================  ==========  ==============
+tree stage                                  registers min / mean / max     first SRAM  through hier.
+==========================================  =============================  ==========  ==============
+as built                                    525.1 / 558.2 / 585.1          494.7       90.4
+leaves 100 ps after the mean fed from root  463.2 / 498.0 / 547.1          434.6       112.5
+the same, late latches tapped again         457.9 / 498.2 / 547.1          434.6       112.5
+the same, one more balance to the latches   460.0 / 512.8 / 563.7          449.6       114.1
+==========================================  =============================  ==========  ==============
+
+Feeding the six late leaves from the root along the partitions' feed paths
+(5 or 6 BUFx12 each) lowered the first balance's target to 469.9 ps (666
+delay stages) and the whole tree by 60 ps. The lockup latches, which the
+as-built tree had lain inside its raised register window, then stood 35 to
+50 ps above the register mean: ``scan_lockup_75`` on a channel leaf
+between ``u_port2`` and ``u_port3`` found no tap, and the taps of
+``scan_lockup_125``, ``94`` and ``110`` north of ``u_port7`` drive 30 to
+60 um of wire. Tapping the latches again put 17 of 18 on new taps but
+loaded ``u_counters``' tree nets (541.9 ps). A last balance that counted
+the latches raised the latches with the leaves (``scan_lockup_126`` from
+535.1 to 563.7 ps).
+
+3 Outcome
+=========
+
+None of the variants is taken: each lowers the insertion by 20 to 40 ps
+but spreads the sinks through the hierarchy to 112 to 114 ps on estimates,
+where the built tree stands at 90 ps. The closing run goes on with the
+tree as built, whose latest sink suggests an insertion over the 595 ps
+limit after routing. The next step is in the placement, not the tree:
+keep the configuration registers out of the closed ends of the channels
+(a placement blockage there, or the configuration pins moved to the north
+end of the partition's east edge, beside its clock pin), so that the
+builder's tree has no far leaves, and then place the lockup latches that
+the tree cannot reach near the mean. The scratch copies of the scripts are
+not part of the repository.

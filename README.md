@@ -42,12 +42,14 @@ frozen.
 
 ## Targets and results
 
-The figures come from the partition of its ECO build (commit `b72c231`;
-sign-off recorded again on commit `2e28c00` with `make signoff-port`) and
-the top's sixth build on it (`make gds-top` on commit `2e28c00`), from
-their sign-off runs (recorded in `runs/signoff.csv`; the top's second run of
-this build, the project's scripts on the first run's parasitics of the same
-layout) and from the project's scripts on the same layouts
+The closing run has not reached the top's sign-off, so the table below
+gives the last pair of layouts that both had sign-off runs and the
+project's scripts: the partition of its ECO build (commit `b72c231`; sign-off
+recorded on commit `2e28c00` with `make signoff-port`) and the top's sixth
+build on it (`make gds-top` on commit `2e28c00`). The figures come from
+their sign-off runs (the top's second run of this build, whose line stands
+in `runs/signoff.csv`; the partition's line there is now the closing
+run's) and from the project's scripts on the same layouts
 (`make own-<script>`, one script at a time, on the parasitics of those
 runs). Figures that include SRAM paths rest on a typical-only SRAM model
 with a 10% derate and are estimates.
@@ -84,6 +86,21 @@ with a 10% derate and are estimates.
 | top own cells | about 17,000 | 19,560 synthesized, 37,005 routed with hold, clock and wire buffers | top final report |
 | channels | 12 um | 10.80 to 11.66 um | own floorplan figures |
 
+The closing run's partition (commit `c031239`, views of commit `e078a55`,
+record `runs/closing_run.rst`) gives the following figures from its sign-off
+run (`make signoff-port`, recorded) and its final stage.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | closing run, partition sign-off (recorded) |
+| partition setup at SS, func | 0 ps | +46.0 ps | partition sign-off |
+| partition hold SS / TT / FF, func and shift | 0 ps | +32.5 / +17.8 / +10.1 ps func, +32.5 / +17.8 / +6.8 ps shift | partition sign-off |
+| partition static IR drop | 1% | 0.155% VDD, 0.122% VSS | partition sign-off |
+| partition power at TT, workload | none | 8.754 mW | partition sign-off |
+| partition utilization | 52% | 51.94% | own floorplan figures, run on the partition alone (the script fails while the top is missing) |
+| partition hold-buffer area | 8% | 5.19% | partition final report |
+| partition insertion and skew at SS, clk_core / rx_clk | 350 ps, 80 ps | 163.7 ps and 16.3 ps / 229.2 ps and 56.9 ps | partition final report |
+
 The project's own scripts ran one at a time (`make own-<script>`) on both
 levels' final layouts, with the parasitics of their sign-off runs, the hold
 table after flat timing and after both sign-off runs had ended. Scan shift
@@ -106,7 +123,7 @@ results are given below.
 
 Closed:
 
-- The partition's sign-off: SIGNOFF PASS (recorded, again in this session on the same layout), after its shift hold ECO stage on the routed extraction (`runs/port_eco.rst`).
+- The partition's sign-off: SIGNOFF PASS on the layout of commit `b72c231` (`runs/port_eco.rst`), and again on the closing run's partition, which adds the area stage (`runs/closing_run.rst`, recorded).
 - The top's sign-off: SIGNOFF PASS with 30 checks (recorded, second run on the sixth build, `runs/top_sixth.rst`).
 - Top setup, hold and slew (review table, C3, C5, C6): the sixth build's sign-off passes all three (`runs/top_sixth.rst`), through a buffer halfway on each routed net over 230 ps of extracted slew between the ECO rounds and a last ECO stage that changes only threshold flavours on the last route's own extraction.
 - Flat timing and the hold table on the sixth build (setup met, hold +3.4 ps worst flat; hold-buffer shares 5.36% and 6.29%).
@@ -117,17 +134,19 @@ Closed:
 - Output hold, output setup, clock-pin slew, port buffers and port-register skew at the top; the top's clock insertion (569.2 ps against 595 ps).
 - The MAC inputs' budget between the levels (review table, C1).
 - Hand-off views of both levels (`make handoff`), their committed text views and the pin order (`doc/pin_order.rst`).
-- CI: function checks, coverage and mutants of both levels, the partition through placement with its floorplan check, and early constraint checks of both levels.
+- CI: function checks, coverage and mutants of both levels, the partition through placement with its floorplan check, and early constraint checks of both levels. `.ci/run` with an empty HOME on a fresh clone of commit `1393cdb` passed, 8 of 8 steps.
 
 Open:
 
-- The block tree's skew, 101.0 ps at SS and 102.0 ps at FF against 100 ps (review table, C2; `signoff/pending`), from the earliest SRAM clock pins to the latest partition flops and top registers. Slowing the earliest SRAM feeds by one threshold flavour in the threshold stage, which moves no wire, is the next step and is not built.
-- Partition utilization 52.07% against 52% (`signoff/pending`), from the BUFx4f_R output buffers toward the top and the shift hold ECO's buffers.
+- The block tree's skew, 101.0 ps at SS and 102.0 ps at FF against 100 ps on the sixth build (review table, C2; `signoff/pending`), from the earliest SRAM clock pins to the latest partition flops and top registers. The threshold stage now slows the earliest SRAM feeds by one flavour; on the seventh build its final stage read 100.5 ps at SS and 95.3 ps at FF, but that build's sign-off was cut short and the project's script never read it (`runs/top_seventh.rst`).
+- The closing run's tree stage built the `clk_core` tree about 40 ps later than the fifth build's (register mean 558.2 ps on estimates), because `u_stage4`'s configuration registers sit at the closed south end of the channel beside `u_port4` and the builder reaches them through its own wire buffers. Three trials in the tree stage lowered the insertion but spread the sinks to 112 to 114 ps through the hierarchy, and none was taken (`runs/top_tree4.rst`). The insertion of that run's routed tree may exceed 595 ps. The fix belongs in placement (no registers in the closed channel ends) and is not built.
+- Partition utilization: 52.07% against 52% on the partition of commit `b72c231` (`signoff/pending`). The closing run's partition, with the area stage, reads 51.94%; the script's verdict waits for the top of that run.
+- The partition's shift hold at FF is +6.8 ps alone on the closing run's partition. Flat hold inside a block reads 4 to 6 ps worse, so the flat timing script on that run may read under the 5 ps margin that the design keeps.
 - The threshold stage's own session reads a worst setup slack near -1,000 ps after its swaps, which its path search, a fresh session with the same swaps, the final stage and sign-off do not find; the cause is not found, and the stage's figures after its swaps are not used (`runs/top_sixth.rst`, section 3).
-- Sign-off's slew item does not cover the partitions' input pins, whose timing model carries no slew limit: on the fifth build four scan input nets reached `u_port4`'s pins with 507 to 724 ps at SS. The split stage now buffers them; no check of the project holds them.
+- Sign-off's slew item did not cover the partitions' input pins, whose timing model carried no slew limit: on the fifth build four scan input nets reached `u_port4`'s pins with 507 to 724 ps at SS. The partition's timing views now carry a 320 ps `max_transition` on every input (from the closing run on), so the top's repair and sign-off see those pins; no top sign-off has run on such views yet.
 - A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
 - The partition's pin plan off the supply straps in its floorplan stage is not built (review table, C6).
-- No single `make signoff` from a clean checkout has been run. The partition restarted at its ECO stage (unchanged result), the top at its split stage from the fifth build's first ECO round; the release has not been made.
+- No `make signoff` from a clean checkout has ended. The closing run (`runs/closing_run.rst`) built and signed off the partition; its own partition sign-off failed on `rebuilt` until the views of the new layout were committed, and passed when run again. Its top is being built, and the top's sign-off and the project's scripts follow. The whole run takes about eight hours at the pinned thread counts, longer than a working session, and goes on from the same build folder. The release has not been made.
 
 ## Tools
 
