@@ -224,9 +224,14 @@ C2     The routed ``clk_core`` tree    high      Two attempts on the routed     
                                                  stages (top_closing). Third:    and 102.0 ps at FF in the
                                                  the tree stage gives late       clock tree script on the
                                                  latches taps of their own       sixth build, at the earliest
-                                                 (top_tree3). Fourth: leaves     SRAM clock pins.
-                                                 raised from one stage early
-                                                 (top_fifth).
+                                                 (top_tree3). Fourth: leaves     SRAM clock pins. The seventh
+                                                 raised from one stage early     build's final stage read
+                                                 (top_fifth). Fifth: the         100.5 ps at SS and 95.3 ps at
+                                                 earliest SRAM feeds one         FF; its sign-off was cut
+                                                 threshold flavour slower        short. The closing run's
+                                                 (top_seventh).                  tree is 40 ps later, from
+                                                                                 registers in the closed
+                                                                                 channel ends (top_tree4).
 C3     Timing was repaired on          high      ECO stage on the routed         top_eco, whose attempts and
        estimated wires only, and a               database, in two rounds, with   failures are recorded there,
        full global route again gave              every signal wire routed again  and top_sixth. A detailed
@@ -254,11 +259,11 @@ C6     Slew on ``scan_mode`` and       medium    ``scan_mode`` released for     
        long nets, an M2 spacing at               slew repair in the ECO, which   top_fifth, top_sixth. Slew
        an SRAM pin, and partition                aims 20% below the limit.       passes on the sixth build;
        pins moved off straps only                Constant output ports driven    open: partition utilization
-       after the floorplan.                      from a buffer and tie cell at   52.07%; the pin plan off the
-                                                 the port, repair kept off       straps is not yet in the
-                                                 clock nets, BUFx4f_R on the     floorplan stage.
-                                                 partition's outputs, a top
-                                                 buffer halfway on each
+       after the floorplan.                      from a buffer and tie cell at   52.07%, and 51.94% with the
+                                                 the port, repair kept off       area stage (port_area,
+                                                 clock nets, BUFx4f_R on the     closing_run); the pin plan
+                                                 partition's outputs, a top      off the straps is not yet in
+                                                 buffer halfway on each          the floorplan stage.
                                                  partition output net over
                                                  80 um (top_fifth), and a
                                                  buffer halfway on each routed
@@ -269,10 +274,13 @@ C7     Flat timing left 49 drivers     medium    The top's SPEF is read before  
        unannotated and dropped the               each partition's, and unloaded  now annotates every driver.
        wire inside partition pins.               nets count as exact zeros.
 C8     No single clean run gave        high      The fourth build ran the        runs/signoff.csv and the
-       every level's figures.                    partition from its floorplan    README. Open: no clean-
-                                                 stage and the top from          checkout make signoff; the
-                                                 synthesis, then both sign-off   sixth build restarted the
-                                                 runs and every project script.  top at its split stage.
+       every level's figures.                    partition from its floorplan    README. Open: the closing run
+                                                 stage and the top from          (closing_run) has signed off
+                                                 synthesis, then both sign-off   its partition and not yet
+                                                 runs and every project script.  ended; it spans more than
+                                                 The closing run is one ``make   one working session.
+                                                 signoff`` from an empty build
+                                                 folder.
 C9     The flow read the SDC before    high      Every top stage that repairs    top_fourth: output setup met
        the wires' parasitics, so its             on routes or extraction reads   in sign-off.
        port budgets counted from                 the SDC again once the wires

@@ -1050,7 +1050,9 @@ Each script reads the final views of both levels and fails while one is
 missing. On the sixth build, scan shift, the four-state reset and SLVT
 share pass. The clock tree (101.0 ps of skew at SS and 102.0 ps at FF)
 and utilization (52.07% against 52%) fail, with their figures among the
-open sign-off items. The floorplan check in CI holds the partition only,
+open sign-off items. The closing run's partition, which adds an area stage
+to the partition's ECO, reads 51.94% (record ``closing_run``, the script
+run on the partition alone). The floorplan check in CI holds the partition only,
 and the top's floorplan is checked by its own placement stage
 (section 7.5).
 
@@ -1077,6 +1079,7 @@ P                              78 um planned    77.76 um                        
 S                              462.24 um        462.24 um from the measured P       ``top_first_placement``
 channels                       12 um at most    11.66 um south, 10.8 um west        ``own_checks``
 partition utilization          52%              52.07% routed                       ``port_eco``
+partition utilization          52%              51.94% routed, with the area stage  ``closing_run``
 partition setup, SS            0 at least       +54.3 ps                            ``iwb_port sign-off``
 partition hold, ``func``       0 at least       +32.2, +17.9 and +10.2 ps at SS,    ``iwb_port sign-off``
                                                 TT and FF

@@ -42,6 +42,11 @@ which the placer puts beside the partition pins that they drive: each
 partition has its configuration pins at the south end of its east edge
 (y 9.4 to 27.8 um), and every such channel holds the same registers.
 
+The fifth build had the same pins and flow; what placed it differently is
+not known, since its databases were not kept. The inputs that changed are
+the partition's timing views (new layout, and the 320 ps ``max_transition``
+on every input), which the top's placement and repair read.
+
 2 Trials
 ========
 
