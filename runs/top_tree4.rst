@@ -77,17 +77,42 @@ loaded ``u_counters``' tree nets (541.9 ps). A last balance that counted
 the latches raised the latches with the leaves (``scan_lockup_126`` from
 535.1 to 563.7 ps).
 
-3 Outcome
+3 Placement trial
+=================
+
+The same stages from global placement, with the closed south ends of the
+five south channels held free of cells during global placement (below
+their last 24 um, ``FLW-0041``), moved the configuration registers to the
+channel mouths. The tree stage then gave:
+
+==========================================  =============================  ==========  ==============
+tree stage                                  registers min / mean / max     first SRAM  through hier.
+==========================================  =============================  ==========  ==============
+channel ends held free                      469.4 / 512.4 / 547.0          448.4       98.6
+the same and the west channel beside        384.8 / 520.1 / 554.7          453.9       169.9
+ports 5 to 7 held free as well
+==========================================  =============================  ==========  ==============
+
+The first balance aimed at 482.6 ps with 667 delay stages, and every late
+latch found a tap (54 of 54). The latest sinks are ``scan_lockup_75``
+(547.0 ps, in the margin strip south of ``u_port2``), ``u_counters``
+registers (542.9 ps) and ``u_stage6``'s configuration registers in the west
+channel (535.2 ps). These are the fifth build's figures again (97.9 ps and
+543.5 ps after its repair stage). Holding the west channel as well spread
+the tree and was not taken.
+
+4 Outcome
 =========
 
-None of the variants is taken: each lowers the insertion by 20 to 40 ps
-but spreads the sinks through the hierarchy to 112 to 114 ps on estimates,
-where the built tree stands at 90 ps. The closing run goes on with the
-tree as built, whose latest sink suggests an insertion over the 595 ps
-limit after routing. The next step is in the placement, not the tree:
-keep the configuration registers out of the closed ends of the channels
-(a placement blockage there, or the configuration pins moved to the north
-end of the partition's east edge, beside its clock pin), so that the
-builder's tree has no far leaves, and then place the lockup latches that
-the tree cannot reach near the mean. The scratch copies of the scripts are
-not part of the repository.
+None of the tree-stage variants is taken: each lowers the insertion by 20
+to 40 ps but spreads the sinks through the hierarchy to 112 to 114 ps on
+estimates. The closing run's top, built with the tree as it was, read
+612.9 ps of insertion and 108.9 ps through the hierarchy at SS in its first
+ECO round's view (after 132.1 ps on the routed extraction), so it was
+stopped during that round's reroute.
+
+The channel ends are now held free in the top's global placement stage
+(``flow/marlin_iwb/global_place.tcl``), and the top was started again from
+that stage. Its skew on estimates is 8 ps above the tree as built, so the
+threshold stage's SRAM feed rule is expected to act again. The scratch
+copies of the scripts are not part of the repository.

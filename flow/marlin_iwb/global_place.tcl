@@ -74,11 +74,31 @@ for { set p 4 } { $p < 8 } { incr p } {
   lappend guards [list $west_x $top $west_east $next]
 }
 
+# Closed channel ends
+# Each south partition has its configuration pins at the south end of its
+# east edge, and the registers that drive them settled beside them, at the
+# closed end of the channel. The clock tree reached them through its own
+# wire buffers 150 ps after the register mean, the tree stage raised every
+# other leaf toward them, and the routed tree passed 595 ps of insertion
+# (record top_tree4). Held free below their last 24 um, the channels leave
+# those registers at their mouths.
+set ends [list [list [expr { [lindex $port_origin(4) 0] + $port_width }] $edge_y \
+                     [lindex $port_origin(0) 0] [expr { $edge_y + $port_height - 24.0 }]]]
+for { set p 0 } { $p < 4 } { incr p } {
+  set east [expr { [lindex $port_origin($p) 0] + $port_width }]
+  set next [expr { $p < 3 ? [lindex $port_origin([expr { $p + 1 }]) 0] : $S - $edge_x }]
+  lappend ends [list $east $edge_y $next [expr { $edge_y + $port_height - 24.0 }]]
+}
+
 set blockages {}
 foreach box $guards {
   lappend blockages [odb::dbBlockage_create $block {*}[microns_to_dbu $box]]
   [lindex $blockages end] setMaxDensity $guard
   utl::info FLW 40 [format "Placement held to %d%% in (%.1f %.1f) to (%.1f %.1f) um." $guard {*}$box]
+}
+foreach box $ends {
+  lappend blockages [odb::dbBlockage_create $block {*}[microns_to_dbu $box]]
+  utl::info FLW 41 [format "Placement held free in (%.1f %.1f) to (%.1f %.1f) um." {*}$box]
 }
 
 # ----------------------------------------------------------------------------
