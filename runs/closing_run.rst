@@ -122,3 +122,43 @@ cell area                2,941.6 um2
 Shift hold at FF is 0.6 ps below the partition of commit ``b72c231``
 (+7.4 ps). Flat hold inside a block reads 4 to 6 ps worse than the block
 alone, so the flat timing script on this layout is the reading to watch.
+
+4 Top, first build
+==================
+
+The run went on to the top at 09:24, on the renewed partition views (the
+top's make reads the views as built, so it did not wait for the commit).
+Its stages:
+
+==================  ========  =============================================
+stage               ended     figures at SS (flow's own reports)
+==================  ========  =============================================
+synthesis           09:26:14
+floorplan to grid   09:31:52
+placement           09:35:32
+tree                09:40:03  register mean 558.2 ps, latest 585.1 ps
+repair              09:43:55  setup 0.0 ps, hold +6.0 ps at FF, 90.0 ps
+                              through the hierarchy
+shift hold          09:45:16
+global route        10:02:53  setup -52.3 ps, hold -46.1 ps at FF,
+                              overflow 0, latest 688.2 ps, 174.1 ps
+detailed route      10:58     56 minutes
+ECO round 1         11:08:35  routed: latest 612.9 ps, 132.1 ps through
+                              the hierarchy; ECO view: setup 0.0 ps, hold
+                              +10.0 ps at FF, 108.9 ps
+==================  ========  =============================================
+
+The tree came out about 40 ps later than the fifth build's from the same
+flow, and the routed insertion passed the 595 ps limit. Record
+``top_tree4`` traces it to the configuration registers at the closed south
+ends of the channels beside the south partitions. The run was stopped at
+11:20 during the first round's reroute.
+
+5 Top, second build
+===================
+
+With the channel ends held free in the top's global placement (commit
+``9d040ed``), ``make signoff-top`` followed by ``make own-checks`` was
+started at 11:20. The content stamps kept synthesis, floorplan, macros and
+grid, and the top was built again from global placement at 12 threads.
+The partition and its sign-off stand as in sections 2 and 3.
