@@ -24,9 +24,14 @@ empty build folder on commit `c031239` (record `runs/closing_run.rst`), is
 under way and has not ended. Its partition, built with the new area stage
 (record `runs/port_area.rst`), gives SIGNOFF PASS once its committed views
 were renewed from it (commit `e078a55`), and its utilization of 51.94% now
-meets the 52% target. The top is being built on that partition; its
-sign-off and the project's scripts have not run yet. The run takes longer
-than one working session and goes on from the same build folder.
+meets the 52% target. The top's first build on that partition was stopped
+in its first ECO round, with 612.9 ps of routed insertion against 595 ps.
+Its cause was the configuration registers at the closed ends of the
+channels beside the south partitions (record `runs/top_tree4.rst`); with
+those ends held free in the top's global placement (commit `9d040ed`), the
+top is being built again from that stage. Its sign-off and the project's
+scripts have not run yet. The run takes longer than one working session
+and goes on from the same build folder.
 
 The last top with a sign-off verdict is the sixth build (record
 `runs/top_sixth.rst`, on the partition of commit `b72c231`): SIGNOFF PASS
@@ -139,7 +144,7 @@ Closed:
 Open:
 
 - The block tree's skew, 101.0 ps at SS and 102.0 ps at FF against 100 ps on the sixth build (review table, C2; `signoff/pending`), from the earliest SRAM clock pins to the latest partition flops and top registers. The threshold stage now slows the earliest SRAM feeds by one flavour; on the seventh build its final stage read 100.5 ps at SS and 95.3 ps at FF, but that build's sign-off was cut short and the project's script never read it (`runs/top_seventh.rst`).
-- The closing run's tree stage built the `clk_core` tree about 40 ps later than the fifth build's (register mean 558.2 ps on estimates), because `u_stage4`'s configuration registers sit at the closed south end of the channel beside `u_port4` and the builder reaches them through its own wire buffers. Three trials in the tree stage lowered the insertion but spread the sinks to 112 to 114 ps through the hierarchy, and none was taken (`runs/top_tree4.rst`). The insertion of that run's routed tree may exceed 595 ps. The fix belongs in placement (no registers in the closed channel ends) and is not built.
+- The closing run's first top built the `clk_core` tree about 40 ps later than the fifth build's, because `u_stage4`'s configuration registers sat at the closed south end of the channel beside `u_port4` and the builder reached them through its own wire buffers; its routed insertion read 612.9 ps. Three trials in the tree stage lowered the insertion but spread the sinks to 112 to 114 ps through the hierarchy. Holding the closed channel ends free in global placement gave 547.0 ps latest and 98.6 ps through the hierarchy on estimates (`runs/top_tree4.rst`), against 90.4 ps for the first build's tree, so the skew limit stays close. The top is being built again with it.
 - Partition utilization: 52.07% against 52% on the partition of commit `b72c231` (`signoff/pending`). The closing run's partition, with the area stage, reads 51.94%; the script's verdict waits for the top of that run.
 - The partition's shift hold at FF is +6.8 ps alone on the closing run's partition. Flat hold inside a block reads 4 to 6 ps worse, so the flat timing script on that run may read under the 5 ps margin that the design keeps.
 - The threshold stage's own session reads a worst setup slack near -1,000 ps after its swaps, which its path search, a fresh session with the same swaps, the final stage and sign-off do not find; the cause is not found, and the stage's figures after its swaps are not used (`runs/top_sixth.rst`, section 3).
