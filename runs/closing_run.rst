@@ -161,4 +161,25 @@ With the channel ends held free in the top's global placement (commit
 ``9d040ed``), ``make signoff-top`` followed by ``make own-checks`` was
 started at 11:20. The content stamps kept synthesis, floorplan, macros and
 grid, and the top was built again from global placement at 12 threads.
-The partition and its sign-off stand as in sections 2 and 3.
+The partition and its sign-off stand as in sections 2 and 3. Its stages
+so far are given in the following table.
+
+==================  ========  =============================================
+stage               ended     figures at SS (flow's own reports)
+==================  ========  =============================================
+placement           11:24     five channel ends held free (``FLW-0041``)
+tree                11:28     register mean 512.4 ps, latest 547.0 ps
+repair              11:31     setup -3.5 ps (TNS -5.5 ps), hold +6.3 ps at
+                              FF, 99.9 ps through the hierarchy, latest
+                              546.9 ps
+shift hold          11:33
+global route        11:50     setup -35.1 ps, hold -66.1 ps at FF,
+                              overflow 0, cell area 5,074.4 um2, hold
+                              buffers 3.85%
+==================  ========  =============================================
+
+The global-route stage's clock figures (latest sink 692.1 ps, 223.2 ps
+through the hierarchy) rest on the global router's wires for the clock
+nets. On the first build the same figures read 688.2 ps and 174.1 ps, and
+the routed extraction then read 612.9 ps and 132.1 ps, so they are not
+taken as a forecast of the routed tree.

@@ -38,8 +38,6 @@ marlin_iwb         second pass, GR      -67.5      -562     -38.6      0        
 marlin_iwb         second pass, final   -10.2      -23      -26.3      0         1      5,252        top_second_pass.rst
 iwb_port           shallow rx tree      +55.0      0        -14.7      0         0                   port_rx_tree.rst
 iwb_port           clean rebuild        +14.2      0        +4.3       0         0      2,889        top_eco.rst
-marlin_iwb         closing, global rt   -60.2      -1,026   -54.8      0                5,352        top_eco.rst
-marlin_iwb         closing, routed      -50.7      -394     -75.7      0         0      5,352        top_eco.rst
 marlin_iwb         ECO round 1, final   -59.9      -777     -14.7      0         1      5,442        top_eco.rst
 marlin_iwb         ECO round 2, final   0.0        0        +6.2       0         0      5,453        top_eco.rst
 iwb_port           early MAC branch     +44.8      0        +7.6       0         0      2,919        port_rx_tree3.rst
@@ -69,7 +67,10 @@ marlin_iwb         sixth, final         0.0        0        +3.6       0        
 iwb_port           area trial           +36.7      0        +9.0                        2,967        port_area.rst
 marlin_iwb         seventh, final       0.0        0        +3.6       0         0      5,374        top_seventh.rst
 iwb_port           closing, final       +46.0      0        +10.1      0         0      2,942        closing_run.rst
-marlin_iwb         closing, repair      0.0        0        +6.0                        5,212        closing_run.rst
 marlin_iwb         tree trials                                                                       top_tree4.rst
-marlin_iwb         closing, global rt   -52.3      -202     -46.1      0                5,272        closing_run.rst
+marlin_iwb         closing 1, repair    0.0        0        +6.0                        5,212        closing_run.rst
+marlin_iwb         closing 1, GR        -52.3      -202     -46.1      0                5,272        closing_run.rst
+marlin_iwb         closing 1, ECO 1     0.0        0        +10.0                       5,468        closing_run.rst
+marlin_iwb         closing 2, repair    -3.5       -6       +6.3                        5,014        closing_run.rst
+marlin_iwb         closing 2, GR        -35.1      -169     -66.1      0                5,074        closing_run.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================
