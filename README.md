@@ -139,7 +139,7 @@ Closed:
 - Output hold, output setup, clock-pin slew, port buffers and port-register skew at the top; the top's clock insertion (569.2 ps against 595 ps).
 - The MAC inputs' budget between the levels (review table, C1).
 - Hand-off views of both levels (`make handoff`), their committed text views and the pin order (`doc/pin_order.rst`).
-- CI: function checks, coverage and mutants of both levels, the partition through placement with its floorplan check, and early constraint checks of both levels. `.ci/run` with an empty HOME on a fresh clone of commit `1393cdb` passed, 8 of 8 steps.
+- CI: function checks, coverage and mutants of both levels, the partition through placement with its floorplan check, and early constraint checks of both levels. `.ci/run` with an empty HOME on fresh clones of commits `1393cdb` and `27bf47e` passed, 8 of 8 steps each.
 
 Open:
 
