@@ -262,8 +262,8 @@ unit                                       cells
 decoder, pause, synchronizers and gates    149
 =========================================  ======
 
-The partition is planned at 52% utilization. The routed partition reached
-50.0% (section 10.4).
+The partition is planned at 52% utilization. The routed partition of the
+closing run reaches 51.94% (section 10.4).
 
 3.2 Normal operation
 --------------------
@@ -997,7 +997,9 @@ project's own scripts below pass in that run.
 
 The state of each level is given in the following table. Both levels give
 SIGNOFF PASS; the design is not signed off, since the clock tree and
-utilization scripts fail and no single run has given every figure.
+utilization scripts fail on the last pair of signed-off layouts and the
+closing run, which builds both levels in one ``make signoff``, has not
+ended.
 
 ===========  ===========================================================
 level        sign-off so far
@@ -1005,7 +1007,10 @@ level        sign-off so far
 iwb_port     SIGNOFF PASS, recorded, on the layout of its shift hold
              ECO stage (record ``port_eco``, commit ``b72c231``):
              28 checks pass, shift hold +7.4 ps at FF (-9.3 ps on
-             the fourth build).
+             the fourth build). SIGNOFF PASS again, recorded, on the
+             closing run's layout with the area stage (record
+             ``closing_run``): setup +46.0 ps, shift hold +6.8 ps at
+             FF.
 marlin_iwb   SIGNOFF PASS, recorded, on its sixth build (record
              ``top_sixth``, second run): 30 checks pass, among them
              setup (0.0 ps at SS), hold (+3.6 ps at FF), slew, DRC,
