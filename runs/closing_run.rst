@@ -183,3 +183,33 @@ through the hierarchy) rest on the global router's wires for the clock
 nets. On the first build the same figures read 688.2 ps and 174.1 ps, and
 the routed extraction then read 612.9 ps and 132.1 ps, so they are not
 taken as a forecast of the routed tree.
+
+The detailed route ended at 12:45 (56 minutes, 2 violations left for the
+ECO's reroute). The ECO's first round read the routed extraction::
+
+    routed setup WNS at SS: -22.5 ps
+    routed hold WNS at FF: -80.7 ps
+    clk_core through the hierarchy at SS  max 618.6, mean 496.4, min 426.2, skew 192.4 ps
+
+and its own view after the clock edits and repair read setup 0.0 ps, hold
++10.0 ps at FF, and 618.3 ps latest with 168.0 ps through the hierarchy.
+The register mean fell by 49 ps against the first build, but the latest
+sinks are ``scan_lockup_75`` (618.6 ps) and ``u_stage2``'s configuration
+registers (580.4 ps), which the placer had moved from the held channel end
+into the margin strip south of ``u_port2`` (x 347 to 351 um, y 3 to
+4 um). Their leaf is reached through two wire buffers from
+``clkbuf_4_10_0_clk_core_regs``, as before. The run was stopped at 13:27
+during the first round's reroute, and the global placement stage now
+moves the configuration registers to the channel mouths (record
+``top_tree4``, section 5; 89.3 ps through the hierarchy and 543.0 ps
+latest on estimates).
+
+6 What remains
+==============
+
+The next ``make signoff`` in the same build folder builds the top again
+from global placement (about 3.5 hours at 12 threads, from the times
+above), then runs the top's sign-off (about 2.25 hours) and the project's
+scripts. The partition and its recorded sign-off stand. If the build
+folder is lost, the partition is built again first (about 1.3 hours with
+its sign-off).

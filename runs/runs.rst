@@ -73,4 +73,6 @@ marlin_iwb         closing 1, GR        -52.3      -202     -46.1      0        
 marlin_iwb         closing 1, ECO 1     0.0        0        +10.0                       5,468        closing_run.rst
 marlin_iwb         closing 2, repair    -3.5       -6       +6.3                        5,014        closing_run.rst
 marlin_iwb         closing 2, GR        -35.1      -169     -66.1      0                5,074        closing_run.rst
+marlin_iwb         closing 2, routed    -22.5               -80.7                2                   closing_run.rst
+marlin_iwb         closing 2, ECO 1     0.0        0        +10.0                                    closing_run.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================

@@ -111,8 +111,37 @@ estimates. The closing run's top, built with the tree as it was, read
 ECO round's view (after 132.1 ps on the routed extraction), so it was
 stopped during that round's reroute.
 
-The channel ends are now held free in the top's global placement stage
-(``flow/marlin_iwb/global_place.tcl``), and the top was started again from
-that stage. Its skew on estimates is 8 ps above the tree as built, so the
-threshold stage's SRAM feed rule is expected to act again. The scratch
-copies of the scripts are not part of the repository.
+The channel ends were then held free in the top's global placement stage
+(``flow/marlin_iwb/global_place.tcl``, commit ``9d040ed``), and the top was
+started again from that stage (section 5).
+
+5 Second build and the moved registers
+======================================
+
+On the second build (record ``closing_run``, section 5) the routed
+extraction read 618.6 ps latest and 192.4 ps through the hierarchy at SS.
+Held out of the channel end, ``u_stage2``'s configuration registers had
+settled in the 6.5 um margin strip south of ``u_port2`` (x 347 to 351 um),
+with ``scan_lockup_75``, and their leaf was again reached through two wire
+buffers (``max_length25162`` at 443, 47 um). The tree stage had shown that
+latch at 547.0 ps on estimates, and the routed wire added 72 ps.
+
+A placement region for each stage's configuration registers stopped global
+placement (``GPL-0304``, divergence at the first iteration, with 2 x 2 bins
+in an 11.7 x 24 um region). The stage now moves each stage's 23
+configuration registers to the middle of the open last 24 um of the
+channel beside its partition after global placement, before the chains are
+stitched (``FLW-0042``), and the detailed placement legalizes them. On the
+same database the tree stage then gave:
+
+==========================================  =============================  ==========  ==============
+tree stage                                  registers min / mean / max     first SRAM  through hier.
+==========================================  =============================  ==========  ==============
+channel ends held free, registers moved     474.4 / 517.1 / 543.0          453.7       89.3
+==========================================  =============================  ==========  ==============
+
+The latest sinks are ``u_stage7``'s pointers at the north end of the west
+leg (543.0 ps), and no sink lies in the margin strip. This is the best of
+the trials on both figures, and it is in the flow; no route has been built
+with it yet. The scratch copies of the scripts are not part of the
+repository.

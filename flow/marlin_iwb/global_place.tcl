@@ -110,6 +110,27 @@ foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# Configuration registers at the channel mouths
+# Held out of the channel ends, stage 2's configuration registers settled
+# in the margin strip south of its partition instead, and the tree reached
+# them through two wire buffers again. Each stage's are moved to the middle
+# of the open last 24 um of the channel beside its partition, and the
+# detailed placement legalizes them there.
+set dbu [$block getDbUnitsPerMicron]
+foreach box $ends p {4 0 1 2 3} {
+  lassign $box west south east north
+  set x [expr { round(($west + $east) / 2.0 * $dbu) }]
+  set y [expr { round(($north + 12.0) * $dbu) }]
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [string match "u_stage$p/cfg_*" [$inst getName]] } {
+      $inst setLocation $x $y
+      incr count
+    }
+  }
+  utl::info FLW 42 [format "%d configuration registers of stage %d moved to (%.1f %.1f) um." $count $p [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+}
+
 stitch_top_chains $block
 estimate_parasitics -placement
 

@@ -24,14 +24,17 @@ empty build folder on commit `c031239` (record `runs/closing_run.rst`), is
 under way and has not ended. Its partition, built with the new area stage
 (record `runs/port_area.rst`), gives SIGNOFF PASS once its committed views
 were renewed from it (commit `e078a55`), and its utilization of 51.94% now
-meets the 52% target. The top's first build on that partition was stopped
-in its first ECO round, with 612.9 ps of routed insertion against 595 ps.
-Its cause was the configuration registers at the closed ends of the
-channels beside the south partitions (record `runs/top_tree4.rst`); with
-those ends held free in the top's global placement (commit `9d040ed`), the
-top is being built again from that stage. Its sign-off and the project's
-scripts have not run yet. The run takes longer than one working session
-and goes on from the same build folder.
+meets the 52% target. Two top builds on that partition were stopped in
+their first ECO round, with 612.9 and 618.6 ps of routed insertion against
+595 ps. The cause is the configuration registers beside each south
+partition's configuration pins, at the closed end of its channel and then
+in the margin strip below it, which the clock tree reached through wire
+buffers (record `runs/top_tree4.rst`). The top's global placement now
+holds the channel ends free and moves those registers to the channel
+mouths, which gives 543.0 ps latest and 89.3 ps through the hierarchy on
+estimates; no route has been built with it. The top's sign-off and the
+project's scripts have not run on the closing run. It goes on from the
+top's global placement in the next working session.
 
 The last top with a sign-off verdict is the sixth build (record
 `runs/top_sixth.rst`, on the partition of commit `b72c231`): SIGNOFF PASS
@@ -144,14 +147,14 @@ Closed:
 Open:
 
 - The block tree's skew, 101.0 ps at SS and 102.0 ps at FF against 100 ps on the sixth build (review table, C2; `signoff/pending`), from the earliest SRAM clock pins to the latest partition flops and top registers. The threshold stage now slows the earliest SRAM feeds by one flavour; on the seventh build its final stage read 100.5 ps at SS and 95.3 ps at FF, but that build's sign-off was cut short and the project's script never read it (`runs/top_seventh.rst`).
-- The closing run's first top built the `clk_core` tree about 40 ps later than the fifth build's, because `u_stage4`'s configuration registers sat at the closed south end of the channel beside `u_port4` and the builder reached them through its own wire buffers; its routed insertion read 612.9 ps. Three trials in the tree stage lowered the insertion but spread the sinks to 112 to 114 ps through the hierarchy. Holding the closed channel ends free in global placement gave 547.0 ps latest and 98.6 ps through the hierarchy on estimates (`runs/top_tree4.rst`), against 90.4 ps for the first build's tree, so the skew limit stays close. The top is being built again with it.
+- The closing run's first top built the `clk_core` tree about 40 ps later than the fifth build's, because `u_stage4`'s configuration registers sat at the closed south end of the channel beside `u_port4` and the builder reached them through its own wire buffers; its routed insertion read 612.9 ps. Three trials in the tree stage lowered the insertion but spread the sinks to 112 to 114 ps through the hierarchy. The second top held the channel ends free, and `u_stage2`'s registers moved into the margin strip below `u_port2` instead (routed: 618.6 ps latest, 192.4 ps through the hierarchy). The global placement stage now also moves each stage's configuration registers to the mouth of its channel (tree stage on estimates: 543.0 ps latest, 89.3 ps through the hierarchy, `runs/top_tree4.rst`). No route has been built with it.
 - Partition utilization: 52.07% against 52% on the partition of commit `b72c231` (`signoff/pending`). The closing run's partition, with the area stage, reads 51.94%; the script's verdict waits for the top of that run.
 - The partition's shift hold at FF is +6.8 ps alone on the closing run's partition. Flat hold inside a block reads 4 to 6 ps worse, so the flat timing script on that run may read under the 5 ps margin that the design keeps.
 - The threshold stage's own session reads a worst setup slack near -1,000 ps after its swaps, which its path search, a fresh session with the same swaps, the final stage and sign-off do not find; the cause is not found, and the stage's figures after its swaps are not used (`runs/top_sixth.rst`, section 3).
 - Sign-off's slew item did not cover the partitions' input pins, whose timing model carried no slew limit: on the fifth build four scan input nets reached `u_port4`'s pins with 507 to 724 ps at SS. The partition's timing views now carry a 320 ps `max_transition` on every input (from the closing run on), so the top's repair and sign-off see those pins; no top sign-off has run on such views yet.
 - A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
 - The partition's pin plan off the supply straps in its floorplan stage is not built (review table, C6).
-- No `make signoff` from a clean checkout has ended. The closing run (`runs/closing_run.rst`) built and signed off the partition; its own partition sign-off failed on `rebuilt` until the views of the new layout were committed, and passed when run again. Its top is being built, and the top's sign-off and the project's scripts follow. The whole run takes about eight hours at the pinned thread counts, longer than a working session, and goes on from the same build folder. The release has not been made.
+- No `make signoff` from a clean checkout has ended. The closing run (`runs/closing_run.rst`) built and signed off the partition; its own partition sign-off failed on `rebuilt` until the views of the new layout were committed, and passed when run again. Its top was built twice to the first ECO round and stopped on the clock tree; the top's sign-off and the project's scripts have not run. The whole run takes about eight hours at the pinned thread counts, longer than a working session, so it goes on from the same build folder, and from the start if that folder is lost. The release has not been made.
 
 ## Tools
 
