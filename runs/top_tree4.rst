@@ -145,3 +145,72 @@ leg (543.0 ps), and no sink lies in the margin strip. This is the best of
 the trials on both figures, and it is in the flow; no route has been built
 with it yet. The scratch copies of the scripts are not part of the
 repository.
+
+6 Late leaves and latches in the ECO's first round
+==================================================
+
+The third closing top (record ``closing_run``, section 6), built with the
+registers moved, read 570.6 ps latest and 142.4 ps through the hierarchy at
+SS on its routed extraction, and 123.0 ps after its first ECO round. The
+latest sinks in that round's view (a probe of the round's database, its
+routed nets extracted and the edited ones estimated; mean 502.5 ps over
+5,730 registers at SS) were:
+
+======================================  =====  ==========  ===================================
+sink                                    count  mean ps     ahead of it
+======================================  =====  ==========  ===================================
+``scan_lockup_75``                      1      565.0       its tap, beside it
+``u_bus0`` valid copies, leaf 138       8      558.3       three delay stages of the tree stage
+``u_stage2`` configuration, leaf 156    19     556.9       two delay stages
+``u_stage2/credit_ret``                 1      556.3       three delay stages
+``scan_lockup_74``                      1      555.3       leaf 169, 2.6 um away
+``scan_lockup_73``                      1      546.8       its tap, 35 um away
+``u_bus0`` bus registers, leaves 0, 1   12     538 to 541  a wire buffer of the gated tree
+======================================  =====  ==========  ===================================
+
+The delay stages are those that the tree stage's leaf balance put ahead of
+leaves that its placement estimates read early. The branch above them,
+``clkbuf_4_8_0_clk_core_regs`` (BUFx12, five loads), took 100 to 120 ps
+from its input to theirs on the routed wires. ``scan_lockup_74`` arrived
+80 ps after the input of its leaf buffer, at the far end of that leaf's
+routed net.
+
+The first round now has a pass between its clock edits and its early-sink
+pass (``flow/marlin_iwb/eco.tcl``). A leaf, a single register or a lockup
+latch more than one delay stage (26 ps) after the register mean loses the
+delay stages beside it (a tree buffer that drives it alone, within 10 um),
+as many as bring it nearest the mean. A late latch with no such stage gets
+a tap of its own on the input pin of a nearby tree buffer (within 20 um,
+not a partition or SRAM feed), chosen so that the latch lands within 30 ps
+of the mean plus 10 ps, taking 60 ps from the tapped pin to the latch.
+That figure came from the trials: a latch behind a new tap read 60 to 67
+ps after the tapped pin.
+
+The pass was tried on the third top's routed database (``5_route.odb``),
+in a scratch build folder at 3 threads while the build went on. Each
+trial ran the whole first round, and its figures are from the round's own
+report. A first form with the stages alone read 111.7 ps at SS. A first
+tap rule, which took the latch's present offset from its driver's input,
+hung two latches on partition feeds 100 ps early and was stopped; the
+feeds are now barred and the tap must land within a window.
+
+==========================================  ==============  ==============  ==============
+through the hierarchy, ps                   SS              TT              FF
+==========================================  ==============  ==============  ==============
+as built (commit ``3fc70d2``)               123.0           127.3           126.8
+stages out, 3 latches by present offset     111.7           114.1           115.2
+stages out, taps one stage after the pin    113.9           102.3           99.8
+stages out, taps 60 ps after pin (taken)    101.9           97.4            97.4
+==========================================  ==============  ==============  ==============
+
+The pass taken took out 13 stages (``FLW-0109``) and tapped five latches
+(``FLW-0111``); the round's early-sink pass then added 89 stages, against
+86 as built. The registers alone read 73.4 ps at SS, against 92.6 ps. The
+round's setup (0.0 ps at SS) and hold (+24.9, +17.3, +10.0 ps at SS, TT
+and FF) are as built. The latest sinks left are ``u_bus0``'s bus registers
+behind the gated tree's wire buffer (538 to 541 ps), and the earliest is
+still the SRAM pins of ``u_stage1`` (444 to 451 ps on the probe; 447.6 ps
+in the round's report). The later stages were not run on the trial, so no
+routed figure comes with it: the reroute moved the as-built figure from
+123.0 to 118.9 ps. The pass is in the flow for the next build; the build
+being signed off in this session has the first round as built.

@@ -41,6 +41,182 @@ eco_hold_figures "routed"
 lassign [eco_snapshot $block] cells_before nets_before
 
 # ----------------------------------------------------------------------------
+# Late leaves and lockup latches
+# ----------------------------------------------------------------------------
+
+# The delay stage ahead of a clock pin: a tree buffer that drives that pin
+# alone and stands within reach of it. A buffer farther away carries a wire
+# and is not taken out.
+proc delay_stage_ahead { iterm reach } {
+  set driver [pin_driver $iterm]
+  if { $driver eq "" || [[$driver getMaster] getName] ni $::tree_buffers } {
+    return ""
+  }
+  if { [llength [[[$driver findITerm Y] getNet] getITerms]] != 2 } {
+    return ""
+  }
+  lassign [pin_location [$driver findITerm Y]] x0 y0
+  lassign [pin_location $iterm] x1 y1
+  if { abs($x1 - $x0) + abs($y1 - $y0) > $reach } {
+    return ""
+  }
+  return $driver
+}
+
+# Takes a single-load buffer out, its load joining the buffer's input net
+proc take_out_stage { buffer } {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm getIoType] eq "INPUT" } {
+      set load $iterm
+    }
+  }
+  $load disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  $load connect $input_net
+}
+
+# Each leaf whose registers arrive, on their mean, more than late_steps
+# delay stages after the register mean, each register alone on its driver
+# and each lockup latch that late, loses the delay stages next ahead of it:
+# as many as bring it nearest the mean, and no more than stand there.
+proc eco_lower_late_sinks { block clock late_steps reach { skipped {} } } {
+  lassign [::clock_arrival::measure $clock] - pins -
+  set registers {}
+  set groups [dict create]
+  dict for {pin by_corner} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set arrival [expr { [lindex [dict values $by_corner] 0] * 1e12 }]
+    set clock_pin [$inst findITerm CLK]
+    if { [$inst getName] in $skipped } {
+      continue
+    }
+    if { ![is_latch $inst] } {
+      lappend registers $arrival
+      set driver [pin_driver $clock_pin]
+      if { $driver ne "" && [[$driver getMaster] getName] in $::tree_buffers && [drives_only_registers $driver]
+           && [llength [[[$driver findITerm Y] getNet] getITerms]] > 2 } {
+        set clock_pin [$driver findITerm A]
+      }
+    }
+    dict lappend groups $clock_pin $arrival
+  }
+  set reference [expr { [tcl::mathop::+ {*}$registers] / [llength $registers] }]
+  set removed 0
+  dict for {clock_pin values} $groups {
+    set late [expr { [tcl::mathop::+ {*}$values] / [llength $values] - $reference }]
+    if { $late <= $late_steps * $::delay_step } {
+      continue
+    }
+    set count [expr { int(round($late / $::delay_step)) }]
+    set names {}
+    for { set i 0 } { $i < $count } { incr i } {
+      set stage [delay_stage_ahead $clock_pin $reach]
+      if { $stage eq "" } {
+        break
+      }
+      lappend names [$stage getName]
+      take_out_stage $stage
+    }
+    incr removed [llength $names]
+    utl::info FLW 109 [format "%s: %d sinks %.1f ps after the mean, %d of %d stages taken out%s" \
+                        [iterm_name $clock_pin] [llength $values] $late [llength $names] $count \
+                        [expr { [llength $names] ? " ([join $names {, }])." : "." }]]
+  }
+  return $removed
+}
+
+# Each lockup latch more than late_steps delay stages after the register
+# mean whose driver is no delay stage beside it gets a buffer of its own,
+# placed on the input pin of a tree or delay buffer of its tree within the
+# distance given, so that the tapped net gains one pin where it already has
+# one. A latch behind such a tap arrives about latch_offset after the
+# tapped pin: one stage and the latch's own opening on the falling edge,
+# 60 to 67 ps in the trials on the closing run's third top. The tap taken
+# brings the latch nearest the register mean plus the target offset, and
+# within the window of it; a latch left early is raised by the early-sink
+# pass that follows. The feeds of partitions and SRAMs are not tapped. A
+# latch's present offset from its driver's input is no guide: on that top,
+# scan_lockup_74 arrived 80 ps after the input of its leaf buffer, 2.6 um
+# away, at the far end of the leaf's routed net.
+proc eco_tap_late_latches { block clock late_steps reach target latch_offset window distance } {
+  lassign [::clock_arrival::measure $clock] - pins -
+  set registers {}
+  set late {}
+  dict for {pin by_corner} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set arrival [expr { [lindex [dict values $by_corner] 0] * 1e12 }]
+    if { [is_latch $inst] } {
+      lappend late [list $inst $arrival]
+    } else {
+      lappend registers $arrival
+    }
+  }
+  set reference [expr { [tcl::mathop::+ {*}$registers] / [llength $registers] }]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ni [concat $::tree_buffers $::delay_buffer]
+         || [string match clock_feed_* [$inst getName]] } {
+      continue
+    }
+    set input [$inst findITerm A]
+    if { [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK" } {
+      continue
+    }
+    if { [catch { pin_arrival $input $clock } tap_arrival] } {
+      continue
+    }
+    lappend taps [list $input [tree_top $inst] $tap_arrival {*}[pin_location $input]]
+  }
+  set tapped {}
+  foreach entry $late {
+    lassign $entry inst arrival
+    set clock_pin [$inst findITerm CLK]
+    set driver [pin_driver $clock_pin]
+    if { $arrival - $reference <= $late_steps * $::delay_step || $driver eq ""
+         || [$driver findITerm A] eq "NULL" || [delay_stage_ahead $clock_pin $reach] ne "" } {
+      continue
+    }
+    set top [tree_top $driver]
+    set wanted [expr { $reference + $target - $latch_offset }]
+    lassign [pin_location $clock_pin] x y
+    set best ""
+    set best_error Inf
+    foreach tap $taps {
+      lassign $tap input tap_top tap_arrival cx cy
+      if { $tap_top ne $top || abs($tap_arrival - $wanted) > $window || abs($cx - $x) + abs($cy - $y) > $distance } {
+        continue
+      }
+      set error [expr { abs($tap_arrival - $wanted) }]
+      if { $error < $best_error } {
+        set best $tap
+        set best_error $error
+      }
+    }
+    if { $best eq "" } {
+      utl::info FLW 110 [format "%s: %.1f ps after the mean, no tap within %.0f um." [$inst getName] \
+                           [expr { $arrival - $reference }] $distance]
+      continue
+    }
+    lassign $best input tap_top tap_arrival cx cy
+    set buffer [new_buffer $block $::delay_buffer "[$inst getName]_eco_tap" $cx $cy]
+    [$buffer findITerm A] connect [$input getNet]
+    set net [odb::dbNet_create $block "[$inst getName]_eco_tap_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    lappend tapped [$inst getName]
+    utl::info FLW 111 [format "%s: %.1f ps after the mean, tapped at %s (%.1f ps, %.1f um away)." [$inst getName] \
+                         [expr { $arrival - $reference }] [iterm_name $input] $tap_arrival \
+                         [expr { abs($cx - $x) + abs($cy - $y) }]]
+  }
+  return $tapped
+}
+
+# ----------------------------------------------------------------------------
 # Clock leaves beside their registers
 # ----------------------------------------------------------------------------
 
@@ -241,6 +417,24 @@ if { $eco_clocks } {
   set released [eco_release_wires $block $cells_before $nets_before {}]
   utl::info FLW 78 "ECO: wires of $released clock nets released after the clock edits."
   eco_parasitics $::env(BUILD_DIR)/${eco_in}_clock.spef $corners
+
+  # Late leaves and lockup latches, on the routed wires of the other nets
+  # The tree stage adds delay stages ahead of the leaves that its placement
+  # estimates read early. Where the routed wires above such a leaf are
+  # slower than estimated, the leaf arrives late: in the first round's view
+  # of the closing run's third top, u_bus0's valid copies (three stages)
+  # read 558.3 ps, u_stage2's configuration registers (two stages) 556.9 ps
+  # and scan_lockup_75 on its tap 565.0 ps, against a register mean of
+  # 502.5 ps at SS, and the round ended at 123.0 ps through the hierarchy
+  # (record closing_run). With this pass, the same round on the same routed
+  # database ended at 101.9 ps at SS and 97.4 ps at TT and FF (record
+  # top_tree4, section 6).
+  lassign [eco_snapshot $block] cells_late nets_late
+  set tapped [eco_tap_late_latches $block clk_core 1.0 10.0 10.0 60.0 30.0 20.0]
+  set lowered [eco_lower_late_sinks $block clk_core 1.0 10.0 $tapped]
+  set released [eco_release_wires $block $cells_late $nets_late {}]
+  utl::info FLW 108 "ECO: [llength $tapped] late latches tapped higher, $lowered delay stages taken out ahead of late leaves and latches, wires of $released nets released."
+  eco_parasitics $::env(BUILD_DIR)/${eco_in}_late.spef $corners
 
   # Early lockup latches and leaves, measured after the edits above; 75 ps
   # of clock-pin slew at SS stands for the 60 ps limit at TT. A leaf gets
