@@ -218,20 +218,25 @@ C1     The MAC inputs meet the top's   high      Three attempts. The edge-based 
                                                  wires (port_rx_tree3).          top's sign-off passes them.
 C2     The routed ``clk_core`` tree    high      Two attempts on the routed      top_eco, top_closing,
        spreads past 100 ps through               layout. The ECO centres gated   top_tree3, top_fourth,
-       the hierarchy and past 595 ps             trees and SRAM feeds            top_fifth and top_sixth.
-       of insertion.                             (top_eco), then raises early    Insertion 569.2 ps, met.
-                                                 latches and leaves by delay     Open: skew 101.0 ps at SS
-                                                 stages (top_closing). Third:    and 102.0 ps at FF in the
-                                                 the tree stage gives late       clock tree script on the
-                                                 latches taps of their own       sixth build, at the earliest
-                                                 (top_tree3). Fourth: leaves     SRAM clock pins. The seventh
-                                                 raised from one stage early     build's final stage read
-                                                 (top_fifth). Fifth: the         100.5 ps at SS and 95.3 ps at
-                                                 earliest SRAM feeds one         FF; its sign-off was cut
-                                                 threshold flavour slower        short. The closing run's
-                                                 (top_seventh).                  tree is 40 ps later, from
-                                                                                 registers in the closed
-                                                                                 channel ends (top_tree4).
+       the hierarchy and past 595 ps             trees and SRAM feeds            top_fifth, top_sixth,
+       of insertion.                             (top_eco), then raises early    top_tree4 and closing_run.
+                                                 latches and leaves by delay     Insertion 576.6 ps on the
+                                                 stages (top_closing). Third:    closing run, met. Open: skew
+                                                 the tree stage gives late       110.4 ps at SS and 115.0 ps at
+                                                 latches taps of their own       FF on the closing run (101.0
+                                                 (top_tree3). Fourth: leaves     and 102.0 ps on the sixth
+                                                 raised from one stage early     build), from late leaves
+                                                 (top_fifth). Fifth: the         behind delay stages and
+                                                 earliest SRAM feeds one         latches on taps to the
+                                                 threshold flavour slower        earliest SRAM pins. The
+                                                 (top_seventh). Sixth:           seventh attempt read 101.9 ps
+                                                 configuration registers at the  at SS and 97.4 ps at TT and FF
+                                                 channel mouths (top_tree4).     in the first round's view of
+                                                 Seventh, not yet routed: the    the same layout.
+                                                 first ECO round takes out
+                                                 delay stages ahead of late
+                                                 leaves and taps late latches
+                                                 higher (top_tree4, section 6).
 C3     Timing was repaired on          high      ECO stage on the routed         top_eco, whose attempts and
        estimated wires only, and a               database, in two rounds, with   failures are recorded there,
        full global route again gave              every signal wire routed again  and top_sixth. A detailed
@@ -273,14 +278,18 @@ C6     Slew on ``scan_mode`` and       medium    ``scan_mode`` released for     
 C7     Flat timing left 49 drivers     medium    The top's SPEF is read before   own_flat_shift. Flat timing
        unannotated and dropped the               each partition's, and unloaded  now annotates every driver.
        wire inside partition pins.               nets count as exact zeros.
-C8     No single clean run gave        high      The fourth build ran the        runs/signoff.csv and the
-       every level's figures.                    partition from its floorplan    README. Open: the closing run
-                                                 stage and the top from          (closing_run) has signed off
-                                                 synthesis, then both sign-off   its partition and not yet
-                                                 runs and every project script.  ended; it spans more than
-                                                 The closing run is one ``make   one working session.
-                                                 signoff`` from an empty build
-                                                 folder.
+C8     No single clean run gave every  high      The fourth build ran the        runs/signoff.csv and the
+       level's figures.                          partition from its floorplan    README. The closing run
+                                                 stage and the top from          (closing_run) built and signed
+                                                 synthesis, then both sign-off   off both levels and ran every
+                                                 runs and every project script.  script, over three working
+                                                 The closing run is one ``make   sessions on one build folder,
+                                                 signoff`` from an empty build   with its top built three
+                                                 folder.                         times; partition SIGNOFF PASS,
+                                                                                 top SIGNOFF FAIL on clock-pin
+                                                                                 slew and one M2 spacing, six
+                                                                                 of seven scripts pass. Open:
+                                                                                 one clean run from a checkout.
 C9     The flow read the SDC before    high      Every top stage that repairs    top_fourth: output setup met
        the wires' parasitics, so its             on routes or extraction reads   in sign-off.
        port budgets counted from                 the SDC again once the wires

@@ -159,29 +159,28 @@ clock             connection
 ================  ==============================================================
 
 The clock arrivals that the layout gives, counted from each block pin, are
-given in the following table. They come from the final stage of the top's
-fourth build (record ``top_fourth``) on its extracted wires (the sixth
-build, record ``top_sixth``, ends at 568.2 ps latest with 108.3 ps of skew
-in the same reading, and its SRAM lead is 46.3 ps at SS and 45.1 ps at FF;
-the clock tree script reads 569.2 ps of insertion and 101.0 ps of skew at
-SS, 102.0 ps at FF, on it), with each
-partition's flops counted as the arrival at its pin plus the partition's own
-insertion. The latest ``clk_core`` sink there is at 591.3 ps at SS, within
-the 595 ps limit; the clock tree script, on the parasitics of the sign-off
-run, reads 604.3 ps at ``u_counters.counts[3][58]``, 9.3 ps over, so the
-chip must allow for that until the tree is rebuilt. ``clk_fab`` registers
-arrive 35 ps before the ``clk_core`` mean at SS, and the paths between the
-two are timed with that offset. The SRAM lead is the mean of the
-``clk_core`` registers less the mean of the SRAM clock pins.
+given in the following table. They come from the final stage of the
+closing run's third top (record ``closing_run``, section 6) on its
+extracted wires, with each partition's flops counted as the arrival at its
+pin plus the partition's own insertion. The latest ``clk_core`` sink is at
+573.9 ps at SS, within the 595 ps limit; the clock tree script, on the
+parasitics of the sign-off run, reads 576.6 ps. The spread through the
+hierarchy, SRAM pins included, is 115.8 ps at SS in this reading and 110.4
+ps at SS and 115.0 ps at FF in the clock tree script, over the 100 ps
+target (README, open items), so the chip must allow for it until the tree
+is rebuilt. ``clk_fab`` registers arrive 20 ps before the ``clk_core``
+mean at SS, and the paths between the two are timed with that offset. The
+SRAM lead is the mean of the ``clk_core`` registers less the mean of the
+SRAM clock pins.
 
 ==============================  ==================  ==================  ==================
 arrival (min, mean, max)        SS                  TT                  FF
 ==============================  ==================  ==================  ==================
-``clk_core`` registers          477, 533, 591 ps    356, 405, 462 ps    287, 333, 388 ps
-``clk_core`` partition flops    523, 547, 590 ps    386, 408, 447 ps    308, 328, 366 ps
-``clk_core`` SRAM clock pins    469, 485, 503 ps    343, 360, 376 ps    270, 288, 305 ps
-SRAM lead                       47.9 ps             45.1 ps             44.5 ps
-``clk_fab`` registers           460, 498, 554 ps    346, 376, 428 ps    279, 305, 355 ps
+``clk_core`` registers          471, 511, 574 ps    346, 385, 453 ps    272, 315, 381 ps
+``clk_core`` partition flops    497, 510, 530 ps    363, 376, 396 ps    288, 300, 321 ps
+``clk_core`` SRAM clock pins    458, 471, 492 ps    332, 345, 368 ps    257, 273, 298 ps
+SRAM lead                       40.5 ps             40.5 ps             41.8 ps
+``clk_fab`` registers           481, 491, 505 ps    360, 375, 385 ps    290, 308, 317 ps
 ``rx{p}_clk`` partition flops   258, 259, 260 ps    188, 188, 189 ps    149, 150, 150 ps
 ==============================  ==================  ==================  ==================
 
@@ -192,9 +191,8 @@ edge 259 ps later at SS, 188 ps at TT and 150 ps at FF. The partition's
 own figures (record ``top_fourth``, partition final stage) put its MAC
 input hold at +16.1 ps at FF counted from the edge, and its setup at
 +18.2 ps at SS counted from the mean register arrival, the reading of flat
-timing. The eight partitions' ``clk_core`` flops spread over 66.8 ps at SS,
-since the feeds of the partitions farthest from the root reach their pins
-later once routed than the tree stage estimated.
+timing. The eight partitions' ``clk_core`` flops spread over 32.3 ps at SS
+on the closing run's third top (66.8 ps on the fourth build).
 
 Every reset is active low and may be asserted at any time, without regard to
 its clock. The block synchronizes the release in each domain itself. Each
@@ -260,18 +258,18 @@ given in the interface specification, sections 8.2 and 8.3.
 ===================================
 
 The figures below are the output of the hold table script
-(``scripts/own/hold_table.py``, run by ``make own-checks``) on the
-partition of record ``port_eco`` and the top's sixth build (record
-``top_sixth``), after both sign-off runs (the top's first run of that
-build).
+(``scripts/own/hold_table.py``, run by ``make own-checks``) on the closing
+run's partition and the top's third build of that run (record
+``closing_run``, section 6), after both sign-off runs. That top failed its
+sign-off on two clock pins' slew and one M2 spacing, not on hold.
 The hold-buffer area of each level is given in the following table as a
 share of the level's own cell area.
 
 ======================  ==========  ===============  =========  =====
 level                   hold cells  hold area (um2)  share      limit
 ======================  ==========  ===============  =========  =====
-partition ``iwb_port``  1,900       157.96           5.36%      8%
-top ``marlin_iwb``      3,312       337.99           6.29%      10%
+partition ``iwb_port``  1,900       152.77           5.19%      8%
+top ``marlin_iwb``      3,158       322.28           5.98%      10%
 ======================  ==========  ===============  =========  =====
 
 The worst hold slack of each level, mode and corner is given in the
@@ -279,19 +277,19 @@ following table, with each level timed alone in its own sign-off run
 (register and output hold) and flat across the hierarchy with each level's
 final netlist and the parasitics of its sign-off run. The partition's flat
 rows cover the paths that end inside the eight instances. Every row meets
-hold; the least margin is the top's, +3.4 ps at FF flat.
+hold; the least margin is the top's, +4.9 ps at FF flat in ``func``.
 
 ======================  ===========  =========  ========  ========  ========
 level                   timing       mode       SS        TT        FF
 ======================  ===========  =========  ========  ========  ========
-partition ``iwb_port``  alone        ``func``   +32.2 ps  +17.9 ps  +10.2 ps
-partition ``iwb_port``  alone        ``shift``  +32.2 ps  +17.9 ps  +7.4 ps
-partition ``iwb_port``  flat         ``func``   +32.2 ps  +17.9 ps  +10.2 ps
-partition ``iwb_port``  flat         ``shift``  +32.2 ps  +17.9 ps  +10.2 ps
-top ``marlin_iwb``      alone        ``func``   +21.9 ps  +15.7 ps  +3.6 ps
-top ``marlin_iwb``      alone        ``shift``  +26.6 ps  +15.7 ps  +7.4 ps
-top ``marlin_iwb``      flat         ``func``   +21.9 ps  +15.7 ps  +3.4 ps
-top ``marlin_iwb``      flat         ``shift``  +26.6 ps  +15.7 ps  +3.4 ps
+partition ``iwb_port``  alone        ``func``   +32.5 ps  +17.8 ps  +10.1 ps
+partition ``iwb_port``  alone        ``shift``  +32.5 ps  +17.8 ps  +6.8 ps
+partition ``iwb_port``  flat         ``func``   +32.5 ps  +17.8 ps  +10.1 ps
+partition ``iwb_port``  flat         ``shift``  +32.5 ps  +17.8 ps  +10.1 ps
+top ``marlin_iwb``      alone        ``func``   +17.8 ps  +15.1 ps  +6.1 ps
+top ``marlin_iwb``      alone        ``shift``  +17.8 ps  +15.1 ps  +6.1 ps
+top ``marlin_iwb``      flat         ``func``   +17.8 ps  +14.5 ps  +4.9 ps
+top ``marlin_iwb``      flat         ``shift``  +17.8 ps  +15.1 ps  +7.1 ps
 ======================  ===========  =========  ========  ========  ========
 
 8 Power and IR drop
@@ -299,23 +297,20 @@ top ``marlin_iwb``      flat         ``shift``  +26.6 ps  +15.7 ps  +3.4 ps
 
 Power at the sustained workload (65-byte packets at line rate on all eight
 ports, the bench's ``workload`` run) and static IR drop are given in the
-following table, at TT, from the sign-off runs of the fourth build (record
-``top_fourth``); on the fifth build the top's power is again 126.4 mW and
-its drop 0.89% on VDD and 1.26% on VSS. The first sign-off run of the
-sixth build (record ``top_sixth``), whose partition verdict failed, read
-56.4 mW; its second run, with the partition's own run linked, reads
-126.5 mW, 99.6 mW of it in macros, which is the first run's 29.6 mW of
-SRAMs plus eight times the partition's signed-off 8.76 mW: the partitions
-enter the top's figure, and the top's figure is the block's total. The sum row below, which adds the partitions again, counts them
-twice; the block's power is the top's figure. Each SRAM counts at the specification's 1.6 or 0.4 mW. The SRAM power rests on a typical-only model and is an
-estimate.
+following table, at TT, from the sign-off runs of the closing run's
+partition and third top (record ``closing_run``). The partitions enter the
+top's figure through their own runs, so the top's figure is the block's
+total: 126.3 mW, of which the eight partitions take 70.0 mW. Earlier builds
+read 126.4 mW (fourth and fifth) and 126.5 mW (sixth). Each SRAM counts at
+the specification's 1.6 or 0.4 mW. The SRAM power rests on a typical-only
+model and is an estimate. The drops add on each rail.
 
 =========================  ===========  ===========  ===========  ===========
 level                      power        drop VDD     drop VSS     limit
 =========================  ===========  ===========  ===========  ===========
-partition ``iwb_port``     8.76 mW      0.15%        0.12%        1%
-top ``marlin_iwb``         126.4 mW     0.62%        1.55%        2%
-block, sum                 196.4 mW     0.78%        1.67%        3%
+partition ``iwb_port``     8.75 mW      0.155%       0.122%       1%
+top ``marlin_iwb``         126.3 mW     1.01%        0.96%        2%
+block                      126.3 mW     1.17%        1.08%        3%
 =========================  ===========  ===========  ===========  ===========
 
 Each drop is taken with ideal supplies at the level's own pins, so

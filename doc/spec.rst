@@ -524,7 +524,9 @@ and 44.5 ps at FF, against the planned 60 and 30 ps, so the built lead
 shrinks from SS to FF by far less than the derivation above assumed. At SS
 the hold slack above is then 47.9 + 71 - 50 - 10 - 30 = +29 ps, and at FF
 44.5 + 35 - 50 - 10 - 17 = +3 ps, before hold repair. The third build
-(record ``top_closing``) gave 40.3 and 40.9 ps.
+(record ``top_closing``) gave 40.3 and 40.9 ps, and the closing run's third
+top (record ``closing_run``) 40.5 ps at SS and 41.8 ps at FF. The derivation
+above is not yet corrected to the built lead.
 
 The lead costs the partition-to-SRAM write path what it gives the staging
 read. That path has one cycle from the partition's output register to the
@@ -995,11 +997,12 @@ placement, routing, the power grid and static drop, DRC and LVS. The design is
 signed off when one full run gives SIGNOFF PASS at every level and the
 project's own scripts below pass in that run.
 
-The state of each level is given in the following table. Both levels give
-SIGNOFF PASS; the design is not signed off, since the clock tree and
-utilization scripts fail on the last pair of signed-off layouts and the
-closing run, which builds both levels in one ``make signoff``, has not
-ended.
+The state of each level is given in the following table. The design is
+not signed off: on the closing run's pair of layouts (record
+``closing_run``) the partition gives SIGNOFF PASS and the top SIGNOFF FAIL,
+and the clock tree script fails; on the last pair with SIGNOFF PASS at both
+levels (the partition of record ``port_eco`` with the sixth top) the clock
+tree and utilization scripts fail.
 
 ===========  ===========================================================
 level        sign-off so far
@@ -1011,6 +1014,12 @@ iwb_port     SIGNOFF PASS, recorded, on the layout of its shift hold
              closing run's layout with the area stage (record
              ``closing_run``): setup +46.0 ps, shift hold +6.8 ps at
              FF.
+marlin_iwb   SIGNOFF FAIL, recorded, on the closing run's third top
+             (record ``closing_run``, commit ``3fc70d2``): 28 checks
+             pass, among them setup (0.0 ps at SS), hold (+6.1 ps at
+             FF), DRC, LVS, IR drop and power; two clock pins read
+             61.991 ps of slew at TT against 60 ps, and one M2
+             spacing violation stands at the notch's edge.
 marlin_iwb   SIGNOFF PASS, recorded, on its sixth build (record
              ``top_sixth``, second run): 30 checks pass, among them
              setup (0.0 ps at SS), hold (+3.6 ps at FF), slew, DRC,
@@ -1052,12 +1061,11 @@ floorplan, in CI       the placed partition against utilization, keep-outs,
 =====================  ======================================================
 
 Each script reads the final views of both levels and fails while one is
-missing. On the sixth build, scan shift, the four-state reset and SLVT
-share pass. The clock tree (101.0 ps of skew at SS and 102.0 ps at FF)
-and utilization (52.07% against 52%) fail, with their figures among the
-open sign-off items. The closing run's partition, which adds an area stage
-to the partition's ECO, reads 51.94% (record ``closing_run``, the script
-run on the partition alone). The floorplan check in CI holds the partition only,
+missing. On the closing run's pair (record ``closing_run``) every script
+passes but the clock tree, which reads 110.4 ps of skew through the
+hierarchy at SS and 115.0 ps at FF against 100 ps, with the insertion at
+576.6 ps; utilization reads 51.94%. On the sixth build the clock tree read
+101.0 and 102.0 ps and utilization 52.07%. The floorplan check in CI holds the partition only,
 and the top's floorplan is checked by its own placement stage
 (section 7.5).
 
@@ -1068,7 +1076,8 @@ The figures of the plan and of the targets are given in the following table
 with the measured ones, each with its run. A run is a record in the table of
 runs, a testbench run, or a sign-off run (``iwb_port sign-off`` on the
 layout of record ``port_eco``, ``marlin_iwb sign-off`` on the sixth
-build). Rows that name ``top_fourth`` keep that build's figures. The
+build, ``closing_run`` for the closing run's pair and its sign-off runs).
+Rows that name ``top_fourth`` keep that build's figures. The
 insertion, skew, hold-buffer and SLVT figures are the project's scripts on
 the layouts of the record that each row names, with the parasitics of their
 sign-off runs. Figures marked as estimates rest on the typical-only SRAM
@@ -1103,10 +1112,15 @@ top setup, SS                  0 at least       0.0 ps, no negative slack,      
 top hold, ``func`` and         0 at least       +3.6 ps func and +7.4 ps shift      ``marlin_iwb sign-off``
 ``shift``                                       at FF
 SRAM clock lead, SS and FF     60 and 30 ps     46.3 and 45.1 ps                    ``top_sixth``
+SRAM clock lead, SS and FF     60 and 30 ps     40.5 and 41.8 ps                    ``closing_run``
 block insertion                595 ps           569.2 ps at SS                      ``top_sixth``
+block insertion                595 ps           576.6 ps                            ``closing_run``
 block skew                     100 ps           101.0 ps at SS, 102.0 ps at FF      ``top_sixth``
+block skew                     100 ps           110.4 ps at SS, 115.0 ps at FF      ``closing_run``
 hold-buffer area, top          10% of cells     6.33%                               ``top_fifth``
+hold-buffer area, top          10% of cells     5.98%                               ``closing_run``
 SLVT share, top                32% of cells     10.83%                              ``top_sixth``
+SLVT share, top                32% of cells     10.85%                              ``closing_run``
 =============================  ===============  ==================================  ========================
 
 10.5 RTL freeze

@@ -204,12 +204,164 @@ moves the configuration registers to the channel mouths (record
 ``top_tree4``, section 5; 89.3 ps through the hierarchy and 543.0 ps
 latest on estimates).
 
-6 What remains
+6 Top, third build
+==================
+
+With the configuration registers moved to the channel mouths (commit
+``3fc70d2``), ``make signoff-top`` followed by ``make own-checks`` was
+started at 13:47 in a new working session, in the same build folder. The
+content stamps kept synthesis, floorplan, macros and grid, and the top was
+built again from global placement at 12 threads:
+
+==================  ========  =============================================
+stage               ended     figures at SS (flow's own reports)
+==================  ========  =============================================
+placement           13:50     five stages' registers moved (``FLW-0042``)
+tree                13:55     registers 474.4 / 517.1 / 543.0 ps, as in
+                              the trial of record ``top_tree4``
+repair              13:58     setup -3.6 ps (TNS -7.9 ps), hold +7.0 ps at
+                              FF, 95.5 ps through the hierarchy
+shift hold          14:00
+global route        14:18     setup -15.3 ps, hold -43.0 ps at FF,
+                              overflow 0, cell area 5,144.9 um2, hold
+                              buffers 4.21%
+detailed route      15:00     42 minutes, no violation
+ECO round 1         15:07     routed: setup -81.0 ps (TNS -350.8 ps),
+                              hold -39.6 ps at FF; after: setup 0.0 ps,
+                              hold +10.0 ps at FF, hold buffers 5.65%
+reroute             15:45     36 minutes, no violation
+split, round 2      15:52     238 nets split; setup 0.0 ps, hold +10.0 ps
+                              at FF
+reroute             16:33     38 minutes, one M2 spacing violation at an
+                              obstruction left for sign-off to judge
+threshold ECO       16:36     feeds of stages 0 and 1 one flavour slower
+fill, final         16:39     setup 0.0 ps, hold +17.8 / +15.1 / +6.1 ps
+                              at SS / TT / FF
+==================  ========  =============================================
+
+The clock tree through the hierarchy at SS, as each stage read it:
+
+=====================================  ========  ========  ========
+stage                                  latest    earliest  skew
+=====================================  ========  ========  ========
+tree (estimates)                       543.0     453.7     89.3
+first round, routed extraction         570.6     428.2     142.4
+first round, its own view              570.6     447.6     123.0
+second round, routed extraction        563.9     445.0     118.9
+threshold ECO, routed extraction       573.9     448.5     125.3
+final                                  573.9     458.1     115.8
+=====================================  ========  ========  ========
+
+The final stage reads 121.0 ps at TT and 123.9 ps at FF. Insertion is
+573.9 ps at most, within 595 ps. The registers moved to the channel mouths
+no longer arrive late behind wire buffers, as the tree stage showed; the
+latest sinks are now leaves behind delay stages that the tree stage put
+ahead of them on placement estimates, whose routed branch is slower than
+estimated (``u_bus0``'s valid copies, ``u_stage2``'s configuration
+registers, 558 to 566 ps), and lockup latches on taps or at the far end of
+their leaf's net (``scan_lockup_75`` at 573.9 ps). The earliest are the
+SRAM pins of stages 0 and 1. Each ECO round routes every net again from
+its guides (``flow/marlin_iwb/eco_route.tcl``), clock nets included, so
+the tree moved by 5 to 7 ps with each reroute. Record ``top_tree4``,
+section 6, has the cause and the pass that the first ECO round now has
+for it, tried on this build's routed database (101.9 ps at SS in the
+round's view, against 123.0 ps); this build was finished without it.
+
+The threshold stage's own report read a setup WNS of -401.9 ps at SS after
+its swaps, with no violated path in its setup report
+(``5_eco_vt_setup.rpt``) from the same session and 0.0 ps in the final
+stage on the same database. The stage's first two trials had read -406.2
+and -334.9 ps in the same way (its comment in
+``flow/marlin_iwb/eco_vt.tcl``), which reading the extraction from a file
+had removed until now; this time the SDC was read again after the two feed
+swaps. The figure line was not traced further, and the sign-off run below
+judges setup.
+
+Views and sign-off
+------------------
+
+``make signoff-top`` then wrote the top's views (16:40 to 16:47, one
+session a corner); the abstract equals the committed one, so ``rebuilt``
+passed, and the pin order written from this layout equals
+``doc/pin_order.rst``. The top's sign-off ran from 16:47 to 18:07 (80
+minutes at 12 threads, recorded in ``runs/signoff.csv``)::
+
+    SIGNOFF FAIL marlin_iwb (not signed off): 28 passed; failed: routing, clocks;
+      not applicable: frozen, antenna, faults, record
+    fail slew/func/TT: 61.991 ps (at most 60), u_reset_fab.stage1_n$_DFF_PN0_/CLK; 2 of 5897 pins over
+    fail slew/shift/TT: 61.991 ps (at most 60), u_reset_fab.stage1_n$_DFF_PN0_/CLK; 2 of 5897 pins over
+    fail rules/Metal_Spacing/M2: 1 ... _02875_ and obstruction ... at 231.113 270.387 um
+
+Every other check passed: setup 0.0 ps at SS with no negative slack
+(+45.7 ps at TT), hold +17.8 / +15.1 / +6.1 ps at SS / TT / FF in both
+modes, output setup and hold, slew and capacitance at every corner, port
+skew (31.6 ps against 42.7 ps for ``clk_core`` at SS), DRC, LVS, IR drop
+(1.01% on VDD, 0.96% on VSS, against 2%) and power (126.3 mW at TT on the
+workload, the partitions and SRAMs included).
+
+The two failures:
+
+- ``u_reset_fab``'s two flops, beside the inner corner of the L, are
+  driven by ``wire25228`` (BUFx12f, SLVT) 93 um away. They read 64.8 ps
+  at SS and 62.0 ps at TT: on that wire the resistance sets the slew, and
+  SS reads little over TT. The first ECO round moves a clock buffer beside
+  its registers only from 70 ps at SS, and the buffer read 64.4 ps at SS
+  on the routed extraction, so it stayed. The round now moves from 60 ps
+  at SS (``flow/marlin_iwb/eco.tcl``); on this layout that takes this one
+  buffer more, and the next one, a latch's tap, read 58.0 ps at SS. Not
+  yet built.
+- The second ECO round's reroute left one M2 spacing violation
+  (``5_eco2_route_drc.rpt``) on net ``_02875_``, from an inverter whose
+  output pin lies 0.7 um west of the notch's edge at x 231.12 um to a
+  buffer south of the notch, against the full-layer obstruction of the
+  notch. Earlier routes of this build and the sixth build's were clean.
+  The cause was not analysed further; no later stage routes again.
+
+Both stand in ``signoff/pending`` with these reasons.
+
+The project's scripts
+---------------------
+
+``make own-checks`` then ran every script on the closing run's partition
+and this top, with the parasitics of their sign-off runs (18:07 to 18:20):
+
+=====================  ======  =============================================
+script                 result  figures
+=====================  ======  =============================================
+flat timing            PASS    func setup 0.0 ps, hold +4.9 ps flat (the
+                               top at FF), shift hold +7.1 ps; partition
+                               paths +10.1 ps flat at FF
+scan shift             PASS    16 of 16 partition chains, 132 of 132 top
+                               chains
+four-state reset       PASS    8 of 8 and 14 of 14 control outputs
+clock tree             FAIL    top skew 110.4 ps at SS and 115.0 ps at FF
+                               against 100 ps; insertion 576.6 ps within
+                               595 ps; partition 238.5 / 63.6 ps pass
+hold table             PASS    hold-buffer share 5.19% and 5.98%; worst
+                               hold +6.1 ps alone, +4.9 ps flat
+SLVT share             PASS    12.13% partition, 10.85% top, 11.88% block
+floorplan figures      PASS    utilization 51.94%, channels 10.80 to
+                               11.66 um
+=====================  ======  =============================================
+
+The clock-tree script names ``u_stage5/u_ram.beat0`` to
+``u_bus0.bus_valid`` at SS and ``u_stage1/u_ram.beat0`` to
+``u_stage2/credit_ret`` at FF: the late leaves behind delay stages and the
+early SRAM pins of section 6 above.
+
+7 What remains
 ==============
 
-The next ``make signoff`` in the same build folder builds the top again
-from global placement (about 3.5 hours at 12 threads, from the times
-above), then runs the top's sign-off (about 2.25 hours) and the project's
-scripts. The partition and its recorded sign-off stand. If the build
-folder is lost, the partition is built again first (about 1.3 hours with
-its sign-off).
+The closing run has now built and signed off both levels once, and run
+every script on them: the partition passes, the top fails on two clock
+pins' slew at TT, one M2 spacing violation and its clock tree's skew
+through the hierarchy. Two changes to the top's first ECO round are in the
+flow and not yet built: delay stages taken out ahead of late leaves with
+late latches tapped higher (record ``top_tree4``, section 6), and clock
+buffers moved beside their registers from 60 ps at SS. With them the next
+``make signoff`` in the same build folder builds the top again from its
+first ECO round (about 2 hours at 12 threads, from the times above), runs
+the top's sign-off (about 1.5 hours) and the scripts (about 15 minutes).
+The partition and its recorded sign-off stand. If the build folder is
+lost, the partition is built again first (about 1.3 hours with its
+sign-off) and the top from synthesis (about 3 hours).

@@ -75,4 +75,11 @@ marlin_iwb         closing 2, repair    -3.5       -6       +6.3                
 marlin_iwb         closing 2, GR        -35.1      -169     -66.1      0                5,074        closing_run.rst
 marlin_iwb         closing 2, routed    -22.5               -80.7                2                   closing_run.rst
 marlin_iwb         closing 2, ECO 1     0.0        0        +10.0                                    closing_run.rst
+marlin_iwb         closing 3, repair    -3.6       -8       +7.0                        5,075        closing_run.rst
+marlin_iwb         closing 3, GR        -15.3      -32      -43.0      0                5,145        closing_run.rst
+marlin_iwb         closing 3, routed    -81.0      -351     -39.6                0      5,145        closing_run.rst
+marlin_iwb         closing 3, ECO 1     0.0        0        +10.0                       5,350        closing_run.rst
+marlin_iwb         ECO late-sink trial  0.0        0        +10.0                       5,351        top_tree4.rst
+marlin_iwb         closing 3, ECO 2     0.0        0        +10.0                0                   closing_run.rst
+marlin_iwb         closing 3, final     0.0        0        +6.1       0         1      5,392        closing_run.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================

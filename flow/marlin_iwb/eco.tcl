@@ -226,8 +226,14 @@ if { $eco_clocks } {
   # the placed registers, up to 100 um from the register file and the AHB
   # slave, and routed clock pins there saw up to 230 ps of slew at TT against
   # 60 ps. Each buffer that drives only registers and clock gates, and sees
-  # more than 70 ps at SS on one of them, moves to the middle of its loads.
-  # The net into it gets longer, and it drives only buffer inputs.
+  # more than 60 ps at SS on one of them, moves to the middle of its loads.
+  # The net into it gets longer, and it drives only buffer inputs. From 70
+  # ps at SS, the closing run's third top kept wire25228 (64.4 ps at SS on
+  # the routed extraction) 93 um from u_reset_fab's two flops, which read
+  # 64.8 ps at SS and 62.0 ps at TT at sign-off: on a long wire the
+  # resistance, not the cell, sets the slew, and SS reads little over TT.
+  # On that layout the lower figure moves this one buffer more; the next,
+  # a latch's tap, read 58.0 ps at SS.
   set moved 0
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" } {
@@ -262,7 +268,7 @@ if { $eco_clocks } {
       set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
       set worst [expr { max($worst, $slew) }]
     }
-    if { $sinks <= 0 || $worst <= 70.0 } {
+    if { $sinks <= 0 || $worst <= 60.0 } {
       continue
     }
     set x [expr { int($sum_x / $sinks) }]
