@@ -365,3 +365,8 @@ the top's sign-off (about 1.5 hours) and the scripts (about 15 minutes).
 The partition and its recorded sign-off stand. If the build folder is
 lost, the partition is built again first (about 1.3 hours with its
 sign-off) and the top from synthesis (about 3 hours).
+
+A build of the top from its first ECO round, with both changes, was
+started in the same build folder at 18:32 (``make gds-top``), after the
+figures above were recorded; its results are for the next session.
+

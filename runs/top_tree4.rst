@@ -214,3 +214,14 @@ in the round's report). The later stages were not run on the trial, so no
 routed figure comes with it: the reroute moved the as-built figure from
 123.0 to 118.9 ps. The pass is in the flow for the next build; the build
 being signed off in this session has the first round as built.
+
+The first round was run once more on the same routed database with the
+committed script, which also moves clock buffers beside their registers
+from 60 ps of slew at SS instead of 70 (record ``closing_run``, section 6).
+It moved ``wire25228`` (64.4 ps at SS on the routed extraction) 93.5 um to
+``u_reset_fab``'s two flops, with the eight fabric leaves as before
+(``FLW-0071``: 9 leaves). The ``clk_core`` figures came out as in the
+taken row above (101.9, 97.4 and 97.4 ps), and the ``clk_fab`` registers
+read 14.6 ps of skew at SS, against 34.8 ps. The round's view does not
+report clock-pin slew.
+
