@@ -282,7 +282,7 @@ C8     No single clean run gave every  high      The fourth build ran the       
        level's figures.                          partition from its floorplan    README. The closing run
                                                  stage and the top from          (closing_run) built and signed
                                                  synthesis, then both sign-off   off both levels and ran every
-                                                 runs and every project script.  script, over three working
+                                                 runs and every project script.  script, over two working
                                                  The closing run is one ``make   sessions on one build folder,
                                                  signoff`` from an empty build   with its top built three
                                                  folder.                         times; partition SIGNOFF PASS,

@@ -29,7 +29,7 @@ pass. Of the project's scripts six pass, utilization now among them
 (51.94% against 52%); the clock-tree script fails on the top's skew through
 the hierarchy, 110.4 ps at SS and 115.0 ps at FF against 100 ps, with the
 insertion at 576.6 ps within 595 ps. The run was not one `make signoff`
-from a clean checkout: it spans three working sessions on one build
+from a clean checkout: it spans two working sessions on one build
 folder, and its top was built three times (sections 4 to 6).
 
 The first ECO round of the top now takes out the delay stages ahead of the
@@ -133,7 +133,7 @@ Open:
 - The SRAM clock lead is 40.5 ps at SS and 41.8 ps at FF against the planned 60 and 30 ps; the specification's derivation is not yet corrected to it (review R9).
 - A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
 - The partition's pin plan off the supply straps in its floorplan stage is not built (review table, C6).
-- No `make signoff` from a clean checkout has ended in one run. The closing run spans three working sessions on one build folder; its top was built three times. The release has not been made.
+- No `make signoff` from a clean checkout has ended in one run. The closing run spans two working sessions on one build folder; its top was built three times. The release has not been made.
 
 ## Tools
 
