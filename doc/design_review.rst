@@ -230,13 +230,14 @@ C2     The routed ``clk_core`` tree    high      Two attempts on the routed     
                                                  earliest SRAM feeds one         latches on taps to the
                                                  threshold flavour slower        earliest SRAM pins. The
                                                  (top_seventh). Sixth:           seventh attempt read 101.9 ps
-                                                 configuration registers at the  at SS and 97.4 ps at TT and FF
-                                                 channel mouths (top_tree4).     in the first round's view of
-                                                 Seventh, not yet routed: the    the same layout.
-                                                 first ECO round takes out
-                                                 delay stages ahead of late
-                                                 leaves and taps late latches
-                                                 higher (top_tree4, section 6).
+                                                 configuration registers at the  at SS in the first round's
+                                                 channel mouths (top_tree4).     view and 189.8 ps routed, as
+                                                 Seventh: the first ECO round    the round's early-sink pass
+                                                 took out delay stages ahead of  put stages back on estimated
+                                                 late leaves and tapped late     wires.
+                                                 latches higher; routed, it
+                                                 failed and was taken out
+                                                 (top_tree4, sections 6 and 7).
 C3     Timing was repaired on          high      ECO stage on the routed         top_eco, whose attempts and
        estimated wires only, and a               database, in two rounds, with   failures are recorded there,
        full global route again gave              every signal wire routed again  and top_sixth. A detailed

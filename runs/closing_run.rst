@@ -356,9 +356,9 @@ The closing run has now built and signed off both levels once, and run
 every script on them: the partition passes, the top fails on two clock
 pins' slew at TT, one M2 spacing violation and its clock tree's skew
 through the hierarchy. Two changes to the top's first ECO round are in the
-flow and not yet built: delay stages taken out ahead of late leaves with
-late latches tapped higher (record ``top_tree4``, section 6), and clock
-buffers moved beside their registers from 60 ps at SS. With them the next
+flow and not yet built: clock buffers moved beside their registers from 60
+ps at SS. The late-sink pass of record ``top_tree4`` (section 6) was routed
+and failed (section 7 there), and is out of the flow. With that change the next
 ``make signoff`` in the same build folder builds the top again from its
 first ECO round (about 2 hours at 12 threads, from the times above), runs
 the top's sign-off (about 1.5 hours) and the scripts (about 15 minutes).
@@ -367,6 +367,11 @@ lost, the partition is built again first (about 1.3 hours with its
 sign-off) and the top from synthesis (about 3 hours).
 
 A build of the top from its first ECO round, with both changes, was
-started in the same build folder at 18:32 (``make gds-top``), after the
-figures above were recorded; its results are for the next session.
+started in the same build folder at 18:32 (``make gds-top``). After the
+round's reroute it read 634.0 ps latest and 189.8 ps through the hierarchy
+at SS: the round's early-sink pass had put new stages ahead of the leaves
+whose stages the late-sink pass had taken out (record ``top_tree4``,
+section 7). The build was stopped at 19:29, and the late-sink pass was taken
+out of the flow; the move of clock buffers from 60 ps at SS stays, and has
+not been routed either.
 

@@ -212,8 +212,9 @@ behind the gated tree's wire buffer (538 to 541 ps), and the earliest is
 still the SRAM pins of ``u_stage1`` (444 to 451 ps on the probe; 447.6 ps
 in the round's report). The later stages were not run on the trial, so no
 routed figure comes with it: the reroute moved the as-built figure from
-123.0 to 118.9 ps. The pass is in the flow for the next build; the build
-being signed off in this session has the first round as built.
+123.0 to 118.9 ps. The build being signed off in this session has the first
+round as built. Section 7 has the pass routed, where it failed; it is no
+longer in the flow.
 
 The first round was run once more on the same routed database with the
 committed script, which also moves clock buffers beside their registers
@@ -224,4 +225,27 @@ It moved ``wire25228`` (64.4 ps at SS on the routed extraction) 93.5 um to
 taken row above (101.9, 97.4 and 97.4 ps), and the ``clk_fab`` registers
 read 14.6 ps of skew at SS, against 34.8 ps. The round's view does not
 report clock-pin slew.
+
+7 The late-sink pass routed, and taken out again
+================================================
+
+The build started at 18:32 from the first ECO round with the pass (record
+``closing_run``, section 6) read, after that round's reroute, 634.0 ps
+latest and 189.8 ps through the hierarchy at SS (against 563.9 ps and
+118.9 ps as built). A probe of its split database found the leaves whose
+stages the pass had taken out behind new ones: the round's early-sink pass,
+which runs after it, read them 72 to 103 ps before the mean and added 3 to
+4 stages to each (``FLW-0082``: leaves 138, 156 and 157 and
+``u_stage2/credit_ret``; ``FLW-0081``: ``scan_lockup_75``, 3 stages), and
+routed they arrive 594 to 634 ps. The trials of section 6 showed the same
+lines, and the round's own view, which reads the edited nets on placement
+estimates, hid them. The routed reading of those leaves before the pass put
+them 50 to 66 ps late; after the pass the estimate put them 72 to 103 ps
+early, a swing of about 130 ps where two stages were worth about 52 ps, so
+the estimate of the nets that the pass touched is far off. The cause was not
+traced further. The pass is taken out of the flow again; the figures of
+section 6 stand as a trial that the route did not confirm. The build was
+stopped after that reading. A pass of this kind needs the early-sink pass
+to leave the leaves that it lowered alone, or both to measure the edited
+nets on routed wires.
 

@@ -32,13 +32,13 @@ insertion at 576.6 ps within 595 ps. The run was not one `make signoff`
 from a clean checkout: it spans two working sessions on one build
 folder, and its top was built three times (sections 4 to 6).
 
-The first ECO round of the top now takes out the delay stages ahead of the
-late leaves and taps late lockup latches higher (record
-`runs/top_tree4.rst`, section 6; on this build's routed database the round
-ended at 101.9 ps at SS and 97.4 ps at TT and FF, against 123.0 / 127.3 /
-126.8 ps), and moves clock buffers beside their registers from 60 ps of
-slew at SS, which takes the reset synchronizer's buffer. Neither has been
-routed yet; the next build starts from that round. The last top with
+The first ECO round of the top now moves clock buffers beside their
+registers from 60 ps of slew at SS, which takes the reset synchronizer's
+buffer; not yet routed. A pass that took out the delay stages ahead of the
+late leaves read 101.9 ps at SS in that round's own view, but routed it
+gave 189.8 ps, since the round's early-sink pass, on estimated wires, put
+new stages ahead of the same leaves (record `runs/top_tree4.rst`, sections
+6 and 7); it is out of the flow. The last top with
 SIGNOFF PASS is the sixth build (record `runs/top_sixth.rst`), whose clock
 tree read 101.0 ps at SS and 102.0 ps at FF. The RTL is frozen.
 
@@ -126,7 +126,7 @@ Closed:
 
 Open:
 
-- The top's skew through the hierarchy: 110.4 ps at SS and 115.0 ps at FF against 100 ps on the closing run (review table, C2; `signoff/pending`). The latest sinks are leaves behind delay stages that the tree stage put ahead of them on placement estimates, whose routed branch is slower, and lockup latches on taps; the earliest are SRAM pins of stages 1 and 5. The first ECO round now takes those stages out and taps late latches higher; on this build's routed database its view read 101.9 ps at SS and 97.4 ps at TT and FF (`runs/top_tree4.rst`, section 6). Not yet routed, and the reroutes after it moved the tree by 5 to 7 ps each on this build.
+- The top's skew through the hierarchy: 110.4 ps at SS and 115.0 ps at FF against 100 ps on the closing run (review table, C2; `signoff/pending`). The latest sinks are leaves behind delay stages that the tree stage put ahead of them on placement estimates, whose routed branch is slower, and lockup latches on taps; the earliest are SRAM pins of stages 1 and 5. A first-round pass that took those stages out read 101.9 ps in the round's view and 189.8 ps once routed, because the round's early-sink pass, reading the edited nets on estimates, added stages back (`runs/top_tree4.rst`, sections 6 and 7); it was taken out. The reroutes moved this build's tree by 5 to 7 ps each.
 - The top's clock-pin slew at TT: `u_reset_fab`'s two flops read 61.991 ps against 60 ps, 93 um from their wire buffer (`signoff/pending`). The first ECO round now moves clock buffers beside their registers from 60 ps at SS instead of 70. Not yet built.
 - One M2 spacing violation on the top, at the notch's edge, left by the second ECO round's reroute (`signoff/pending`); its cause was not analysed.
 - The threshold stage's own session read a worst setup slack of -401.9 ps after its swaps on the closing run (and near -1,000 ps on the sixth build), which its own path report, the final stage and sign-off do not find; the cause is not found, and the stage's figures after its swaps are not used (`runs/closing_run.rst`, section 6; `runs/top_sixth.rst`, section 3).
