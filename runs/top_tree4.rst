@@ -249,3 +249,67 @@ stopped after that reading. A pass of this kind needs the early-sink pass
 to leave the leaves that it lowered alone, or both to measure the edited
 nets on routed wires.
 
+
+8 A clock trim by threshold flavour, on the last route
+======================================================
+
+The threshold stage (``flow/marlin_iwb/eco_vt.tcl``) changes flavours only
+and routes nothing, so its figures are read on the extraction of the last
+route and stay valid for the layout that is signed off. A probe of the
+closing run's third top (its final database, the flow's own extraction,
+one session at SS; the probe script is a scratch copy and not part of the
+repository) listed the latest top sinks of ``clk_core``, against SRAM
+clock pins from 458.1 ps (``u_stage5``) to 491.5 ps:
+
+======================================  =====  ==========  =========================================
+sink                                    count  latest ps   path above it
+======================================  =====  ==========  =========================================
+``scan_lockup_75``                      1      573.9       its tap, leaf 156's first delay stage
+``u_bus0`` valid copies, leaf 138       8      566.7       three BUFx4_L delay stages
+``u_stage2`` configuration, leaf 156    19     565.9       two delay stages
+``u_stage2/credit_ret``                 1      565.0       three delay stages
+``u_stage2`` configuration, leaf 157    4      558.2       two delay stages
+``scan_lockup_74``                      1      556.5       leaf 169 behind two wire buffers
+======================================  =====  ==========  =========================================
+
+All of the first five hang below ``clkbuf_4_8_0_clk_core_regs`` (43 sinks).
+The stage now trims the tree at both ends of the spread before its setup
+and hold swaps: the buffers on the path of the latest sink go one flavour
+faster (L to SL), those on the path of the earliest one flavour slower (L
+to R), nearest the sink first, and a swap stays only where the skew through
+the hierarchy falls (or stays and fewer sinks crowd its ends), hold stays
+at or above the lower of its figure at the start and 5 ps, and setup at SS
+stays at or above the lower of its figure at the start and zero, less
+10 ps. The stage's setup and hold swaps then repair the paths that moved.
+Buffers above more than 512 sinks keep their flavour. The sinks are read
+as the project's clock-tree script reads them, on the rising edge, with
+each partition's flops from its ``clk_core`` pin plus the partition's own
+spread (150.4 to 167.8 ps at SS, 85.9 to 98.4 ps at FF).
+
+Trials on the third top's last routed database (``5_eco2``, its own
+extraction), in a scratch build folder at 3 threads:
+
+==============================================  ============  ============
+stage's reading through the hierarchy, ps       SS            FF
+==============================================  ============  ============
+before the trim (the script later read          108.6         113.7
+110.4 and 115.0 ps on this layout)
+trim, buffers above 64 sinks kept, no setup     89.0          98.8
+allowance (12 swaps)
+trim as committed (15 swaps)                    89.0          93.3
+==============================================  ============  ============
+
+A first form that read each latch on its active edge stopped at 98.4 and
+111.8 ps: the project's script reads a lockup latch on its rising edge. In
+the second row, the swaps that were refused moved setup at SS by 0.1 to
+7 ps on paths that missed before the stage's own setup swaps, which the
+allowance now admits. The committed form took 12 delay stages and leaf
+buffers under ``clkbuf_4_8_0`` to SL, that buffer and
+``clkbuf_2_2_0_clk_core_regs`` (238 sinks) to SL, and two buffers of
+``u_stage1``'s SRAM feed and ``clock_feed_stage4_2`` to R. The stage's
+setup swaps (100 cells faster) and hold swaps (4 slower) followed. A fresh
+session on the written database, read on the same extraction, found setup
+0.0 ps at SS (lockup latches that borrow), 45.7 ps at TT and 116.7 ps at
+FF, and hold +17.8, +15.1 and +6.1 ps at SS, TT and FF, as before the trim.
+No routed figure comes with these trials: the build of the next session's
+closing run gives the project script's and sign-off's reading.

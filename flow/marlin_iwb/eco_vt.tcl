@@ -336,6 +336,224 @@ if { [llength $slow_feeds] } {
   free_scan_enable scan_en
 }
 
+# ----------------------------------------------------------------------------
+# Clock trim at both ends of the spread
+# ----------------------------------------------------------------------------
+
+# The closing run's third top read 110.4 ps of clk_core skew through the
+# hierarchy at SS and 115.0 ps at FF in the project's clock-tree script,
+# from the SRAM pins of stages 5 and 1 to u_bus0's valid copies and
+# u_stage2/credit_ret (record closing_run). On its final database, read
+# with the flow's extraction, the latest top sinks were leaves and lockup
+# latches behind two or three BUFx4_L delay stages of the tree stage under
+# one slow routed branch: scan_lockup_75 573.9 ps, leaf 138 566.7 ps, leaf
+# 156 565.9 ps and credit_ret 565.0 ps, against SRAM pins from 458.1 ps
+# (record top_tree4, section 8). Taking those stages out in an ECO round
+# was undone by the round's estimates (section 7). Here every wire stays:
+# at each end of the spread, the buffers on the path of the latest sink go
+# one flavour faster and those on the path of the earliest one flavour
+# slower, nearest the sink first, each kept only where it lowers the skew
+# through the hierarchy and the timing guards of trim_clock_tree hold. A
+# buffer above more than trim_fanout sinks is left alone, so that the
+# trunk (clkbuf_0_clk_core_regs, 2,423 sinks) keeps its flavour. The
+# partitions' flops count from their clk_core pin with the spread of the
+# partition's own tree (iwb_port clk_core 150.4 to 167.8 ps at SS and 85.9
+# to 98.4 ps at FF in the project's clock-tree script on the closing run).
+# The target is the stage's own reading; on the third top, before any
+# trim, it read 108.6 ps at SS and 113.7 ps at FF where the project's
+# script later read 110.4 and 115.0 ps.
+set trim_target       90.0
+set trim_fanout       512
+set trim_rounds       60
+set trim_band         8.0
+set trim_allowance    10.0
+set partition_spread  {SS {150.4 167.8} FF {85.9 98.4}}
+
+# Clock sinks below a buffer, up to a limit
+proc sinks_below { inst limit } {
+  set count 0
+  set queue [list $inst]
+  while { [llength $queue] && $count <= $limit } {
+    set cell [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach output [$cell getITerms] {
+      if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if { [$iterm getIoType] ne "INPUT" } {
+          continue
+        }
+        set load [$iterm getInst]
+        set name [[$load getMaster] getName]
+        if { [string match BUF* $name] || [string match ICG* $name] } {
+          lappend queue $load
+        } elseif { [[$load getMaster] isBlock] && [string match iwb_port* $name] } {
+          incr count 2050
+        } else {
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+
+# Buffers on a sink's clock path that may change flavour, nearest first
+proc trim_path { iterm limit } {
+  set path {}
+  set driver [pin_driver $iterm]
+  for { set depth 0 } { $depth < 16 && $driver ne "" } { incr depth } {
+    set name [[$driver getMaster] getName]
+    if { ![string match BUF* $name] || [vt_of $name] eq "" } {
+      break
+    }
+    if { [sinks_below $driver $limit] > $limit } {
+      break
+    }
+    lappend path $driver
+    set driver [pin_driver [$driver findITerm A]]
+  }
+  return $path
+}
+
+# The clk_core sinks, read once: each register's and latch's clock pin,
+# each SRAM's clock pin and each partition's clk_core pin, as
+# {iterm sta_pin early late}, where a partition's flops lie between its
+# pin's arrival plus early and plus late.
+proc trim_sinks { } {
+  set block [ord::get_db_block]
+  set sinks {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if { $clock ne "clk_core" } {
+      continue
+    }
+    foreach pin [dict keys $pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      lappend sinks [list $iterm $pin {SS {0 0} FF {0 0}}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [string match fakeram7_* $master] } {
+      lappend sinks [list [$inst findITerm clk] [sta::find_pin [$inst getName]/clk] {SS {0 0} FF {0 0}}]
+    } elseif { $master eq "iwb_port" } {
+      lappend sinks [list [$inst findITerm clk_core] [sta::find_pin [$inst getName]/clk_core] $::partition_spread]
+    }
+  }
+  return $sinks
+}
+
+# Rising clk_core arrival at each sink, the mean of early and late, as the
+# project's clock-tree script reads every sink on its rising edge:
+# {corner {skew latest_iterm earliest_iterm excess}}. The excess sums how
+# far sinks stand inside trim_band of either extreme, so that a swap that
+# moves one of several sinks tied at an end counts.
+proc trim_spread { sinks } {
+  sta::worst_slack_cmd max
+  set result {}
+  foreach corner {SS FF} {
+    set values {}
+    set high -1e9
+    set low 1e9
+    foreach sink $sinks {
+      lassign $sink iterm pin offsets
+      set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      set at [expr { [dict get $found clk_core $corner] * 1e12 }]
+      lassign [dict get $offsets $corner] early late
+      lappend values [expr { $at + $early }] [expr { $at + $late }]
+      if { $at + $late > $high } {
+        set high [expr { $at + $late }]
+        set latest $iterm
+      }
+      if { $at + $early < $low } {
+        set low [expr { $at + $early }]
+        set earliest $iterm
+      }
+    }
+    set excess 0.0
+    foreach value $values {
+      set excess [expr { $excess + max(0.0, $value - ($high - $::trim_band)) + max(0.0, ($low + $::trim_band) - $value) }]
+    }
+    dict set result $corner [list [expr { $high - $low }] $latest $earliest $excess]
+  }
+  return $result
+}
+
+# {worst skew, SS skew, FF skew, excess at both corners}
+proc trim_score { sinks } {
+  set spread [trim_spread $sinks]
+  set skews [lmap corner {SS FF} { lindex [dict get $spread $corner] 0 }]
+  set excess [expr { [lindex [dict get $spread SS] 3] + [lindex [dict get $spread FF] 3] }]
+  return [list [tcl::mathfunc::max {*}$skews] {*}$skews $excess $spread]
+}
+
+proc trim_timing { } {
+  set hold [tcl::mathfunc::min {*}[lmap corner $::corners { worst_slack -min -corner $corner }]]
+  return [list $hold [worst_slack -max -corner SS]]
+}
+
+# A swap is kept when it lowers the worse corner's skew by 0.2 ps, or
+# leaves it and lowers the excess by 1 ps, while hold stays at or above the
+# lower of its figure at the start and the guard, and setup at SS at or
+# above the lower of its figure at the start and zero, less the allowance.
+# The threshold stage's setup and hold swaps below then repair the paths
+# that the trim moved.
+proc trim_clock_tree { target limit rounds guard allowance } {
+  set sinks [trim_sinks]
+  lassign [trim_score $sinks] worst skew_ss skew_ff excess spread
+  utl::info FLW 120 [format "Clock trim: %d sinks, skew through the hierarchy %.1f ps at SS, %.1f ps at FF." \
+                       [llength $sinks] $skew_ss $skew_ff]
+  lassign [trim_timing] hold_start setup_start
+  set hold_floor [expr { min($hold_start, $guard) }]
+  set setup_floor [expr { min($setup_start, 0.0) - $allowance }]
+  set swaps 0
+  for { set round 1 } { $round <= $rounds && $worst > $target } { incr round } {
+    set corner [expr { $skew_ss >= $skew_ff ? "SS" : "FF" }]
+    lassign [dict get $spread $corner] - latest earliest
+    set taken ""
+    foreach {end direction} [list $latest faster $earliest slower] {
+      foreach inst [trim_path $end $limit] {
+        set flavour [vt_of [[$inst getMaster] getName]]
+        set next [vt_step $flavour $direction]
+        if { $next eq "" || ![vt_swap $inst $next] } {
+          continue
+        }
+        lassign [trim_score $sinks] new_worst new_ss new_ff new_excess new_spread
+        if { $new_worst < $worst - 0.2 || ($new_worst <= $worst + 0.05 && $new_excess < $excess - 1.0) } {
+          lassign [trim_timing] hold setup
+          if { $hold >= $hold_floor && $setup >= $setup_floor } {
+            set taken [format "%s %s to %s (%s end at %s)" [$inst getName] $flavour $next \
+                         [expr { $direction eq "faster" ? "late" : "early" }] $corner]
+            lassign [list $new_worst $new_ss $new_ff $new_excess $new_spread] worst skew_ss skew_ff excess spread
+            break
+          }
+        }
+        vt_swap $inst $flavour
+      }
+      if { $taken ne "" } {
+        break
+      }
+    }
+    if { $taken eq "" } {
+      utl::info FLW 121 [format "Clock trim: no buffer on the paths of %s and %s lowers the skew." \
+                          [iterm_name $latest] [iterm_name $earliest]]
+      break
+    }
+    incr swaps
+    utl::info FLW 122 [format "Clock trim %d: %s; skew %.1f ps at SS, %.1f ps at FF." $round $taken $skew_ss $skew_ff]
+  }
+  return $swaps
+}
+
+set trimmed [trim_clock_tree $trim_target $trim_fanout $trim_rounds $guard_margin $trim_allowance]
+utl::info FLW 123 "Clock trim: $trimmed buffers changed flavour."
+if { $trimmed } {
+  read_sdc $::eco_sdc
+  free_scan_enable scan_en
+}
+
 set before [vt_counts $block]
 set faster [vt_repair_setup $target_margin $guard_margin 10]
 set slower [vt_repair_hold $target_margin $guard_margin 10]
