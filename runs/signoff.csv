@@ -14,16 +14,16 @@ iwb_port,synth_cells,16948
 iwb_port,timed_endpoints,13769
 iwb_port,wire_length_um,112847
 marlin_iwb,bench_line_rate_pct,100
-marlin_iwb,cell_area_um2,5392.09
+marlin_iwb,cell_area_um2,5392.35
 marlin_iwb,core_area_um2,212768
 marlin_iwb,die_area_um2,213666
 marlin_iwb,excepted_endpoints,444
 marlin_iwb,exceptions,14
-marlin_iwb,hold_slack_ns,0.00608
+marlin_iwb,hold_slack_ns,0.004134
 marlin_iwb,max_delays_ns,15.5465
 marlin_iwb,period_ns,0.85333
-marlin_iwb,power_mw,126.254
+marlin_iwb,power_mw,126.294
 marlin_iwb,setup_slack_ns,0
 marlin_iwb,synth_cells,19560
 marlin_iwb,timed_endpoints,31979
-marlin_iwb,wire_length_um,1.48454e+06
+marlin_iwb,wire_length_um,1.48458e+06
