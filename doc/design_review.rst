@@ -86,14 +86,19 @@ R8     SRAM groups of ports 0 and 5    high      Explicit slots. Ports 0 to 3   
                                                  both reach.                     same paths with the top's
                                                                                  clock tree and routing are not
                                                                                  yet covered.
-R9     An 80 ps SRAM clock lead made   high      The lead is stated at SS and    Fourth build (top_fourth): lead
-       of tree delay is about 43 ps              FF (about 60 and 30 ps), SRAM   47.9 ps at SS and 44.5 ps at
-       at FF, so hold on SRAM inputs             pins count in skew, launching   FF, SRAM pins in the skew
-       is about 0 ps for a register              registers sit late in the       script, hold on SRAM inputs
-       at the mean and -28 ps for an             window, and what is left is     met at every corner in its
-       early one.                                fixed with HB cells inside the  sign-off run, hold buffers
-                                                 10% limit.                      7.09%. The SS lead is under
-                                                                                 the planned 60 ps (C2).
+R9     An 80 ps SRAM clock lead made   high      The lead is stated at SS and    Fourth build (top_fourth):
+       of tree delay is about 43 ps              FF (about 60 and 30 ps), SRAM   lead 47.9 ps at SS and 44.5 ps
+       at FF, so hold on SRAM inputs             pins count in skew, launching   at FF. Closing run's fourth
+       is about 0 ps for a register              registers sit late in the       top (closing_run, section 7):
+       at the mean and -28 ps for an             window, and what is left is     35.9 and 38.7 ps, SRAM pins in
+       early one.                                fixed with HB cells inside the  the skew script (93.1 and 89.4
+                                                 10% limit.                      ps), hold met at every corner
+                                                                                 in its sign-off, hold buffers
+                                                                                 5.95%. The specification's
+                                                                                 derivation (section 6.3) now
+                                                                                 takes the built lead: +16.9 ps
+                                                                                 at SS and -3.3 ps at FF before
+                                                                                 hold repair.
 R10    "Nearest 20,000" kept 1 byte    medium    1 byte unless the partition     port_first_synthesis counted
        at 21,000 cells against 18,500            runs over 20,000 cells, then    16,948, 16,560 and 16,158
        at 2 bytes, though the                    whichever of 2 and 4 comes      cells at 1, 2 and 4 bytes, so
@@ -220,24 +225,29 @@ C2     The routed ``clk_core`` tree    high      Two attempts on the routed     
        spreads past 100 ps through               layout. The ECO centres gated   top_tree3, top_fourth,
        the hierarchy and past 595 ps             trees and SRAM feeds            top_fifth, top_sixth,
        of insertion.                             (top_eco), then raises early    top_tree4 and closing_run.
-                                                 latches and leaves by delay     Insertion 576.6 ps on the
-                                                 stages (top_closing). Third:    closing run, met. Open: skew
-                                                 the tree stage gives late       110.4 ps at SS and 115.0 ps at
-                                                 latches taps of their own       FF on the closing run (101.0
-                                                 (top_tree3). Fourth: leaves     and 102.0 ps on the sixth
-                                                 raised from one stage early     build), from late leaves
-                                                 (top_fifth). Fifth: the         behind delay stages and
-                                                 earliest SRAM feeds one         latches on taps to the
-                                                 threshold flavour slower        earliest SRAM pins. The
-                                                 (top_seventh). Sixth:           seventh attempt read 101.9 ps
-                                                 configuration registers at the  at SS in the first round's
-                                                 channel mouths (top_tree4).     view and 189.8 ps routed, as
-                                                 Seventh: the first ECO round    the round's early-sink pass
-                                                 took out delay stages ahead of  put stages back on estimated
-                                                 late leaves and tapped late     wires.
-                                                 latches higher; routed, it
-                                                 failed and was taken out
-                                                 (top_tree4, sections 6 and 7).
+                                                 latches and leaves by delay     Covered on the closing run's
+                                                 stages (top_closing). Third:    fourth top: the clock-tree
+                                                 the tree stage gives late       script reads 93.1 ps at SS and
+                                                 latches taps of their own       89.4 ps at FF through the
+                                                 (top_tree3). Fourth: leaves     hierarchy and 557.4 ps of
+                                                 raised from one stage early     insertion (110.4, 115.0 and
+                                                 (top_fifth). Fifth: the         576.6 ps on the third top).
+                                                 earliest SRAM feeds one         The flow's final report, which
+                                                 threshold flavour slower        reads lockup latches on their
+                                                 (top_seventh). Sixth:           falling edge and the
+                                                 configuration registers at the  partitions at their mean,
+                                                 channel mouths (top_tree4).     reads 98.1 and 102.3 ps.
+                                                 Seventh: the first ECO round
+                                                 took out delay stages ahead of
+                                                 late leaves; routed, it failed
+                                                 and was taken out (top_tree4,
+                                                 sections 6 and 7). Eighth: the
+                                                 threshold stage trims the tree
+                                                 on the last route, one flavour
+                                                 faster on the latest sink's
+                                                 path and one slower on the
+                                                 earliest (top_tree4, section
+                                                 8).
 C3     Timing was repaired on          high      ECO stage on the routed         top_eco, whose attempts and
        estimated wires only, and a               database, in two rounds, with   failures are recorded there,
        full global route again gave              every signal wire routed again  and top_sixth. A detailed
@@ -261,21 +271,21 @@ C5     Setup at the top's bus 1        medium    Sizing on extracted wires in   
                                                  which swaps flavours on the     (0.0 ps at SS, +33.6 ps at
                                                  extraction and routes nothing   TT). Placement bounds from
                                                  (top_sixth).                    the data flow are not built.
-C6     Slew on ``scan_mode`` and       medium    ``scan_mode`` released for      top_closing, top_fourth,
-       long nets, an M2 spacing at               slew repair in the ECO, which   top_fifth, top_sixth. Slew
-       an SRAM pin, and partition                aims 20% below the limit.       passes on the sixth build;
-       pins moved off straps only                Constant output ports driven    open: partition utilization
-       after the floorplan.                      from a buffer and tie cell at   52.07%, and 51.94% with the
-                                                 the port, repair kept off       area stage (port_area,
-                                                 clock nets, BUFx4f_R on the     closing_run); the pin plan
-                                                 partition's outputs, a top      off the straps is not yet in
-                                                 buffer halfway on each          the floorplan stage.
-                                                 partition output net over
-                                                 80 um (top_fifth), and a
-                                                 buffer halfway on each routed
-                                                 net over 230 ps of extracted
-                                                 slew between the ECO rounds
-                                                 (313 nets, top_sixth).
+C6     Slew on ``scan_mode`` and long  medium    Constant output ports driven    top_closing, top_fourth,
+       nets, an M2 spacing at an SRAM            from a buffer and tie cell at   top_fifth, top_sixth,
+       pin, and partition pins moved             the port, ``scan_mode``         closing_run. Slew passes from
+       off straps only after the                 released for slew repair in     the sixth build; routing is
+       floorplan.                                the ECO, which aims 20% below   clean on the closing run's
+                                                 the limit, repair kept off      fourth top. The third top's M2
+                                                 clock nets, BUFx4f_R on the     spacing lay in the 0.43 um
+                                                 partition's outputs, a top      strip between the rows' end
+                                                 buffer halfway on each          caps and the notch's edge,
+                                                 partition output net over 80    which nothing keeps the router
+                                                 um (top_fifth), and a buffer    out of (closing_run, section
+                                                 halfway on each routed net      7); a blockage there is not
+                                                 over 230 ps of extracted slew   built. Open: the pin plan off
+                                                 between the ECO rounds          the straps is not yet in the
+                                                 (top_sixth).                    floorplan stage.
 C7     Flat timing left 49 drivers     medium    The top's SPEF is read before   own_flat_shift. Flat timing
        unannotated and dropped the               each partition's, and unloaded  now annotates every driver.
        wire inside partition pins.               nets count as exact zeros.
@@ -283,13 +293,12 @@ C8     No single clean run gave every  high      The fourth build ran the       
        level's figures.                          partition from its floorplan    README. The closing run
                                                  stage and the top from          (closing_run) built and signed
                                                  synthesis, then both sign-off   off both levels and ran every
-                                                 runs and every project script.  script, over two working
+                                                 runs and every project script.  script, over three working
                                                  The closing run is one ``make   sessions on one build folder,
-                                                 signoff`` from an empty build   with its top built three
-                                                 folder.                         times; partition SIGNOFF PASS,
-                                                                                 top SIGNOFF FAIL on clock-pin
-                                                                                 slew and one M2 spacing, six
-                                                                                 of seven scripts pass. Open:
+                                                 signoff`` from an empty build   with its top built four times;
+                                                 folder.                         on its fourth top every script
+                                                                                 passes and sign-off reads
+                                                                                 every layout check met. Open:
                                                                                  one clean run from a checkout.
 C9     The flow read the SDC before    high      Every top stage that repairs    top_fourth: output setup met
        the wires' parasitics, so its             on routes or extraction reads   in sign-off.

@@ -160,27 +160,28 @@ clock             connection
 
 The clock arrivals that the layout gives, counted from each block pin, are
 given in the following table. They come from the final stage of the
-closing run's third top (record ``closing_run``, section 6) on its
+closing run's fourth top (record ``closing_run``, section 7) on its
 extracted wires, with each partition's flops counted as the arrival at its
-pin plus the partition's own insertion. The latest ``clk_core`` sink is at
-573.9 ps at SS, within the 595 ps limit; the clock tree script, on the
-parasitics of the sign-off run, reads 576.6 ps. The spread through the
-hierarchy, SRAM pins included, is 115.8 ps at SS in this reading and 110.4
-ps at SS and 115.0 ps at FF in the clock tree script, over the 100 ps
-target (README, open items), so the chip must allow for it until the tree
-is rebuilt. ``clk_fab`` registers arrive 20 ps before the ``clk_core``
-mean at SS, and the paths between the two are timed with that offset. The
-SRAM lead is the mean of the ``clk_core`` registers less the mean of the
-SRAM clock pins.
+pin plus the partition's own mean insertion. The latest ``clk_core`` sink
+is at 554.5 ps at SS in this reading; the clock tree script, on the
+parasitics of the sign-off run, reads 557.4 ps, within the 595 ps limit.
+The spread through the hierarchy, SRAM pins, partition flops and lockup
+latches included, is 93.1 ps at SS and 89.4 ps at FF in the clock tree
+script, which reads every sink on its rising edge, within the 100 ps
+target; this reading, which takes a lockup latch on its falling edge,
+gives 98.1 ps at SS and 102.3 ps at FF. ``clk_fab`` registers arrive 17
+ps before the ``clk_core`` mean at SS, and the paths between the two are
+timed with that offset. The SRAM lead is the mean of the ``clk_core``
+registers less the mean of the SRAM clock pins.
 
 ==============================  ==================  ==================  ==================
 arrival (min, mean, max)        SS                  TT                  FF
 ==============================  ==================  ==================  ==================
-``clk_core`` registers          471, 511, 574 ps    346, 385, 453 ps    272, 315, 381 ps
-``clk_core`` partition flops    497, 510, 530 ps    363, 376, 396 ps    288, 300, 321 ps
-``clk_core`` SRAM clock pins    458, 471, 492 ps    332, 345, 368 ps    257, 273, 298 ps
-SRAM lead                       40.5 ps             40.5 ps             41.8 ps
-``clk_fab`` registers           481, 491, 505 ps    360, 375, 385 ps    290, 308, 317 ps
+``clk_core`` registers          466, 508, 555 ps    344, 383, 431 ps    270, 312, 363 ps
+``clk_core`` partition flops    498, 510, 530 ps    363, 375, 396 ps    288, 300, 321 ps
+``clk_core`` SRAM clock pins    456, 473, 491 ps    332, 346, 367 ps    261, 274, 296 ps
+SRAM lead                       35.9 ps             37.0 ps             38.7 ps
+``clk_fab`` registers           482, 491, 530 ps    362, 376, 406 ps    292, 308, 335 ps
 ``rx{p}_clk`` partition flops   258, 259, 260 ps    188, 188, 189 ps    149, 150, 150 ps
 ==============================  ==================  ==================  ==================
 
@@ -191,8 +192,9 @@ edge 259 ps later at SS, 188 ps at TT and 150 ps at FF. The partition's
 own figures (record ``top_fourth``, partition final stage) put its MAC
 input hold at +16.1 ps at FF counted from the edge, and its setup at
 +18.2 ps at SS counted from the mean register arrival, the reading of flat
-timing. The eight partitions' ``clk_core`` flops spread over 32.3 ps at SS
-on the closing run's third top (66.8 ps on the fourth build).
+timing. The eight partitions' ``clk_core`` flops spread over 31.5 ps at SS
+on the closing run's fourth top (66.8 ps on the fourth build of record
+``top_fourth``).
 
 Every reset is active low and may be asserted at any time, without regard to
 its clock. The block synchronizes the release in each domain itself. Each
@@ -259,9 +261,8 @@ given in the interface specification, sections 8.2 and 8.3.
 
 The figures below are the output of the hold table script
 (``scripts/own/hold_table.py``, run by ``make own-checks``) on the closing
-run's partition and the top's third build of that run (record
-``closing_run``, section 6), after both sign-off runs. That top failed its
-sign-off on two clock pins' slew and one M2 spacing, not on hold.
+run's partition and the top's fourth build of that run (record
+``closing_run``, section 7), after both sign-off runs.
 The hold-buffer area of each level is given in the following table as a
 share of the level's own cell area.
 
@@ -269,7 +270,7 @@ share of the level's own cell area.
 level                   hold cells  hold area (um2)  share      limit
 ======================  ==========  ===============  =========  =====
 partition ``iwb_port``  1,900       152.77           5.19%      8%
-top ``marlin_iwb``      3,158       322.28           5.98%      10%
+top ``marlin_iwb``      3,146       321.05           5.95%      10%
 ======================  ==========  ===============  =========  =====
 
 The worst hold slack of each level, mode and corner is given in the
@@ -277,7 +278,8 @@ following table, with each level timed alone in its own sign-off run
 (register and output hold) and flat across the hierarchy with each level's
 final netlist and the parasitics of its sign-off run. The partition's flat
 rows cover the paths that end inside the eight instances. Every row meets
-hold; the least margin is the top's, +4.9 ps at FF flat in ``func``.
+hold; the least margin is the top's, +4.1 ps at FF, alone and flat, in
+both modes.
 
 ======================  ===========  =========  ========  ========  ========
 level                   timing       mode       SS        TT        FF
@@ -286,10 +288,10 @@ partition ``iwb_port``  alone        ``func``   +32.5 ps  +17.8 ps  +10.1 ps
 partition ``iwb_port``  alone        ``shift``  +32.5 ps  +17.8 ps  +6.8 ps
 partition ``iwb_port``  flat         ``func``   +32.5 ps  +17.8 ps  +10.1 ps
 partition ``iwb_port``  flat         ``shift``  +32.5 ps  +17.8 ps  +10.1 ps
-top ``marlin_iwb``      alone        ``func``   +17.8 ps  +15.1 ps  +6.1 ps
-top ``marlin_iwb``      alone        ``shift``  +17.8 ps  +15.1 ps  +6.1 ps
-top ``marlin_iwb``      flat         ``func``   +17.8 ps  +14.5 ps  +4.9 ps
-top ``marlin_iwb``      flat         ``shift``  +17.8 ps  +15.1 ps  +7.1 ps
+top ``marlin_iwb``      alone        ``func``   +16.9 ps  +13.9 ps  +4.1 ps
+top ``marlin_iwb``      alone        ``shift``  +16.9 ps  +13.9 ps  +4.1 ps
+top ``marlin_iwb``      flat         ``func``   +16.9 ps  +13.9 ps  +4.1 ps
+top ``marlin_iwb``      flat         ``shift``  +16.9 ps  +13.9 ps  +4.1 ps
 ======================  ===========  =========  ========  ========  ========
 
 8 Power and IR drop
@@ -298,7 +300,7 @@ top ``marlin_iwb``      flat         ``shift``  +17.8 ps  +15.1 ps  +7.1 ps
 Power at the sustained workload (65-byte packets at line rate on all eight
 ports, the bench's ``workload`` run) and static IR drop are given in the
 following table, at TT, from the sign-off runs of the closing run's
-partition and third top (record ``closing_run``). The partitions enter the
+partition and fourth top (record ``closing_run``, sections 7 and 8). The partitions enter the
 top's figure through their own runs, so the top's figure is the block's
 total: 126.3 mW, of which the eight partitions take 70.0 mW. Earlier builds
 read 126.4 mW (fourth and fifth) and 126.5 mW (sixth). Each SRAM counts at
@@ -309,8 +311,8 @@ model and is an estimate. The drops add on each rail.
 level                      power        drop VDD     drop VSS     limit
 =========================  ===========  ===========  ===========  ===========
 partition ``iwb_port``     8.75 mW      0.155%       0.122%       1%
-top ``marlin_iwb``         126.3 mW     1.01%        0.96%        2%
-block                      126.3 mW     1.17%        1.08%        3%
+top ``marlin_iwb``         126.3 mW     1.02%        0.97%        2%
+block                      126.3 mW     1.18%        1.09%        3%
 =========================  ===========  ===========  ===========  ===========
 
 Each drop is taken with ideal supplies at the level's own pins, so

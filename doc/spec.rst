@@ -474,8 +474,8 @@ SRAM clock to output, 218 ps + 10%         -239.8
 bus register setup                         -35
 skew and OCV of the two clock branches     -15
 left for one select level and the wire     about 540
-SRAM clock lead at SS (section 6.3)        +60
-left with the lead                         about 600
+SRAM clock lead at SS (section 6.3)        +60 planned, +35.9 built
+left with the lead                         about 600 planned, 576 built
 =========================================  ==========
 
 In ``top_first_placement`` the worst staging read ran from port 4's beat 0
@@ -518,15 +518,42 @@ is fixed with the kit's HB hold buffers, inside the top's 10% limit. SRAM clock
 pins count in the skew figures like any register, so the lead stays inside the
 100 ps window of section 6.7.
 
-On the top's fourth build (record ``top_fourth``, the flow's final report on
-extracted wires) the SRAM clock pins lead the register mean by 47.9 ps at SS
-and 44.5 ps at FF, against the planned 60 and 30 ps, so the built lead
-shrinks from SS to FF by far less than the derivation above assumed. At SS
-the hold slack above is then 47.9 + 71 - 50 - 10 - 30 = +29 ps, and at FF
-44.5 + 35 - 50 - 10 - 17 = +3 ps, before hold repair. The third build
-(record ``top_closing``) gave 40.3 and 40.9 ps, and the closing run's third
-top (record ``closing_run``) 40.5 ps at SS and 41.8 ps at FF. The derivation
-above is not yet corrected to the built lead.
+The built lead differs from the plan. The lead is the mean of the
+``clk_core`` registers' arrivals less the mean of the SRAM clock pins',
+from the flow's final report on extracted wires:
+
+==============================  ============  ============
+build (record)                  SS            FF
+==============================  ============  ============
+plan (this section)             60 ps         30 ps
+fourth build (``top_fourth``)   47.9 ps       44.5 ps
+third build (``top_closing``)   40.3 ps       40.9 ps
+closing run, third top          40.5 ps       41.8 ps
+closing run, fourth top         35.9 ps       38.7 ps
+==============================  ============  ============
+
+The SRAM feeds are buffer chains tapped from the core tree, and from SS to
+FF their delay shrinks in about the same ratio as the register tree's, so
+the lead stays near 36 to 48 ps at both corners instead of halving. On the
+closing run's fourth top the threshold stage also slowed the feeds of the
+earliest SRAMs by one flavour to bring the skew through the hierarchy
+within 100 ps (record ``top_tree4``, section 8), which took about 5 ps
+from the lead at SS. With the built lead the derivation reads:
+
+======  ========  ===========================================================
+corner  lead      hold slack at an SRAM input, launching register at the mean
+======  ========  ===========================================================
+SS      35.9 ps   35.9 + 71 - 50 - 10 - 30 = +16.9 ps
+FF      38.7 ps   38.7 + 35 - 50 - 10 - 17 = -3.3 ps
+======  ========  ===========================================================
+
+The FF slack before hold repair is 9 ps better than planned, and hold
+repair closes it with HB cells: on that top the worst hold of the top is
+an SRAM input, ``u_stage6/u_ram.beat1``, at +4.1 ps at FF in sign-off,
+with the hold buffers at 5.95% of the top's cells (record ``closing_run``, section 7). The SS
+lead, 24 ps under the plan, gives the staging read of section 6.2 about
+576 ps instead of about 600 ps, and the partition-to-SRAM write path below
+about 24 ps more; both met setup at sign-off.
 
 The lead costs the partition-to-SRAM write path what it gives the staging
 read. That path has one cycle from the partition's output register to the
@@ -538,8 +565,8 @@ item                                       ps
 core period                                853.3
 setup uncertainty, 3%                      -25.6
 SRAM setup                                 -50
-SRAM clock lead at SS                      -60
-left from the launching clock to the pins  about 718
+SRAM clock lead at SS                      -60 planned, -35.9 built
+left from the launching clock to the pins  about 718 planned, 742 built
 =========================================  ==========
 
 In ``top_first_placement`` the worst such path ran from port 6's ``cell_last``
@@ -997,12 +1024,10 @@ placement, routing, the power grid and static drop, DRC and LVS. The design is
 signed off when one full run gives SIGNOFF PASS at every level and the
 project's own scripts below pass in that run.
 
-The state of each level is given in the following table. The design is
-not signed off: on the closing run's pair of layouts (record
-``closing_run``) the partition gives SIGNOFF PASS and the top SIGNOFF FAIL,
-and the clock tree script fails; on the last pair with SIGNOFF PASS at both
-levels (the partition of record ``port_eco`` with the sixth top) the clock
-tree and utilization scripts fail.
+The state of each level is given in the following table. Both levels give SIGNOFF PASS under the release bars on the closing run's pair
+(record ``closing_run``, section 8), and every project script passes on
+that pair; the closing run was not one ``make signoff`` from a clean
+checkout.
 
 ===========  ===========================================================
 level        sign-off so far
@@ -1013,22 +1038,26 @@ iwb_port     SIGNOFF PASS, recorded, on the layout of its shift hold
              the fourth build). SIGNOFF PASS again, recorded, on the
              closing run's layout with the area stage (record
              ``closing_run``): setup +46.0 ps, shift hold +6.8 ps at
-             FF.
+             FF. SIGNOFF PASS under the release bars on
+             the same layout (29 checks, figures compared with the
+             record).
+marlin_iwb   On the closing run's fourth top (record ``closing_run``,
+             section 7): the recorded run passed every check that
+             judges the layout, among them setup (0.0 ps at SS), hold
+             (+4.1 ps at FF), clock-pin slew, routing, DRC, LVS, IR
+             drop and power, and failed only on two pending rows under
+             which nothing failed any more; they were removed.
+             SIGNOFF PASS under the release bars on
+             the same layout (31 checks, figures compared with the
+             record): port-register skew 42.1 ps against 42.7 ps,
+             clock-pin slew 46.7 ps at TT.
 marlin_iwb   SIGNOFF FAIL, recorded, on the closing run's third top
-             (record ``closing_run``, commit ``3fc70d2``): 28 checks
-             pass, among them setup (0.0 ps at SS), hold (+6.1 ps at
-             FF), DRC, LVS, IR drop and power; two clock pins read
-             61.991 ps of slew at TT against 60 ps, and one M2
-             spacing violation stands at the notch's edge.
+             (commit ``3fc70d2``): two clock pins read 61.991 ps of
+             slew at TT against 60 ps, and one M2 spacing violation
+             stood at the notch's edge.
 marlin_iwb   SIGNOFF PASS, recorded, on its sixth build (record
-             ``top_sixth``, second run): 30 checks pass, among them
-             setup (0.0 ps at SS), hold (+3.6 ps at FF), slew, DRC,
-             LVS, power, IR drop, equivalence, crossings, the bench on
-             its netlists, output timing, port-register skew, clock-pin
-             slew and the partition's verdict. The first run on the
-             same layout failed only on three pending rows that no
-             longer failed and on the partition's verdict, whose GDS
-             had been streamed again after its recorded run.
+             ``top_sixth``, second run): 30 checks pass; the clock
+             tree script failed there at 101.0 and 102.0 ps.
 ===========  ===========================================================
 
 10.3 Project scripts
@@ -1061,13 +1090,13 @@ floorplan, in CI       the placed partition against utilization, keep-outs,
 =====================  ======================================================
 
 Each script reads the final views of both levels and fails while one is
-missing. On the closing run's pair (record ``closing_run``) every script
-passes but the clock tree, which reads 110.4 ps of skew through the
-hierarchy at SS and 115.0 ps at FF against 100 ps, with the insertion at
-576.6 ps; utilization reads 51.94%. On the sixth build the clock tree read
-101.0 and 102.0 ps and utilization 52.07%. The floorplan check in CI holds the partition only,
-and the top's floorplan is checked by its own placement stage
-(section 7.5).
+missing. On the closing run's pair (record ``closing_run``, section 7)
+every script passes: the clock tree reads 93.1 ps of skew through the
+hierarchy at SS and 89.4 ps at FF against 100 ps, with the insertion at
+557.4 ps, and utilization reads 51.94%. On the closing run's third top the
+clock tree read 110.4 and 115.0 ps, and on the sixth build 101.0 and 102.0
+ps. The floorplan check in CI holds the partition only, and the top's
+floorplan is checked by its own placement stage (section 7.5).
 
 10.4 Planned and measured figures
 ---------------------------------
@@ -1076,8 +1105,8 @@ The figures of the plan and of the targets are given in the following table
 with the measured ones, each with its run. A run is a record in the table of
 runs, a testbench run, or a sign-off run (``iwb_port sign-off`` on the
 layout of record ``port_eco``, ``marlin_iwb sign-off`` on the sixth
-build, ``closing_run`` for the closing run's pair and its sign-off runs).
-Rows that name ``top_fourth`` keep that build's figures. The
+build, ``closing_run`` for the closing run's partition with the top's
+fourth build, and their sign-off runs). Rows that name ``top_fourth`` keep that build's figures. The
 insertion, skew, hold-buffer and SLVT figures are the project's scripts on
 the layouts of the record that each row names, with the parasitics of their
 sign-off runs. Figures marked as estimates rest on the typical-only SRAM
@@ -1112,15 +1141,15 @@ top setup, SS                  0 at least       0.0 ps, no negative slack,      
 top hold, ``func`` and         0 at least       +3.6 ps func and +7.4 ps shift      ``marlin_iwb sign-off``
 ``shift``                                       at FF
 SRAM clock lead, SS and FF     60 and 30 ps     46.3 and 45.1 ps                    ``top_sixth``
-SRAM clock lead, SS and FF     60 and 30 ps     40.5 and 41.8 ps                    ``closing_run``
+SRAM clock lead, SS and FF     60 and 30 ps     35.9 and 38.7 ps                    ``closing_run``
 block insertion                595 ps           569.2 ps at SS                      ``top_sixth``
-block insertion                595 ps           576.6 ps                            ``closing_run``
+block insertion                595 ps           557.4 ps                            ``closing_run``
 block skew                     100 ps           101.0 ps at SS, 102.0 ps at FF      ``top_sixth``
-block skew                     100 ps           110.4 ps at SS, 115.0 ps at FF      ``closing_run``
+block skew                     100 ps           93.1 ps at SS, 89.4 ps at FF        ``closing_run``
 hold-buffer area, top          10% of cells     6.33%                               ``top_fifth``
-hold-buffer area, top          10% of cells     5.98%                               ``closing_run``
+hold-buffer area, top          10% of cells     5.95%                               ``closing_run``
 SLVT share, top                32% of cells     10.83%                              ``top_sixth``
-SLVT share, top                32% of cells     10.85%                              ``closing_run``
+SLVT share, top                32% of cells     11.04%                              ``closing_run``
 =============================  ===============  ==================================  ========================
 
 10.5 RTL freeze

@@ -349,29 +349,147 @@ The clock-tree script names ``u_stage5/u_ram.beat0`` to
 ``u_stage2/credit_ret`` at FF: the late leaves behind delay stages and the
 early SRAM pins of section 6 above.
 
-7 What remains
+7 Top, fourth build
+===================
+
+The first ECO round now moves clock buffers beside their registers from 60
+ps of slew at SS (commit ``fe1f92d``), and the threshold stage trims the
+clock tree by flavour on the last route's extraction (commit ``8d084c7``,
+record ``top_tree4``, section 8). In a new working session, in the same
+build folder, ``make build/marlin_iwb/5_eco2.odb`` was started at 19:46 on
+commit ``6831940`` with the threshold stage changed while it ran, and
+``make signoff-top`` and ``make own-checks`` followed on commit
+``8d084c7``. The content stamps kept the partition, its recorded sign-off
+and the top up to its detailed route (the third build's, section 6), and
+the top was built again from its first ECO round at 12 threads:
+
+==================  ========  =============================================
+stage               ended     figures at SS (flow's own reports)
+==================  ========  =============================================
+ECO round 1         19:51     routed: setup -81.0 ps (TNS -350.8 ps), hold
+                              -39.6 ps at FF, as in section 6; nine clock
+                              buffers moved (``FLW-0071``), ``wire25228``
+                              93.5 um to ``u_reset_fab``; after: setup 0.0
+                              ps, hold +10.0 ps at FF, 123.0 ps through the
+                              hierarchy, hold buffers 5.65%
+reroute             20:28     35 minutes, no violation
+split, round 2      20:36     245 nets split; routed: setup -41.4 ps, hold
+                              -8.9 ps at FF; after: setup 0.0 ps, hold
+                              +10.0 ps at FF, hold buffers 5.82%
+reroute             21:17     39 minutes, no violation
+threshold ECO       21:22     routed: setup -23.3 ps, hold -1.7 ps at FF,
+                              118.5 ps through the hierarchy; feeds of
+                              stages 0 and 1 one flavour slower, then the
+                              clock trim (14 buffers, ``FLW-0122``), 104
+                              cells faster and 6 slower
+fill, final         21:26     setup 0.0 ps, hold +16.9 / +13.9 / +4.1 ps at
+                              SS / TT / FF
+==================  ========  =============================================
+
+The clock trim read the spread through the hierarchy at 104.6 ps at SS and
+108.1 ps at FF when it started (after the feeds' swaps) and 89.5 and 87.9
+ps when it ended. It took ``clkbuf_4_8_0_clk_core_regs`` and
+``clkbuf_2_2_0_clk_core_regs``, the delay stages and leaf buffers of leaves
+138, 156 and 157 and ``u_stage2/credit_ret``'s three stages to SL, and two
+stages of ``u_stage1``'s SRAM feed to R. The flow's final report, which
+reads each register on its active edge (a lockup latch on its falling
+edge) and the partitions' flops at their mean insertion, reads 98.1 ps at
+SS, 98.9 ps at TT and 102.3 ps at FF through the hierarchy, insertion
+554.5 ps, and an SRAM lead of 35.9 ps at SS and 38.7 ps at FF.
+
+Sign-off
+--------
+
+``make signoff-top`` ran the handoff views and the top's sign-off (about
+21:35 to 23:10): SIGNOFF FAIL with 28 checks passed, failed on ``clocks``
+and ``routing`` with one line each::
+
+    fail pending/slew/*/TT: nothing fails under the pending row marlin_iwb:clocks:slew/*/TT: remove the row
+    fail pending/rules/Metal_Spacing/M2: nothing fails under the pending row marlin_iwb:routing:rules/Metal_Spacing/M2: remove the row
+
+Every check that judges the layout passed: the clock-pin slew at TT
+(``u_reset_fab``'s flops now beside their buffer) and routing (no
+violation left by either reroute), with setup 0.0 ps at SS, hold +4.1 ps
+worst and 126.3 mW. Both rows and the project's clock-tree row were taken
+out of ``signoff/pending`` (commit ``d1a1230``) and the top's sign-off was
+run again on the same layout with ``--record`` (section 8).
+
+The M2 spacing of the third build (net ``_02875_`` at (231.11, 270.39) um)
+lay in the 0.43 um between the rows' end caps, which end at x = 230.688
+um, and the notch's inner edge at x = 231.12 um, which the router reads as
+an obstruction; a wire there passes within the M2 spacing of the edge. No
+rule keeps the router out of that strip, so the violation can come back
+with any reroute; a routing blockage on M2 over the strip along the notch's
+edges would keep it out. That is not built.
+
+The project's scripts
+---------------------
+
+``make own-checks`` then ran every script on the closing run's partition
+and this top, with the parasitics of that sign-off run (23:10 to 23:27):
+
+=====================  ======  =============================================
+script                 result  figures
+=====================  ======  =============================================
+flat timing            PASS    func and shift setup met, hold +4.1 ps flat
+                               (the top at FF) in both modes
+scan shift             PASS    16 of 16 partition chains, 132 of 132 top
+                               chains
+four-state reset       PASS    8 of 8 and 14 of 14 control outputs
+clock tree             PASS    top skew through the hierarchy 93.1 ps at SS
+                               and 89.4 ps at FF (100 ps); insertion 557.4
+                               ps (595 ps); partition 238.5 / 63.6 ps
+hold table             PASS    hold-buffer share 5.19% and 5.95%; worst
+                               hold +4.1 ps alone and flat
+SLVT share             PASS    12.13% partition, 11.04% top, 11.91% block
+floorplan figures      PASS    utilization 51.94%, channels 10.80 to
+                               11.66 um
+=====================  ======  =============================================
+
+The clock-tree script reads every sink on its rising edge, a lockup latch
+too, and the partitions' flops flat. The latest sinks are now
+``u_bus0``'s bus registers at SS (557.4 ps) and ``u_stage4``'s
+configuration registers at FF; ``clk_fab`` spreads over 46.4 ps at SS,
+with ``u_reset_fab``'s flops latest behind their moved buffer.
+
+8 Release runs
 ==============
 
-The closing run has now built and signed off both levels once, and run
-every script on them: the partition passes, the top fails on two clock
-pins' slew at TT, one M2 spacing violation and its clock tree's skew
-through the hierarchy. Two changes to the top's first ECO round are in the
-flow and not yet built: clock buffers moved beside their registers from 60
-ps at SS. The late-sink pass of record ``top_tree4`` (section 6) was routed
-and failed (section 7 there), and is out of the flow. With that change the next
-``make signoff`` in the same build folder builds the top again from its
-first ECO round (about 2 hours at 12 threads, from the times above), runs
-the top's sign-off (about 1.5 hours) and the scripts (about 15 minutes).
-The partition and its recorded sign-off stand. If the build folder is
-lost, the partition is built again first (about 1.3 hours with its
-sign-off) and the top from synthesis (about 3 hours).
+With ``signoff/pending`` empty (commit ``d1a1230``), a second recorded run
+of the top was started and stopped after four minutes: ``signoff run
+--release --record`` is refused (``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own``), and the record
+of this layout had already been written by the first run. ``signoff run
+--release`` then ran on both configurations from the same checkout, with
+the build folder as built: the partition at 3 threads from 23:30, the top
+at 12 threads from 23:34.
 
-A build of the top from its first ECO round, with both changes, was
-started in the same build folder at 18:32 (``make gds-top``). After the
-round's reroute it read 634.0 ps latest and 189.8 ps through the hierarchy
-at SS: the round's early-sink pass had put new stages ahead of the leaves
-whose stages the late-sink pass had taken out (record ``top_tree4``,
-section 7). The build was stopped at 19:29, and the late-sink pass was taken
-out of the flow; the move of clock buffers from 60 ps at SS stays, and has
-not been routed either.
+===========  ================  ==========================================
+level        time (UTC)        verdict
+===========  ================  ==========================================
+iwb_port     23:30 to 00:09    SIGNOFF PASS: 29 passed; not applicable:
+                               frozen, macros, antenna, levels, faults;
+                               ``record`` 16 of 16 figures within 2%
+marlin_iwb   23:34 to 01:13    SIGNOFF PASS: 31 passed; not applicable:
+                               frozen, antenna, faults; ``record`` 16 of
+                               16; setup 0.0 ps at SS and +37.6 ps at
+                               TT, hold +4.1 ps at FF, clock-pin slew
+                               46.7 ps at TT, port-register skew 42.1
+                               ps at SS (42.7), IR drop 1.02% and 0.97%
+===========  ================  ==========================================
 
+The top's port-register skew has 0.6 ps to spare: ``u_free_ptr0``'s
+``offer_row[3]`` arrives 42.1 ps before the register mean at SS.
+
+9 What remains
+==============
+
+Both levels of the closing run's pair give SIGNOFF PASS under the release
+bars, and every project script passes on that pair. What the closure
+asked and this run did not give is one ``make signoff`` from a clean
+checkout: the run spans three working sessions on one build folder, its
+top was built four times, and its top's figures come from a recorded run
+and a release run on one layout. A clean run takes about 1.3 hours for the
+partition with its sign-off, about 3.5 hours for the top to GDS, 1.5 hours
+for its sign-off and 15 minutes for the scripts, at the thread counts of
+the makefiles.

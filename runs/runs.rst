@@ -82,4 +82,8 @@ marlin_iwb         closing 3, ECO 1     0.0        0        +10.0               
 marlin_iwb         ECO late-sink trial  0.0        0        +10.0                       5,351        top_tree4.rst
 marlin_iwb         closing 3, ECO 2     0.0        0        +10.0                0                   closing_run.rst
 marlin_iwb         closing 3, final     0.0        0        +6.1       0         1      5,392        closing_run.rst
+marlin_iwb         clock trim trials    0.0        0        +6.1                        5,392        top_tree4.rst
+marlin_iwb         closing 4, ECO 1     0.0        0        +10.0                0      5,350        closing_run.rst
+marlin_iwb         closing 4, ECO 2     0.0        0        +10.0                0      5,392        closing_run.rst
+marlin_iwb         closing 4, final     0.0        0        +4.1       0         0      5,392        closing_run.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================

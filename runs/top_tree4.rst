@@ -311,5 +311,10 @@ setup swaps (100 cells faster) and hold swaps (4 slower) followed. A fresh
 session on the written database, read on the same extraction, found setup
 0.0 ps at SS (lockup latches that borrow), 45.7 ps at TT and 116.7 ps at
 FF, and hold +17.8, +15.1 and +6.1 ps at SS, TT and FF, as before the trim.
-No routed figure comes with these trials: the build of the next session's
-closing run gives the project script's and sign-off's reading.
+These trials carry no sign-off figure. The closing run's fourth top
+(record ``closing_run``, section 7) was built with the trim: on its own
+last route the stage read 104.6 and 108.1 ps before the trim and 89.5 and
+87.9 ps after 14 swaps, and on the parasitics of that top's sign-off run
+the project's clock-tree script read 93.1 ps at SS and 89.4 ps at FF
+through the hierarchy, insertion 557.4 ps, against 100 and 595 ps. Its
+sign-off found setup 0.0 ps at SS and hold +4.1 ps at FF.
