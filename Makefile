@@ -18,7 +18,7 @@ OPENROAD_GUI      := QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit
 # ORFS runs synthesis only
 # The platform overwrites DONT_USE_CELLS, so it is given here and expands
 # to the shared list of flow/synth/asap7.mk inside ORFS.
-ORFS              := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS              := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                      WORK_HOME=$(SYNTH_WORK) NUM_CORES=$(NUM_CORES) \
                      'DONT_USE_CELLS=$$(SYNTH_DONT_USE)'
 
@@ -223,8 +223,12 @@ PORT_VIEWS        := $(PORT)/views/iwb_port.lef $(PORT)/views/iwb_port.v \
 views-port: $(PORT_VIEWS) $(PORT)/6_final.gds
 
 # Sign-off of the partition, in the background of other work
+# Within make signoff it runs beside the top's stages (12 threads), so it
+# takes the three cores that they leave.
+SIGNOFF_PORT_JOBS ?= $(NUM_CORES)
+
 signoff-port: $(PORT)/6_final.odb $(PORT)/6_final.gds
-	signoff run signoff/iwb_port.toml -j $(NUM_CORES) --record --out $(BUILD)/signoff/iwb_port
+	signoff run signoff/iwb_port.toml -j $(SIGNOFF_PORT_JOBS) --record --out $(BUILD)/signoff/iwb_port
 
 # Continuous integration
 # The flow runs on to legal placement, where keep-outs and the grid's reach
@@ -266,12 +270,17 @@ include flow/common/ci.mk
 
 # Each part goes on when another fails, so that every miss is known. The
 # project's scripts read the sign-off runs' parasitics, so they start only
-# when both levels are done. Run it without -j: the flow's synthesis steps
-# share files and fail when make runs them side by side.
+# when both levels are done. Two jobs run side by side: once the
+# partition's views are written, its sign-off run goes on beside the top's
+# layout stages, which wait for those views, so that a clean run takes the
+# top's time and not the sum of both. The flow's synthesis steps share
+# files, but the top's synthesis waits for the partition's views, and ORFS
+# itself runs one job at a time (-j1 above). Thread counts of the layout
+# stages stay as they are, so results repeat.
 .PHONY: signoff
 signoff:
 	status=0; \
-	$(MAKE) -k signoff-port views-port signoff-top || status=1; \
+	$(MAKE) -k -j2 signoff-port views-port signoff-top SIGNOFF_PORT_JOBS=3 || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
