@@ -493,3 +493,43 @@ and a release run on one layout. A clean run takes about 1.3 hours for the
 partition with its sign-off, about 3.5 hours for the top to GDS, 1.5 hours
 for its sign-off and 15 minutes for the scripts, at the thread counts of
 the makefiles.
+
+10 Threshold stage's worst-slack figure
+=======================================
+
+The threshold stage (``flow/marlin_iwb/eco_vt.tcl``) read a setup WNS of
+-642.6 ps at SS (TNS -23,685.4 ps) after its swaps on the fourth top,
+where the final stage and sign-off read 0.0 ps. A probe, a copy of the
+stage in a scratch folder on the fourth top's ``5_eco2.odb`` and its
+extraction (3 threads), printed the timer's worst slack, the vertex that
+``sta::worst_slack_vertex`` names for it and ``find_timing_paths``'s worst
+path before the clock trim, after it, and after the setup swaps::
+
+    PROBE before_trim worst_slack SS -23.301 ... u_bus0.bus_cell_n[188]$_DFF_P_/D -23.301
+    PROBE after_trim worst_slack SS -23.334 ... u_bus0.bus_cell_n[188]$_DFF_P_/D -23.334
+    PROBE after_setup worst_slack SS -507.745 vertex u_stage0/cfg_xon[5]$_DFF_P_/SE
+          ref SDFHx1_ASAP7_75t_L slack_max INF direction input
+    PROBE after_setup find_timing_paths scan_lockup_11/D 0.000000
+    PROBE after_arrivals_invalid worst_slack SS 0.0 vertex scan_lockup_75/D
+          ref DLLx1_ASAP7_75t_L slack_max 0.000000
+
+The figure comes in with the setup swaps (104 cells one flavour faster),
+not with the trim or with the SDC read again after it. It names a scan
+flop's SE pin whose own setup slack reads INF, and ``report_checks``
+through that pin finds no path. Once the arrivals are invalidated
+(``sta::arrivals_invalid``), the same session reads 0.0 ps at the
+borrowing lockup latch ``scan_lockup_75/D``, as a fresh session does. The
+timer's incremental worst-slack list therefore keeps a stale entry after
+the swaps; the arrivals and path reports, from which the stage takes its
+paths and pin slacks, are not affected.
+
+The stage now invalidates the arrivals before each worst-slack figure that
+it reads: in the clock trim's timing check, in the setup and hold rounds'
+messages, and before its figures report. Run on the same database and
+extraction in a scratch folder (3 threads, 01:48 to 02:01 UTC on
+2026-12-28), the stage gave the same 14 trims and the same 104 and 6 swaps,
+wrote a ``5_eco_vt.odb`` byte for byte equal to the fourth top's (``cmp``),
+and its figures report read setup WNS 0.0 ps and TNS 0.0 ps at SS, with
+hold +16.9 / +13.9 / +4.1 ps at SS / TT / FF as before. The stale figure
+had refused no trim on this layout; it could have refused one on another,
+since the trim checks setup with that figure after each swap.

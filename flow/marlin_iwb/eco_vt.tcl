@@ -171,6 +171,7 @@ proc vt_repair_setup { target guard max_rounds } {
         incr swaps
       }
     }
+    settled_arrivals
     utl::info FLW 91 [format "Threshold ECO, setup round %d: %d paths under %.1f ps, %d cells one flavour faster, setup WNS %.1f ps." \
       $round [llength $paths] $target $swaps [worst_slack -max -corner SS]]
     incr total $swaps
@@ -225,6 +226,7 @@ proc vt_repair_hold { target guard max_rounds } {
         break
       }
     }
+    settled_arrivals
     set worst [tcl::mathfunc::min {*}[lmap corner $::corners { worst_slack -min -corner $corner }]]
     utl::info FLW 92 [format "Threshold ECO, hold round %d: %d paths under %.1f ps, %d cells one flavour slower, hold WNS %.1f ps." \
       $round [llength $paths] $target $swaps $worst]
@@ -489,7 +491,21 @@ proc trim_score { sinks } {
   return [list [tcl::mathfunc::max {*}$skews] {*}$skews $excess $spread]
 }
 
+# Worst slack after swaps
+# The timer keeps its worst slack incrementally, and after this stage's
+# swaps that figure can hold a stale entry. On the closing run's fourth top,
+# after the setup swaps, it read -507.7 ps at u_stage0/cfg_xon[5]$_DFF_P_/SE,
+# a scan-enable pin whose own setup slack read INF; with the arrivals
+# invalidated (sta::arrivals_invalid) the same session read 0.0 ps at the
+# borrowing lockup latch scan_lockup_75/D, as the final stage and sign-off
+# do (record closing_run, section 10). Every worst-slack figure of this
+# stage is therefore read on arrivals computed afresh.
+proc settled_arrivals { } {
+  sta::arrivals_invalid
+}
+
 proc trim_timing { } {
+  settled_arrivals
   set hold [tcl::mathfunc::min {*}[lmap corner $::corners { worst_slack -min -corner $corner }]]
   return [list $hold [worst_slack -max -corner SS]]
 }
@@ -561,6 +577,7 @@ set slower [vt_repair_hold $target_margin $guard_margin 10]
 # once more for the record.
 set after [vt_counts $block]
 utl::info FLW 93 "Threshold ECO: $faster swaps faster, $slower slower; flavours L/R/SL before [dict values $before], after [dict values $after]."
+settled_arrivals
 report_stage_figures "threshold ECO" $report_dir/${eco_out}_figures.rpt
 eco_hold_figures "threshold ECO"
 report_checks -path_delay max -corner SS -group_path_count 5 -format full -fields {cap slew} -digits 1 \
