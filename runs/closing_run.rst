@@ -515,8 +515,9 @@ path before the clock trim, after it, and after the setup swaps::
 
 The figure comes in with the setup swaps (104 cells one flavour faster),
 not with the trim or with the SDC read again after it. It names a scan
-flop's SE pin whose own setup slack reads INF, and ``report_checks``
-through that pin finds no path. Once the arrivals are invalidated
+flop's SE pin whose own setup slack reads INF: ``report_checks`` through
+that pin finds no path, and with ``-unconstrained`` it shows only the
+path from ``scan_en``, which this stage leaves free. Once the arrivals are invalidated
 (``sta::arrivals_invalid``), the same session reads 0.0 ps at the
 borrowing lockup latch ``scan_lockup_75/D``, as a fresh session does. The
 timer's incremental worst-slack list therefore keeps a stale entry after
