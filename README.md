@@ -110,6 +110,7 @@ Closed:
 - Reference model (`model/iwb_model.py`) and the self-checking testbench (`tb/`), whose runs pass on the RTL and on the netlists of both levels.
 - Full-size RTL of both levels, frozen at commit `66beb0b` (declared in the specification, section 10.5). MERGE_ALIGN stays at 1 byte (16,948 cells). Later RTL changes need a reason from a report, a review or a failing test.
 - Both levels from synthesis to GDS, the top with an ECO stage on the routed database in two rounds, a split stage between them and a threshold stage after them.
+- The threshold stage's worst-slack figure: it read -401.9 to -642.6 ps after its setup swaps from a stale entry of the timer's incremental worst-slack list (a scan-enable pin with INF slack). The stage now reads every worst-slack figure on arrivals computed afresh; run again on the fourth top's database it wrote the same database byte for byte and read 0.0 ps (`runs/closing_run.rst`, section 10, commit `c1bae3a`).
 - Output hold, output setup, port buffers and port-register skew at the top.
 - The MAC inputs' budget between the levels (review table, C1).
 - Hand-off views of both levels (`make handoff`), their committed text views (the top's abstract of the closing run equals the committed one) and the pin order (`doc/pin_order.rst`, unchanged by the closing run).
@@ -119,7 +120,6 @@ Open:
 
 - No `make signoff` from a clean checkout has ended in one run. The closing run spans three working sessions on one build folder; its top was built four times (the fourth from its first ECO round), and the top's figures come from a recorded run and a release run on one layout. A clean run takes about 1.3 hours for the partition with its sign-off, about 3.5 hours for the top to GDS and 1.5 hours for its sign-off.
 - The M2 spacing violation of the closing run's third top lay in the 0.43 um strip between the rows' end caps and the notch's inner edge, which nothing keeps the router out of; the fourth top's reroutes left none, but any reroute can put one there again. A routing blockage on M2 over that strip is not built (`runs/closing_run.rst`, section 7).
-- The threshold stage's own session reads a worst setup slack of -401.9 to -642.6 ps after its swaps, which no path report finds: on the third top's trial, `find_timing_paths` in the same session gave 0.0 ps at `scan_lockup_11/D`, a lockup latch that borrows, and no path under -50 ps. The final stage and sign-off read 0.0 ps. The stage's setup swaps take their paths from `find_timing_paths`, and its clock trim checks setup with the same worst-slack figure after each swap, where such a reading could only refuse a swap; the cause inside the timer is not found.
 - The flow's final report reads the skew through the hierarchy at 98.1 ps at SS and 102.3 ps at FF, since it takes a lockup latch on its falling edge and the partitions' flops at their mean insertion; the project's clock-tree script, which reads every sink on its rising edge and the partitions flat, gives the 93.1 and 89.4 ps that are judged.
 - The SRAM clock lead is 35.9 ps at SS and 38.7 ps at FF against the planned 60 and 30 ps; the specification now derives hold and the two SRAM paths from the built lead (section 6.3).
 - A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
