@@ -28,9 +28,19 @@ power; its first sign-off run failed only on two `signoff/pending` rows
 under which nothing failed any more, and they were removed. `signoff run --release` on the same checkout (commit `d1a1230`) then gave SIGNOFF PASS on both configurations: 29 checks on the partition and 31 on the top, each with its figures compared with the record (record, section 8).
 All seven project scripts pass on that pair, the clock tree among them:
 93.1 ps at SS and 89.4 ps at FF through the hierarchy against 100 ps, with
-557.4 ps of insertion against 595 ps. The run was not one `make signoff`
-from a clean checkout: it spans three working sessions on one build
-folder, and its top was built four times (record, sections 4 to 7).
+557.4 ps of insertion against 595 ps. The closing run spans three working
+sessions on one build folder, and its top was built four times (record,
+sections 4 to 7).
+
+A clean run, one `make signoff` on a new clone of commit `df5cf74` with an
+empty build folder (record `runs/clean_run.rst`), rebuilt both levels from
+committed files alone: every database of both levels equals the closing
+run's byte for byte (the GDS equal as layouts), bar one placement database
+whose two flipped cells the next stage undoes. The partition's sign-off in
+that run gave SIGNOFF PASS (27 checks, `lock` not applicable beside the
+new clone; a release run on the same checkout with the lock gave SIGNOFF
+PASS on 29). At this commit the top's sign-off and the project scripts of
+the clean run had not ended.
 
 The skew came within its limit through a clock trim in the top's last ECO
 stage, which changes only threshold flavours on the last route's own
@@ -118,7 +128,7 @@ Closed:
 
 Open:
 
-- No `make signoff` from a clean checkout has ended in one run. The closing run spans three working sessions on one build folder; its top was built four times (the fourth from its first ECO round), and the top's figures come from a recorded run and a release run on one layout. A clean run takes about 1.3 hours for the partition with its sign-off, about 3.5 hours for the top to GDS and 1.5 hours for its sign-off.
+- The clean run's top sign-off and project scripts had not ended at this commit: the run rebuilt the partition and signed it off, and rebuilt the top to GDS equal to the closing run's fourth top (`runs/clean_run.rst`). The partition took 45 minutes to its views, the top 3 hours 15 minutes to GDS.
 - The M2 spacing violation of the closing run's third top lay in the 0.43 um strip between the rows' end caps and the notch's inner edge, which nothing keeps the router out of; the fourth top's reroutes left none, but any reroute can put one there again. A routing blockage on M2 over that strip is not built (`runs/closing_run.rst`, section 7).
 - The flow's final report reads the skew through the hierarchy at 98.1 ps at SS and 102.3 ps at FF, since it takes a lockup latch on its falling edge and the partitions' flops at their mean insertion; the project's clock-tree script, which reads every sink on its rising edge and the partitions flat, gives the 93.1 and 89.4 ps that are judged.
 - The SRAM clock lead is 35.9 ps at SS and 38.7 ps at FF against the planned 60 and 30 ps; the specification now derives hold and the two SRAM paths from the built lead (section 6.3).
