@@ -298,8 +298,13 @@ C8     No single clean run gave every  high      The fourth build ran the       
                                                  signoff`` from an empty build   with its top built four times;
                                                  folder.                         on its fourth top every script
                                                                                  passes and sign-off reads
-                                                                                 every layout check met. Open:
-                                                                                 one clean run from a checkout.
+                                                                                 every layout check met. Covered
+                                                                                 by clean_run: one ``make
+                                                                                 signoff`` from a new checkout
+                                                                                 and an empty build folder
+                                                                                 rebuilt that pair and gave
+                                                                                 SIGNOFF PASS at both levels,
+                                                                                 every script passing.
 C9     The flow read the SDC before    high      Every top stage that repairs    top_fourth: output setup met
        the wires' parasitics, so its             on routes or extraction reads   in sign-off.
        port budgets counted from                 the SDC again once the wires

@@ -1026,8 +1026,10 @@ project's own scripts below pass in that run.
 
 The state of each level is given in the following table. Both levels give SIGNOFF PASS under the release bars on the closing run's pair
 (record ``closing_run``, section 8), and every project script passes on
-that pair; the closing run was not one ``make signoff`` from a clean
-checkout.
+that pair. One ``make signoff`` from a new checkout of commit
+``df5cf74`` and an empty build folder (record ``clean_run``) rebuilt the
+same pair, database for database, gave SIGNOFF PASS at both levels, and
+every project script passed in that run.
 
 ===========  ===========================================================
 level        sign-off so far

@@ -98,7 +98,6 @@ stages, at 3 threads (02:16 to about 02:45, 1,711 s)::
 
     SIGNOFF PASS iwb_port: 27 passed; not applicable: lock, frozen, macros,
       antenna, levels, faults, record
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   record       14 figures were written to runs/signoff.csv, not compared
 
 The figures it wrote to ``runs/signoff.csv`` equal the committed ones: the
@@ -147,3 +146,71 @@ The detailed router took 40.2, 49.1 and 43.6 minutes in the three routes,
 against 41.7, 34.5 and 38.1 in the closing run; the first reroute ran
 beside the partition's release run (3 threads). The run times differ; the
 databases, at the same thread counts, do not.
+
+5 Top sign-off
+==============
+
+The top's views were written from 05:33 to 05:41 (one session a corner;
+``rebuilt`` passed, so the abstract equals the committed one). The top's
+sign-off then ran alone at 12 threads, from 05:41 to 07:23 (5,871 s),
+with the locked limits beside the clone::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 2768 s
+    PASS  clocks       13 of 13 items passed, 4910 s
+    PASS  ir           2 of 2 items passed, 5391 s
+    PASS  routing      5 of 5 items passed, 5871 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS marlin_iwb: 30 passed; not applicable: frozen, antenna,
+      faults, record
+    figures: ... synth_cells=19560 die_area_um2=2.1367e+05
+      cell_area_um2=5392.4 power_mw=126.29 setup_slack_ns=0
+      hold_slack_ns=0.004134 ...
+
+The figures it wrote to ``runs/signoff.csv`` equal the committed ones (the
+clone's file unchanged). ``record`` is not applicable in a run that
+writes the record, so the run counts 30 checks where release 1.0's run,
+which compared its figures with the record, counted 31.
+
+6 Project scripts
+=================
+
+``make own-checks`` then ran every script on the clean run's layouts,
+with the parasitics of its two sign-off runs (07:23 to 07:38)::
+
+    own_flat_timing: PASS func_hold=4.1ps func_setup=0.0ps shift_hold=4.1ps
+    own_scan_shift: PASS iwb_port 16/16 chains shift, ... marlin_iwb 132/132 chains shift
+    own_reset_xcheck: PASS control outputs known after reset: iwb_port 8/8, marlin_iwb 14/14
+    own_clock_tree: PASS iwb_port_insertion=238.5ps iwb_port_skew=63.6ps
+      marlin_iwb_insertion=557.4ps marlin_iwb_skew=93.1ps
+    own_hold_table: PASS hold-buffer share iwb_port 5.19%, marlin_iwb 5.95%,
+      worst hold level alone 4.1 ps, worst hold flat 4.1 ps
+    own_slvt_share: PASS SLVT iwb_port=12.13% marlin_iwb=11.04% block=11.91%
+    own_floorplan_figures: PASS utilization=51.94% channels 10.800 to 11.664 um
+    7 passed, 0 failed
+    make signoff exit 0
+
+The run ended at 07:38:27, 6 hours 7 minutes after its start.
+
+7 What this gives
+=================
+
+One ``make signoff`` from a new checkout and an empty build folder gave
+SIGNOFF PASS at both levels and every project script passed in that run,
+as the closure asks. Its layouts are the layout pair of release 1.0,
+database for database, and its sign-off figures equal the record. The
+figures of the README and of the specification, taken from the closing
+run's pair, stand for this run as well.
+
+What the run does not show:
+
+- ``lock`` was not applicable in the partition's run of ``make signoff``,
+  since nothing stood beside the new clone; the release run on the same
+  checkout (section 3) and the top's run both compared it and passed.
+- The run's wall time, 6 hours 7 minutes, is most of a working session;
+  the top's three routes take 2 hours 15 minutes of it and its sign-off
+  1 hour 38 minutes.
+- The weak margins and items left open in the README (port-register skew
+  0.6 ps under its limit, no M2 blockage at the notch, the partition's
+  pin plan off the straps) are those of release 1.0; this run changes
+  none of them.

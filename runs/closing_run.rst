@@ -494,6 +494,11 @@ partition with its sign-off, about 3.5 hours for the top to GDS, 1.5 hours
 for its sign-off and 15 minutes for the scripts, at the thread counts of
 the makefiles.
 
+The clean run (record ``clean_run``) has since given that: one ``make
+signoff`` from a new checkout and an empty build folder rebuilt this pair
+database for database and gave SIGNOFF PASS at both levels, with every
+project script passing.
+
 10 Threshold stage's worst-slack figure
 =======================================
 

@@ -86,4 +86,6 @@ marlin_iwb         clock trim trials    0.0        0        +6.1                
 marlin_iwb         closing 4, ECO 1     0.0        0        +10.0                0      5,350        closing_run.rst
 marlin_iwb         closing 4, ECO 2     0.0        0        +10.0                0      5,392        closing_run.rst
 marlin_iwb         closing 4, final     0.0        0        +4.1       0         0      5,392        closing_run.rst
+iwb_port           clean run, final     +46.0      0        +10.1      0         0      2,942        clean_run.rst
+marlin_iwb         clean run, final     0.0        0        +4.1       0         0      5,392        clean_run.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================

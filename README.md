@@ -33,14 +33,17 @@ sessions on one build folder, and its top was built four times (record,
 sections 4 to 7).
 
 A clean run, one `make signoff` on a new clone of commit `df5cf74` with an
-empty build folder (record `runs/clean_run.rst`), rebuilt both levels from
-committed files alone: every database of both levels equals the closing
-run's byte for byte (the GDS equal as layouts), bar one placement database
-whose two flipped cells the next stage undoes. The partition's sign-off in
-that run gave SIGNOFF PASS (27 checks, `lock` not applicable beside the
-new clone; a release run on the same checkout with the lock gave SIGNOFF
-PASS on 29). At this commit the top's sign-off and the project scripts of
-the clean run had not ended.
+empty build folder (record `runs/clean_run.rst`, 2026-12-28 01:31 to
+07:38 UTC), rebuilt both levels from committed files alone and gave
+SIGNOFF PASS at both levels, with all seven project scripts passing in the
+same run (`make signoff` exit 0). Every database of both levels equals the
+closing run's byte for byte (the GDS equal as layouts), bar one placement
+database whose two flipped cells the next stage undoes, and both sign-off
+runs wrote figures equal to `runs/signoff.csv`. The partition's run there
+counted 27 checks with `lock` not applicable beside the new clone; a
+release run on the same checkout with the lock gave SIGNOFF PASS on 29.
+The top's run counted 30 (`record` is not compared in a run that writes
+it).
 
 The skew came within its limit through a clock trim in the top's last ECO
 stage, which changes only threshold flavours on the last route's own
@@ -57,7 +60,9 @@ commit `c031239` (views of commit `e078a55`) and the top's fourth build
 partition's recorded run; the top's recorded run and its release run on
 the same layout, `runs/signoff.csv`), from one `make own-checks` on both
 layouts with the parasitics of those runs, and from the flow's final
-reports where named. Figures that include SRAM paths rest on a
+reports where named. The clean run of commit `df5cf74` rebuilt the same
+pair from an empty build folder, wrote the same sign-off figures and gave
+the same script results (`runs/clean_run.rst`). Figures that include SRAM paths rest on a
 typical-only SRAM model with a 10% derate and are estimates.
 
 | target | limit | measured | run |
@@ -119,6 +124,7 @@ Closed:
 - Specification, interface specification, integration notes and review tables (`doc/`); the specification's SRAM lead derivation now takes the built lead (section 6.3, review R9).
 - Reference model (`model/iwb_model.py`) and the self-checking testbench (`tb/`), whose runs pass on the RTL and on the netlists of both levels.
 - Full-size RTL of both levels, frozen at commit `66beb0b` (declared in the specification, section 10.5). MERGE_ALIGN stays at 1 byte (16,948 cells). Later RTL changes need a reason from a report, a review or a failing test.
+- One `make signoff` from a new checkout and an empty build folder: SIGNOFF PASS at both levels and all seven project scripts passing in the same run, with every database equal to the closing run's (`runs/clean_run.rst`, commit `df5cf74`).
 - Both levels from synthesis to GDS, the top with an ECO stage on the routed database in two rounds, a split stage between them and a threshold stage after them.
 - The threshold stage's worst-slack figure: it read -401.9 to -642.6 ps after its setup swaps from a stale entry of the timer's incremental worst-slack list (a scan-enable pin with INF slack). The stage now reads every worst-slack figure on arrivals computed afresh; run again on the fourth top's database it wrote the same database byte for byte and read 0.0 ps (`runs/closing_run.rst`, section 10, commit `c1bae3a`).
 - Output hold, output setup, port buffers and port-register skew at the top.
@@ -128,7 +134,7 @@ Closed:
 
 Open:
 
-- The clean run's top sign-off and project scripts had not ended at this commit: the run rebuilt the partition and signed it off, and rebuilt the top to GDS equal to the closing run's fourth top (`runs/clean_run.rst`). The partition took 45 minutes to its views, the top 3 hours 15 minutes to GDS.
+- The clean run's partition sign-off in `make signoff` left `lock` not applicable, since the sign-off tool finds the locked limits beside the checkout and none stood beside the new clone; its release run on the same checkout and the top's run compared them and passed (`runs/clean_run.rst`, sections 3 and 5). A clean run takes about 6 hours 10 minutes (the partition 45 minutes, the top 3 hours 15 minutes to GDS, its sign-off 1 hour 40 minutes, the scripts 15 minutes).
 - The M2 spacing violation of the closing run's third top lay in the 0.43 um strip between the rows' end caps and the notch's inner edge, which nothing keeps the router out of; the fourth top's reroutes left none, but any reroute can put one there again. A routing blockage on M2 over that strip is not built (`runs/closing_run.rst`, section 7).
 - The flow's final report reads the skew through the hierarchy at 98.1 ps at SS and 102.3 ps at FF, since it takes a lockup latch on its falling edge and the partitions' flops at their mean insertion; the project's clock-tree script, which reads every sink on its rising edge and the partitions flat, gives the 93.1 and 89.4 ps that are judged.
 - The SRAM clock lead is 35.9 ps at SS and 38.7 ps at FF against the planned 60 and 30 ps; the specification now derives hold and the two SRAM paths from the built lead (section 6.3).
@@ -146,8 +152,10 @@ Open:
 Version 1.0 is the layout pair of the closing run: the partition of commit
 `c031239` and the top's fourth build, judged on commit `d1a1230` with
 `signoff/pending` empty. Both release runs read the build folder of the
-closing run; they were not preceded by a `make signoff` from a clean
-checkout (open items). The figures above and the documents in `doc/` come
+closing run. The clean run of commit `df5cf74` rebuilt the same layout
+pair from an empty build folder and gave SIGNOFF PASS at both levels in
+one `make signoff` (`runs/clean_run.rst`); its partition release run
+on that checkout gave SIGNOFF PASS on 29 checks. The figures above and the documents in `doc/` come
 from this pair and these runs.
 
 ## Tools
@@ -163,7 +171,7 @@ Icarus Verilog, KLayout, Python 3 and GNU Make.
 |---|---|
 | `bash scripts/ci.sh` | the landing checks (the test command of CI) |
 | `make` | both levels from synthesis to GDS and the partition's views |
-| `make signoff` | sign-off of every level and the own scripts |
+| `make signoff` | both levels to GDS, sign-off of every level and the own scripts (about 6 hours from an empty build folder) |
 | `make own-checks` | the own sign-off scripts alone |
 | `python3 model/iwb_model.py` | the reference model's self-test |
 
