@@ -130,7 +130,7 @@ Closed:
 - Output hold, output setup, port buffers and port-register skew at the top.
 - The MAC inputs' budget between the levels (review table, C1).
 - Hand-off views of both levels (`make handoff`), their committed text views (the top's abstract of the closing run equals the committed one) and the pin order (`doc/pin_order.rst`, unchanged by the closing run).
-- CI: function checks, coverage and mutants of both levels, the partition through placement with its floorplan check, and early constraint checks of both levels. `.ci/run` with an empty HOME on a fresh clone of commit `8d084c7` passed, 8 of 8 steps.
+- CI: function checks, coverage and mutants of both levels, the partition through placement with its floorplan check, and early constraint checks of both levels. `.ci/run` with an empty HOME on a fresh clone of commit `a896e42` passed, 8 of 8 steps (2026-12-28, 07:40 to 07:57 UTC).
 
 Open:
 
@@ -139,7 +139,7 @@ Open:
 - The flow's final report reads the skew through the hierarchy at 98.1 ps at SS and 102.3 ps at FF, since it takes a lockup latch on its falling edge and the partitions' flops at their mean insertion; the project's clock-tree script, which reads every sink on its rising edge and the partitions flat, gives the 93.1 and 89.4 ps that are judged.
 - The SRAM clock lead is 35.9 ps at SS and 38.7 ps at FF against the planned 60 and 30 ps; the specification now derives hold and the two SRAM paths from the built lead (section 6.3).
 - A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
-- The partition's pin plan off the supply straps in its floorplan stage is not built (review table, C6).
+- The partition's pin plan off the supply straps in its floorplan stage is not built (review table, C6): the five scan pins that the plan puts on an M5 strap are moved 0.05 to 0.24 um by the tree stage, after placement. Building it changes the partition and so needs a new pair and a new sign-off.
 - The top's port-register skew on `clk_core` reads 42.1 ps at SS against 42.7 ps, with 0.6 ps to spare: `u_free_ptr0.offer_row[3]` arrives 42 ps before the register mean. Any later change to the tree can break it.
 
 ## Release 1.0
