@@ -60,13 +60,81 @@ proc nearest_track {block layer_name direction coordinate} {
   return $best
 }
 
+# Nearest track of a layer whose pin clears every span by keep
+proc clear_track {block layer_name coordinate half spans keep} {
+  set layer  [[ord::get_db_tech] findLayer $layer_name]
+  set tracks [[$block findTrackGrid $layer] getGridX]
+  set best ""
+  foreach track $tracks {
+    if {[span_is_free [expr {$track - $half}] [expr {$track + $half}] $spans $keep]
+        && ($best eq "" || abs($track - $coordinate) < abs($best - $coordinate))} {
+      set best $track
+    }
+  }
+  if {$best eq ""} {
+    error "pin plan: no free $layer_name track near $coordinate"
+  }
+  return $best
+}
+
+proc span_is_free {low high spans keep} {
+  foreach span $spans {
+    if {$low < [lindex $span 1] + $keep && [lindex $span 0] - $keep < $high} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Supply straps of a layer as x spans
+proc strap_spans {block layer_name} {
+  set spans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq $layer_name} {
+          lappend spans [list [$wire xMin] [$wire xMax]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $spans]
+}
+
+# Signal pins of a layer as x spans
+proc edge_pin_spans {block layer_name} {
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer_name} {
+          lappend pins [list [$bterm getName] [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
 # Places every group of the plan on its edge
-proc place_pin_plan {block plan side_layer north_layer pin_length} {
+# Pins on the north and south edges clear the x spans in straps, and each
+# other, by twice their layer's spacing.
+proc place_pin_plan {block plan side_layer north_layer pin_length {straps {}}} {
   set die    [$block getDieArea]
   set width  [expr {[$die xMax] - [$die xMin]}]
   set height [expr {[$die yMax] - [$die yMin]}]
   set dbu    [$block getDbUnitsPerMicron]
   set placed {}
+  set north [[ord::get_db_tech] findLayer $north_layer]
+  set keep  [expr {2 * [$north getSpacing]}]
+  set half  [expr {[$north getWidth] / 2}]
+  set taken $straps
   foreach {group edge low high names} $plan {
     set ports [plan_group_ports $block $names]
     set count [llength $ports]
@@ -78,8 +146,11 @@ proc place_pin_plan {block plan side_layer north_layer pin_length} {
       switch $edge {
         west  { set x [$die xMin]; set y [nearest_track $block $side_layer y $along]; set layer $side_layer }
         east  { set x [$die xMax]; set y [nearest_track $block $side_layer y $along]; set layer $side_layer }
-        north { set y [$die yMax]; set x [nearest_track $block $north_layer x $along]; set layer $north_layer }
-        south { set y [$die yMin]; set x [nearest_track $block $north_layer x $along]; set layer $north_layer }
+        north { set y [$die yMax]; set x [clear_track $block $north_layer $along $half $taken $keep]; set layer $north_layer }
+        south { set y [$die yMin]; set x [clear_track $block $north_layer $along $half $taken $keep]; set layer $north_layer }
+      }
+      if {$edge in {north south}} {
+        lappend taken [list [expr {$x - $half}] [expr {$x + $half}]]
       }
       set min_width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $dbu}]
       set size [expr {$edge in {west east} ? [list $pin_length $min_width] : [list $min_width $pin_length]}]

@@ -38,7 +38,17 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Pins by edge
-place_pin_plan $block $pin_plan $side_pin_layer $north_pin_layer $pin_length
+# The north pins keep clear of the M5 straps that the grid stage will draw,
+# which run to the die edge, so that no pin shorts to a strap.
+set straps {}
+set strap_x [expr {[[$block getCoreArea] xMin] + round($strap_offset * $dbu)}]
+while {$strap_x < [[$block getDieArea] xMax]} {
+  set low  [expr {$strap_x - round($strap_width * $dbu / 2)}]
+  set high [expr {$low + round((2 * $strap_width + $strap_spacing) * $dbu)}]
+  lappend straps [list $low $high]
+  incr strap_x [expr {round($strap_pitch * $dbu)}]
+}
+place_pin_plan $block $pin_plan $side_pin_layer $north_pin_layer $pin_length $straps
 foreach port $scan_clocks {
   [$block findBTerm $port] setSigType CLOCK
 }

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/libraries.tcl
+source flow/common/pins.tcl
 source flow/iwb_port/settings.tcl
 
 read_db $stage_dir/2_scan.odb
@@ -20,9 +21,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset \
+  -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 pdngen
+
+# North pins against the straps
+set block   [ord::get_db_block]
+set keep    [expr {2 * [[[ord::get_db_tech] findLayer $north_pin_layer] getSpacing]}]
+set clear   [expr {double($keep) / [$block getDbUnitsPerMicron]}]
+set straps  [strap_spans $block $north_pin_layer]
+set crossed 0
+foreach pin [edge_pin_spans $block $north_pin_layer] {
+  lassign $pin name low high
+  if {![span_is_free $low $high $straps $keep]} {
+    utl::warn FLW 130 "Pin $name on $north_pin_layer lies within $clear um of a supply strap."
+    incr crossed
+  }
+}
+if {$crossed > 0} {
+  utl::error FLW 131 "$crossed pins on $north_pin_layer lie on or beside a supply strap."
+}
+utl::info FLW 132 "[llength $straps] straps on $north_pin_layer, every pin on that layer clear of them by $clear um."
 
 write_db $stage_dir/2_pdn.odb

@@ -24,6 +24,14 @@ set side_pin_layer   M4
 set north_pin_layer  M5
 set pin_length       0.192
 
+# Supply straps
+# VDD and VSS pairs on M5, counted from the core's west edge to the first
+# strap's centre. The pin plan keeps the north pins clear of them.
+set strap_width      0.12
+set strap_spacing    0.072
+set strap_pitch      2.7
+set strap_offset     1.35
+
 # Pin plan
 # Each group lies on one edge between two fractions of the side, counted
 # from the south or west end. Ports are placed in the order given, buses from

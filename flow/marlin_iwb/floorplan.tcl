@@ -20,6 +20,20 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 utl::info FLW 10 [format "Partition side P %.3f um, outline side S %.3f um, notch corner at %.3f um." $P $S $half]
 
+# M2 keep-out along the notch
+# The rows end 0.432 um short of the notch's west edge and 0.540 um short of
+# its south edge, and a reroute once left an M2 wire in that strip within
+# the spacing of the edge. Nothing in the strip needs M2, so it is blocked
+# from one M2 pitch beyond the core, clear of the last rail.
+set m2      [[ord::get_db_tech] findLayer M2]
+set m2_gap  [expr { [$m2 getPitch] / double($dbu) }]
+set block   [ord::get_db_block]
+foreach strip [list \
+    [list [expr { $half - $inset_x + $m2_gap }] [expr { $half - $inset_y + $m2_gap }] $half $S] \
+    [list [expr { $half - $inset_x + $m2_gap }] [expr { $half - $inset_y + $m2_gap }] $S $half]] {
+  odb::dbObstruction_create $block $m2 {*}[lmap value $strip { expr { round($value * $dbu) } }]
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
