@@ -8,7 +8,7 @@ SHELL             := /bin/bash
 .DELETE_ON_ERROR:
 
 export FLOW_HOME  ?= /opt/orfs/flow
-export NUM_CORES  := 8
+export NUM_CORES  := 15
 
 BUILD             := build
 SYNTH_WORK        := $(abspath $(BUILD)/synth)
@@ -223,8 +223,8 @@ PORT_VIEWS        := $(PORT)/views/iwb_port.lef $(PORT)/views/iwb_port.v \
 views-port: $(PORT_VIEWS) $(PORT)/6_final.gds
 
 # Sign-off of the partition, in the background of other work
-# Within make signoff it runs beside the top's stages (12 threads), so it
-# takes the three cores that they leave.
+# Within make signoff it runs at three threads beside the top's first
+# stages (synthesis to the tree), which keep few of their 15 threads busy.
 SIGNOFF_PORT_JOBS ?= $(NUM_CORES)
 
 signoff-port: $(PORT)/6_final.odb $(PORT)/6_final.gds

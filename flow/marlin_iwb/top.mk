@@ -5,7 +5,7 @@
 TOP_FLOW          := flow/marlin_iwb
 TOP_SDC           := constraints/marlin_iwb_func.sdc
 TOP_SHIFT_SDC     := constraints/marlin_iwb_shift.sdc
-TOP_THREADS       := 12
+TOP_THREADS       := 15
 SRAM_VIEWS        := build/views/fakeram7_64x256.lib build/views/fakeram7_64x28.lib
 TOP_SCRIPTS       := $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/outline.tcl
 
