@@ -93,9 +93,9 @@ reason = "the FIFO's Gray read pointer, clear hold and acknowledge, and the regi
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["cell_output.credit_low"]
+from   = ["cell_output.pause_flag"]
 to     = ["pause.credit_sync.stage1"]
-reason = "the credit-low flag reaches the pause register in rx_clk through iwb_sync"
+reason = "the credit-low flag's copy toward rx_clk reaches the pause register through iwb_sync"
 
 [[crossing]]
 scheme = "qualified"

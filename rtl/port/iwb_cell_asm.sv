@@ -88,8 +88,9 @@ module iwb_cell_asm #(
   // ==========================================================================
 
   // A step needs a free place in the output queue, whether or not it closes
-  // a cell, so the decision does not wait for the end position.
-  assign slot_free  = reserved != 2'd2;
+  // a cell, so the decision does not wait for the end position. A cell that
+  // leaves frees its place in the same cycle.
+  assign slot_free  = reserved != 2'd2 || cell_leave;
   assign timed_out  = waiting && wait_left == 8'd0;
   assign abort_word = !beat_sop && !beat_eop && beat_err;
   assign step       = slot_free && !timed_out;

@@ -20,7 +20,8 @@ module iwb_cell_out (
 
   input  logic [6:0]   cfg_xoff,
   input  logic [6:0]   cfg_xon,
-  output logic         credit_low
+  output logic         credit_low,
+  output logic         pause_flag
 );
 
   logic         head_full;
@@ -31,12 +32,15 @@ module iwb_cell_out (
   logic [6:0]   credit;
   logic         transfer;
   logic         first_beat;
-  logic         head_from_close;
-  logic         head_from_tail;
-  logic         tail_from_close;
+  logic         next_valid;
+  logic [511:0] next_data;
+  logic [27:0]  next_hdr;
+  logic         head_load;
+  logic         upper_load;
   logic         head_full_next;
   logic         cell_last_next;
   logic         credit_zero_next;
+  logic         credit_low_next;
 
   assign transfer   = cell_valid && cell_ready;
   assign first_beat = transfer && !cell_last;
@@ -46,15 +50,24 @@ module iwb_cell_out (
   // Queue of two cells
   // ==========================================================================
 
-  // The head cell's lower half is the output register itself. After the
-  // first beat the upper half moves down into it. Cells enter the head only
-  // while it is empty, so cell_ready steers the lower half alone and stays
-  // off the enables of the rest of the queue.
-  assign head_from_close = close_valid && !head_full && !tail_full;
-  assign head_from_tail  = !head_full && tail_full;
-  assign tail_from_close = close_valid && !head_from_close;
-  assign head_full_next  = head_from_close || head_from_tail || (head_full && !cell_leave);
-  assign cell_last_next  = first_beat || (cell_last && !cell_leave);
+  // The next cell is the one in the tail, else one closing now. The packer
+  // closes a cell only when the queue will have room for it, so a cell
+  // closes only while the tail is empty, and the tail is full only while
+  // the head is.
+  //
+  // The head refills in the cycle of its second beat, so cells can leave
+  // back to back. The head cell's lower half is the output register itself,
+  // and after the first beat the upper half moves down into it. The upper
+  // half is then free and takes the next cell's upper half at once, and the
+  // tail takes every closing cell, so cell_ready steers only the lower half,
+  // the header and the state flags.
+  assign next_valid     = tail_full || close_valid;
+  assign next_data      = tail_full ? tail_data : close_data;
+  assign next_hdr       = tail_full ? tail_hdr  : close_hdr;
+  assign head_load      = next_valid && (!head_full || cell_leave);
+  assign upper_load     = next_valid && (!head_full || cell_last);
+  assign head_full_next = head_load || (head_full && !cell_leave);
+  assign cell_last_next = first_beat || (cell_last && !cell_leave);
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
@@ -63,27 +76,28 @@ module iwb_cell_out (
       cell_last <= 1'b0;
     end else begin
       head_full <= head_full_next;
-      tail_full <= tail_from_close || (tail_full && !head_from_tail);
+      tail_full <= next_valid && !head_load;
       cell_last <= cell_last_next;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (head_from_close) begin
-      cell_data  <= close_data[255:0];
-      head_upper <= close_data[511:256];
-      cell_hdr   <= close_hdr;
-    end else if (head_from_tail) begin
-      cell_data  <= tail_data[255:0];
-      head_upper <= tail_data[511:256];
-      cell_hdr   <= tail_hdr;
+    if (head_load) begin
+      cell_data <= next_data[255:0];
+      cell_hdr  <= next_hdr;
     end else if (first_beat) begin
-      cell_data  <= head_upper;
+      cell_data <= head_upper;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (tail_from_close) begin
+    if (upper_load) begin
+      head_upper <= next_data[511:256];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (close_valid) begin
       tail_data <= close_data;
       tail_hdr  <= close_hdr;
     end
@@ -115,13 +129,26 @@ module iwb_cell_out (
     end
   end
 
+  always_comb begin
+    if (credit <= cfg_xoff) begin
+      credit_low_next = 1'b1;
+    end else if (credit >= cfg_xon) begin
+      credit_low_next = 1'b0;
+    end else begin
+      credit_low_next = credit_low;
+    end
+  end
+
+  // The copy toward rx_clk stays set one cycle after the flag clears, so
+  // each setting lasts at least two core cycles, longer than one rx_clk
+  // period, and reaches the pause register.
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       credit_low <= 1'b0;
-    end else if (credit <= cfg_xoff) begin
-      credit_low <= 1'b1;
-    end else if (credit >= cfg_xon) begin
-      credit_low <= 1'b0;
+      pause_flag <= 1'b0;
+    end else begin
+      credit_low <= credit_low_next;
+      pause_flag <= credit_low_next || credit_low;
     end
   end
 

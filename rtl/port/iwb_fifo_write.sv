@@ -23,7 +23,8 @@ module iwb_fifo_write (
   output logic [2:0]   drop_gray,
   output logic [15:0]  entry_write,
   output logic [134:0] entry_word,
-  output logic         accept_next
+  output logic         accept_next,
+  output logic         fifo_high
 );
 
   // ==========================================================================
@@ -155,6 +156,13 @@ module iwb_fifo_write (
   assign take_beat    = live && in_valid && (in_sop || packet_open) && room;
   assign abort        = run && packet_open && (!gate_late || (in_valid && !take_beat));
   assign drop         = live && in_valid && !take_beat;
+
+  // Pause level. After the first cycle that counts 12 entries, a MAC that
+  // honours pause sends two more one-beat packets at most (the pause and
+  // input registers), which entries 13 and 14 hold. A packet of more beats
+  // is read faster than it arrives. The read pointer is seen late, so the
+  // count is never low.
+  assign fifo_high    = used >= 5'd12;
 
   always_ff @(posedge rx_clk) begin
     if (rx_rst || !run || abort) begin

@@ -6,6 +6,7 @@ module iwb_pause (
   input  logic rx_clk,
   input  logic rx_rst,
   input  logic accept_next,
+  input  logic fifo_high,
   input  logic credit_low_core,
   output logic rx_pause
 );
@@ -22,7 +23,7 @@ module iwb_pause (
     if (rx_rst) begin
       rx_pause <= 1'b1;
     end else begin
-      rx_pause <= !accept_next || credit_low;
+      rx_pause <= !accept_next || credit_low || fifo_high;
     end
   end
 

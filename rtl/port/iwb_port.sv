@@ -50,6 +50,7 @@ module iwb_port #(
 
   logic         rx_rst;
   logic         accept_next;
+  logic         fifo_high;
 
   logic         beat_valid;
   logic         beat_sop;
@@ -77,6 +78,7 @@ module iwb_port #(
   logic [511:0] close_data;
   logic [27:0]  close_hdr;
   logic         cell_leave;
+  logic         pause_flag;
 
   // Chains are stitched after synthesis
   assign scan_out = 16'd0;
@@ -102,6 +104,7 @@ module iwb_port #(
     .rx_empty    (rx_empty),
     .rx_data     (rx_data),
     .accept_next (accept_next),
+    .fifo_high   (fifo_high),
     .clk_core    (clk_core),
     .core_rst    (core_rst),
     .cfg_enable  (cfg_enable),
@@ -121,7 +124,8 @@ module iwb_port #(
     .rx_clk          (rx_clk),
     .rx_rst          (rx_rst),
     .accept_next     (accept_next),
-    .credit_low_core (evt_pause),
+    .fifo_high       (fifo_high),
+    .credit_low_core (pause_flag),
     .rx_pause        (rx_pause)
   );
 
@@ -195,7 +199,8 @@ module iwb_port #(
     .credit_ret  (credit_ret),
     .cfg_xoff    (cfg_xoff),
     .cfg_xon     (cfg_xon),
-    .credit_low  (evt_pause)
+    .credit_low  (evt_pause),
+    .pause_flag  (pause_flag)
   );
 
 endmodule

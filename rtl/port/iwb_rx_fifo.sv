@@ -12,6 +12,7 @@ module iwb_rx_fifo (
   input  logic [3:0]   rx_empty,
   input  logic [127:0] rx_data,
   output logic         accept_next,
+  output logic         fifo_high,
 
   input  logic         clk_core,
   input  logic         core_rst,
@@ -64,7 +65,8 @@ module iwb_rx_fifo (
     .drop_gray      (drop_gray),
     .entry_write    (entry_write),
     .entry_word     (entry_word),
-    .accept_next    (accept_next)
+    .accept_next    (accept_next),
+    .fifo_high      (fifo_high)
   );
 
   // ==========================================================================
