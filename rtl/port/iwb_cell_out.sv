@@ -41,6 +41,7 @@ module iwb_cell_out (
   logic         cell_last_next;
   logic         credit_zero_next;
   logic         credit_low_next;
+  logic         credit_low_last;
 
   assign transfer   = cell_valid && cell_ready;
   assign first_beat = transfer && !cell_last;
@@ -139,16 +140,18 @@ module iwb_cell_out (
     end
   end
 
-  // The copy toward rx_clk stays set one cycle after the flag clears, so
-  // each setting lasts at least two core cycles, longer than one rx_clk
-  // period, and reaches the pause register.
+  // A setting of one cycle is shorter than an rx_clk period, so its copy
+  // toward rx_clk is held for a second cycle and reaches the pause
+  // register. Longer settings are copied as they are.
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
-      credit_low <= 1'b0;
-      pause_flag <= 1'b0;
+      credit_low      <= 1'b0;
+      credit_low_last <= 1'b0;
+      pause_flag      <= 1'b0;
     end else begin
-      credit_low <= credit_low_next;
-      pause_flag <= credit_low_next || credit_low;
+      credit_low      <= credit_low_next;
+      credit_low_last <= credit_low;
+      pause_flag      <= credit_low_next || (credit_low && !credit_low_last);
     end
   end
 
