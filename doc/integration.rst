@@ -40,18 +40,21 @@ share of the static drop is 3% of VDD, 1% in the partition and 2% at the top.
 
 Each level is handed off with the views in the following table. The partition
 views describe one ``iwb_port``, which the top instantiates eight times. The
-partition's views are written from its routed database. The top's are not yet
-written, because the top is not yet routed.
+views of both levels are written from the routed databases of the signed-off
+pair, the closing run's partition and fourth top (release 1.0, record
+``closing_run``, sections 3 and 7).
 
 ===========  ===============================  ===============================
 view         ``iwb_port``                     ``marlin_iwb``
 ===========  ===============================  ===============================
 GDS          routed layout                    routed layout, partitions and
                                               SRAMs merged
-LEF          abstract, 77.76 x 77.76 um,      abstract, signal pins on M4 and
-             signal pins on M4 and M5,        M5, supply pins on M7,
-             supply pins on M5,               obstructions on M1 to M7
-             obstructions on M1 to M5
+LEF          abstract, 77.76 x 77.76 um,      abstract, 462.24 um square with
+             signal pins on M4 and M5,        the L outline in its
+             supply pins on M5,               obstructions, signal pins on M4
+             obstructions on M1 to M5         and M5, supply pins on M7,
+                                              obstructions on M1 to M9 and
+                                              the pad layer
 Liberty      SS, TT and FF                    SS, TT and FF
 netlist      final Verilog with scan and      final Verilog of the top's own
              hold buffers                     cells, partitions as instances
@@ -60,6 +63,10 @@ SPEF         one a corner, all three from     one a corner, top level only
              extraction rules
 SDC          ``func`` and ``shift``           ``func`` and ``shift``
 ===========  ===============================  ===============================
+
+The top's layout uses M1 to M7 only, but its abstract obstructs every layer
+above M7 as well, so a chip router that reads the abstract keeps off the
+block on M8 and M9.
 
 Each Liberty view is written in a session that holds its corner alone. With
 several corners loaded, the fast view would get the slow clock to output and
@@ -155,7 +162,9 @@ clock             connection
                   ``clk_core`` at the block's pins. Paths between the two are
                   timed inside the block as single core cycles.
 ``rx{p}_clk``     MAC p's receive clock, 781.25 MHz within 100 ppm,
-                  asynchronous to every other clock
+                  asynchronous to every other clock. It may stop, and it must
+                  then run through a full ``rx{p}_rst_n`` pulse before the port
+                  is used again.
 ================  ==============================================================
 
 The clock arrivals that the layout gives, counted from each block pin, are

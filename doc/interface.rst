@@ -73,19 +73,25 @@ reset             minimum low time            clears
    registers keep their values. Counter accesses get the ERROR response while
    the core is in reset.
    A reset cancels every cell still in the bus pipelines. Let X be the
-   first core cycle in which the core registers are held in reset. An offer
-   whose ``fp{b}_used`` is high in cycle X-4 or later brings no cell, and
-   the buffer manager takes that row back. Offers from the second core
-   cycle after ``rst_core_n`` falls are not used.
+   core cycle that starts at the fourth core edge after ``rst_core_n``
+   falls. An offer whose ``fp{b}_used`` is high in cycle X-5 or earlier
+   brings its cell. An offer whose ``fp{b}_used`` is high in cycle X-4 or
+   later brings no cell, and the buffer manager takes that row back. Offers
+   from cycle X-2 on are not used.
 
 ``rst_fab_n`` alone
    The configuration registers take their reset values at the first
    ``clk_fab`` edge after ``rst_fab_n`` falls (edge F). Their core copies
    reach the partitions and the scheduler at core edge F+4, and a changed
-   slot table applies from the first slot 0 at or after core cycle F+8.
-   Traffic is not stopped. The slave holds ``ahb_hreadyout`` low while its
-   reset is active, which includes the two ``clk_fab`` cycles of the
-   synchronizer after ``rst_fab_n`` rises.
+   slot table applies from the first slot-0 read cycle at or after core
+   cycle F+8. Traffic is not stopped. The slave holds ``ahb_hreadyout`` low
+   from edge F up to ``clk_fab`` edge k+2 of section 2.2, which covers the
+   reset and the two cycles of its synchronizer, so that it takes no
+   transfer while it is in reset. This departs from the AMBA 3 AHB-Lite
+   specification, which requires every slave to keep HREADYOUT high during
+   reset. The fabric must not address the slave before ``clk_fab`` cycle
+   k+2, because a transfer addressed to it earlier can complete after the
+   reset with OKAY and no effect.
 
 2.2 First accepted transfer after a reset
 ------------------------------------------
@@ -107,8 +113,11 @@ after             first transfer accepted
                   ``ahb_hreadyout`` high
 ================  ===========================================================
 
-Counter accesses get the ERROR response from the third core edge after
-``rst_core_n`` falls until cycle R. ``STATUS[0]`` shows the same state.
+A counter access whose address phase closes at a core edge from the start
+of cycle X (section 2.1) to edge R inclusive gets the ERROR response. One
+whose address phase closes at the third core edge after ``rst_core_n`` falls
+gets OKAY. A ``STATUS`` read whose address phase closes at an edge from X to
+R returns bit 0 set.
 
 3 Top ports
 =============================
@@ -173,9 +182,15 @@ packet while pause is high and may finish the packet that it is sending. Pause
 is high:
 
 * while the port's credit-low flag (section 5.3) is set, with a delay of at
-  most 4 ``rx{p}_clk`` cycles for the crossing;
-* from the assertion of any reset that clears the port until the port accepts
-  beats again;
+  most 4 ``rx{p}_clk`` cycles for the crossing. A setting of one core cycle
+  raises pause as a setting of two would, so every setting raises pause for
+  at least one ``rx{p}_clk`` cycle;
+* in the ``rx{p}_clk`` cycle after each cycle in which the write side counts
+  12 or more entries in the port's FIFO. The write side sees the read pointer
+  through a synchronizer, so its count is never below the true one;
+* from the first ``rx{p}_clk`` edge after ``rx{p}_rst_n`` falls, and from at
+  most four ``rx{p}_clk`` cycles after the start of core cycle X of a core
+  reset (section 2.1), until the port accepts beats again (section 4.4);
 * while the port is disabled (``CTRL``).
 
 4.3 Overflow and drops
@@ -191,20 +206,28 @@ again only when two entries are free, else it is dropped as well.
 The packet that the abort word closes leaves with an error end. No part of a
 dropped packet is passed on, and no packet is spliced to another.
 
+A packet from a MAC that honours pause can still be cut by overflow when
+offers stop and it is longer than the room left at xoff (64 bytes a credit)
+and the FIFO.
+
 4.4 Acceptance after a reset or enable
 --------------------------------------
 
 The write side accepts beats only after the FIFO pointers have been cleared
 on both sides by the request and acknowledge of section 2.1, and only from
-the next beat with ``sop``. A beat is accepted exactly when ``rx{p}_pause``
-was low in the cycle in which the beat is at the pins. Beats that arrive
-while the port is in reset or clearing are discarded without a count. Beats
-without ``sop`` that arrive after the clear and before the first start of
-packet are dropped and counted.
+the next beat with ``sop``. For pause raised by a reset, a clear or a
+disable, a beat is accepted exactly when ``rx{p}_pause`` was low in the cycle
+in which the beat is at the pins. Pause raised by the credit-low flag or by
+the FIFO level discards no beat. Beats that arrive while the port is in
+reset or clearing are discarded without a count. Beats at the pins from the
+assertion of a reset until pause rises are discarded as well. Beats without
+``sop`` that arrive after the clear and before the first start of packet are
+dropped and counted.
 
 ``rx{p}_pause`` falls at most 24 ``rx{p}_clk`` cycles after ``rx{p}_rst_n``
-rises, and at most 40 ``rx{p}_clk`` cycles after the core reset ends. Its fall
-is the signal that the port accepts.
+rises, and at most 40 ``rx{p}_clk`` cycles after ``rst_core_n`` rises (at the
+partition, after the last cycle with ``core_rst`` high). Its fall is the
+signal that the port accepts.
 
 The clear runs as follows. Either reset puts the write side into a wait
 state in which pause is high and beats are discarded. A core reset also
@@ -221,8 +244,9 @@ the port then discards beats without counting them. The FIFO is not
 cleared. After the enable bit rises the port accepts from the next start of
 packet, and beats without ``sop`` before it are dropped and counted. Pause
 follows a change of ``cfg_enable`` at the partition pin within one core
-cycle and four ``rx{p}_clk`` cycles. The pin follows a ``CTRL`` write at
-core edge E+4, with E the ``clk_fab`` edge that closes the write.
+cycle and four ``rx{p}_clk`` cycles. The partition pins follow a ``CTRL``,
+``WATER`` or ``MERGE`` write at core edge E+4, with E the ``clk_fab`` edge that
+closes the data phase.
 
 5 Partition ``iwb_port``
 ========================
@@ -260,7 +284,9 @@ port                     dir    clock       function
 =======================  =====  ==========  ================================
 
 All outputs toward the top are driven by registers. ``evt_*`` are one-cycle
-pulses but ``evt_pause``.
+pulses but ``evt_pause``. Each ``evt_packet``, ``evt_error`` or ``evt_pad``
+pulse comes in the cycle after the packer takes the end or closes the padded
+cell, before the cell's first beat.
 
 5.2 Cell transfer
 -----------------
@@ -270,13 +296,14 @@ to 63 with ``cell_last`` high. A beat moves in every cycle with both
 ``cell_valid`` and ``cell_ready`` high. ``cell_hdr`` is valid and constant for
 both beats. The partition starts a cell only with a credit, and takes the
 credit with the first beat. The second beat follows in the next cycle in which
-``cell_ready`` is high.
+``cell_ready`` is high. The next cell's first beat can follow the second beat
+in the same way, so the partition can send three beats in every four cycles.
 
-The top drives ``cell_ready`` low in the port's staging read cycles (section
-7.2) and high otherwise. In steady state that is one cycle in four. It is
-high in the first three cycles after the core reset. Across a slot-table
-change a port can see two low cycles in a row, or a gap of up to seven
-cycles. The partition holds two finished cells.
+The top drives ``cell_ready`` low in every cycle of the port's read slot
+(section 7.2), whether or not it reads, and high otherwise. In steady state
+that is one cycle in four. It is high in the first three cycles after the
+core reset. Across a slot-table change a port can see two low cycles in a
+row, or a gap of up to seven cycles. The partition holds two finished cells.
 
 5.3 Credit and pause
 --------------------
@@ -307,13 +334,15 @@ zero bytes. The wait is loaded at each end, so a new ``cfg_merge_wait``
 applies from the next end. A value of 0 closes the cell in the cycle after
 the end.
 
-A cell holds at most two packet ends. When a second end falls in a cell, the
-cell closes with padding after it.
+A cell holds at most two packet ends. A second end closes the cell, padded
+unless that end, rounded up, is 64.
 
 An abort word, or a start of packet while a packet is open, ends the open
 packet with an error at the current write offset. If that offset is 0 (the
 packet's bytes ended exactly at a cell boundary), the end is recorded in the
-next cell at position 0.
+next cell at position 0. The packer takes a start of packet that ends an
+open packet in a cycle after the error end, so with a merge wait of 0 the
+cell that holds the error end is padded.
 
 6 Cell header
 =============
@@ -336,13 +365,14 @@ bits        field          meaning
 [8:2]       ``end1_pos``   byte position just past that packet's last byte
 [1]         ``end1_err``   that packet ends in error
 [0]         ``pad``        bytes from the last end, rounded up, to 63 are
-                           zero
+                           zero. Clear when the last end, rounded up, is 64.
 ==========  =============  ==================================================
 
-With ``end0`` set and ``pad`` clear, the next packet starts at ``end0_pos``
-rounded up to ``MERGE_ALIGN`` and runs into the next cell. With no end, every
-byte belongs to one packet. A packet that starts behind ``end0`` and ends in
-the same cell is ``end1``.
+With ``end0`` set and ``end1`` and ``pad`` clear, the next packet starts at
+``end0_pos`` rounded up to ``MERGE_ALIGN`` and runs into the next cell. With
+no end, every byte belongs to one packet. A packet that starts behind
+``end0`` and ends in the same cell is ``end1``. Bytes between an end and the
+next head are zero.
 
 7 Staging, schedule and write buses
 ===================================
@@ -364,7 +394,7 @@ s, bus 0 serves the port that ``SLOT`` gives for (s, 0), one of ports 0 to
 3, and bus 1 the port for (s, 1), one of ports 4 to 7. A port is read in
 its slot when its staging holds a cell and the bus holds an offer for that
 cycle. A new table applies from the first slot-0 read cycle at or after
-core cycle E+8, where E is the ``clk_fab`` edge that closes the write.
+core cycle E+8, where E is the ``clk_fab`` edge that closes the data phase.
 
 7.3 Pipeline from offer to bus
 ------------------------------
@@ -417,10 +447,11 @@ two-cycle ERROR response and keeps the old value.
 
 The ERROR response is given to a transfer to an unmapped or unaligned
 address or of another size, a write to a read-only register, a refused
-checked write, and any access to a counter while the core is in reset.
+checked write, and any access to a counter while the core is in reset
+(section 2.2).
 Unmapped addresses are 0x014 to 0x0FF, counters 6 and 7 of each port's
-block, and 0x200 upward. A response other than a checked write's has no
-wait state.
+block, and 0x200 upward. A checked write is an aligned word write to
+``SLOT`` or ``WATER``. Every other ERROR response has no wait state.
 
 8.2 Registers
 -------------

@@ -225,9 +225,9 @@ unit                   function
                        ``iwb_sync``, and the clear handshake. The last free
                        entry is kept for an abort word.
 ``iwb_pause``          ``rx_pause`` in the ``rx_clk`` domain from the
-                       synchronized credit-low flag. High from any reset of
-                       the port until the port accepts beats, and while the
-                       port is disabled. Registered.
+                       synchronized credit-low flag and the FIFO level. High
+                       from any reset of the port until the port accepts
+                       beats, and while the port is disabled. Registered.
 ``iwb_beat_decode``    valid byte count from ``empty``, start and end, and the
                        alignment of the next head to ``MERGE_ALIGN``
 ``iwb_rotator``        turns a 16-byte beat by the write offset within the
@@ -238,7 +238,8 @@ unit                   function
                        and padding after ``cfg_merge_wait`` cycles without a
                        head
 ``iwb_cell_out``       two-cell output queue, credit counter of 64, credit-low
-                       flag (also ``evt_pause``)
+                       flag (also ``evt_pause``) and its copy toward
+                       ``rx_clk``
 =====================  ======================================================
 
 Byte b of a turned beat lands on byte b of some 16-byte lane, so one 16-byte
@@ -280,10 +281,26 @@ waits for that head for up to ``cfg_merge_wait`` core cycles, and is padded
 with zero bytes only if the head comes later.
 
 A finished cell enters the two-cell output queue and leaves as two 256-bit
-beats. The first beat takes a credit. The top returns the credit with
+beats. The head of the queue refills in the cycle of a cell's second beat,
+and the packer may step in the cycle in which a cell leaves, so cells leave
+back to back. The first beat takes a credit. The top returns the credit with
 ``credit_ret`` when it reads the cell from staging. The credit-low flag
 follows the counter with the hysteresis of ``cfg_xoff`` and ``cfg_xon``, and
-crosses to ``rx_clk`` as pause.
+crosses to ``rx_clk`` as pause. It crosses through a copy that holds a
+setting of one core cycle for a second cycle, so every setting lasts at
+least two core cycles toward ``rx_clk``, longer than an ``rx_clk`` period,
+and raises pause. Longer settings are copied as they are. ``evt_pause`` and
+the pause-cycle counter show the flag itself.
+
+Pause is also high while the write side counts 12 or more FIFO entries. This
+level covers one-beat packets whose cells close faster than the output can
+carry them. After the first cycle that counts 12 entries, a MAC that honours
+pause sends at most two more one-beat packets, one already in the input
+register and one at the pins before the pause register rises. Entries 13 and
+14 hold them, within the 15 that the write rule allows beside the abort
+word. A packet of more beats is read faster than it arrives. The write side
+sees the read pointer through a synchronizer, so its count is never below
+the true one.
 
 3.3 Special cases
 -----------------
@@ -391,9 +408,15 @@ no merging         128             294.1 M       100.4%
 
 Every alignment fits with margin. Without merging each packet would take two
 cells, which is more than the slots give, so line rate depends on merging.
-Minimum 64-byte packets take one cell each (148.8 Mcells/s at line rate). The
-packer takes one beat a core cycle and so closes at most one cell every four
-cycles, the same as the slot rate.
+Minimum 64-byte packets take one cell each (148.8 Mcells/s at line rate).
+
+The packer takes one beat a core cycle but can close cells faster than the
+slots read them. Two ends can close a cell after two beats, and with a merge
+wait of 0 each 65-byte packet closes two cells, the 294.1 Mcells/s of the
+last row at line rate. The partition can send cells back to back, three
+beats in every four cycles, which is 1.5 cells a read slot. Cells closed
+faster than the slots read them therefore fill staging, credit falls to xoff
+and pause rises (interface specification, section 4.2).
 
 5.2 Sizing rule
 ---------------
@@ -450,12 +473,11 @@ and data setup about 35 ps at SS). Every slack on a path through an SRAM rests
 on the SRAM's typical view and is an estimate, measured or not.
 
 The top's figures below come from its first placement, with ideal clocks and
-the SRAM clock pins modelled 60 ps early (run ``top_first_placement``). The
-top's clock tree, routing and sign-off are not complete, so each top figure
-below is a placed figure. The worst setup slack of the top at SS was +27.4 ps,
-on the path from a configuration register to port 3's ``cfg_xon`` pin, and no
-SRAM path was the worst. The worst path of each budget below is given with its
-budget.
+the SRAM clock pins modelled 60 ps early (run ``top_first_placement``), and
+each is a placed figure. The routed top's sign-off figures are given in
+section 10. The worst setup slack of the top at SS was +27.4 ps, on the path
+from a configuration register to port 3's ``cfg_xon`` pin, and no SRAM path
+was the worst. The worst path of each budget below is given with its budget.
 
 6.2 Staging read
 ----------------
@@ -658,22 +680,22 @@ clock         insertion, max       mean        skew
 ``rx_clk``    228.5 ps             215.4 ps    57.2 ps
 ============  ===================  ==========  ==========
 
-The block's ``clk_core`` tree as built is given in the following table, from
-the flow's final report of the top's fourth build (record ``top_fourth``),
-with SRAM pins, lockup latches and the partitions' flops counted. The
-insertion meets its limit there (591.3 ps at SS), but the clock tree script
-reads 604.3 ps on the sign-off run's parasitics; the skew misses in both
-readings (design review, C2). The tree stage now gives late lockup latches
-taps of their own (record ``top_tree3``), which took the register mean from
-596 to 533 ps at SS.
+The block's ``clk_core`` tree on the signed-off layout, the closing run's
+fourth top, is given in the following table, with SRAM pins, lockup latches
+and the partitions' flops counted (record ``closing_run``, section 7). The
+clock tree script reads every sink on its rising edge and the partitions'
+flops flat, on the parasitics of the sign-off run, and its figures are the
+ones judged. The flow's final report takes a lockup latch on its falling
+edge and the partitions' flops at their mean insertion. The tree stage gives
+late lockup latches taps of their own (record ``top_tree3``), and the
+threshold stage trims the tree by flavour (record ``top_tree4``, section 8).
 
-======  ===================  ==========  ==========
-corner  insertion, max       mean        skew
-======  ===================  ==========  ==========
-SS      591.3 ps             532.7 ps    122.1 ps
-TT      461.7 ps             404.5 ps    118.7 ps
-FF      388.0 ps             332.3 ps    117.8 ps
-======  ===================  ==========  ==========
+====================  ==============  ========  ========  ========
+reading               insertion, max  skew SS   skew TT   skew FF
+====================  ==============  ========  ========  ========
+clock tree script     557.4 ps        93.1 ps   not read  89.4 ps
+flow's final report   554.5 ps        98.1 ps   98.9 ps   102.3 ps
+====================  ==============  ========  ========  ========
 
 6.8 Partition port budgets
 --------------------------
@@ -903,9 +925,10 @@ analysis at that pitch (run ``port_first_placement``) gave 0.68% on VDD, with
 the worst drop on the M2 rails under the FIFO's 16 clock gates midway between
 two straps. At 2.7 um it gave 0.28%, and the grid uses 2.7 um. Signal wires use
 little of M5, so the extra straps cost no routing. In the partition's sign-off
-run the static drop of the routed partition was 0.149% on VDD (1.04 mV) and
-0.114% on VSS, against its 1%. The top's drop is not yet measured, since the
-top is not routed.
+run on the closing run's partition the static drop was 0.155% on VDD and
+0.122% on VSS, against its 1% (record ``closing_run``, section 3). In the
+top's release run on the closing run's fourth top it was 1.02% on VDD and
+0.97% on VSS, against its 2% (record ``closing_run``, section 8).
 
 Each 64x256 draws 1.6 mW and each 64x28 0.4 mW, 28.8 mW for the 24 SRAMs.
 The kit's fakeram Liberty gives both sizes the same power (1.345 pJ a clock
@@ -915,10 +938,12 @@ copies of the two SRAM views without their power groups
 (``scripts/sram_views.tcl`` writes them under ``build/``), and the locked
 ``power.macro_mw`` adds exactly 1.6 or 0.4 mW to each instance. The logic's
 power comes from the activity of the workload run (section 10.1). In the
-partition's sign-off run one partition drew 8.32 mW at TT on that activity,
-2.10 mW of it in the clock network. The activity comes from a simulation
-without cell delays, so glitch power is left out. The top's power is not yet
-measured.
+partition's sign-off run on the closing run's partition one partition drew
+8.754 mW at TT on that activity (record ``closing_run``, section 3). In the
+top's sign-off runs on the closing run's fourth top the block drew 126.3 mW
+at TT, the eight partitions and the 24 SRAMs included (record ``closing_run``,
+section 7). The activity comes from a simulation without cell delays, so
+glitch power is left out.
 
 9 Scan and test
 ===============
