@@ -54,6 +54,7 @@ module iwb_cell_asm #(
   logic [1:0]           reserved;
 
   // Step decisions
+  logic                 may_close;
   logic                 slot_free;
   logic                 timed_out;
   logic                 abort_word;
@@ -87,10 +88,14 @@ module iwb_cell_asm #(
   // Step decisions
   // ==========================================================================
 
-  // A step needs a free place in the output queue, whether or not it closes
-  // a cell, so the decision does not wait for the end position. A cell that
-  // leaves frees its place in the same cycle.
-  assign slot_free  = reserved != 2'd2 || cell_leave;
+  // A step that may close a cell needs a free place in the output queue.
+  // The test reads registered state alone, so that it does not wait for the
+  // end position: a cell closes only at a timeout, at a write offset of 48
+  // or more, or at a second end.
+  assign may_close  = timed_out
+                   || write_offset[5:4] == 2'b11
+                   || (has_end0 && (beat_eop || beat_sop || beat_err || close_pending));
+  assign slot_free  = reserved != 2'd2 || !may_close;
   assign timed_out  = waiting && wait_left == 8'd0;
   assign abort_word = !beat_sop && !beat_eop && beat_err;
   assign step       = slot_free && !timed_out;
