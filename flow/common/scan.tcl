@@ -390,3 +390,67 @@ proc remove_dangling_drivers {block} {
 proc free_scan_enable {port} {
   unset_case_analysis [get_ports $port]
 }
+
+# Buffer tree for the scan enable, by location
+# The loads are cut into rows of equal count by height, and each row into
+# leaves of equal count by x, so that a leaf serves the same number of pins
+# however dense its region is. A leaf buffer sits at the centre of its pins,
+# and a row buffer at the centre of its leaf buffers drives them.
+proc build_enable_tree {block port leaf_loads buffer_master} {
+  set master [[ord::get_db] findMaster $buffer_master]
+  set root   [[$block findBTerm $port] getNet]
+  set loads  {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [inst_center [$iterm getInst]] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set count [llength $loads]
+  set side  [expr {int(ceil(sqrt(double($count) / $leaf_loads)))}]
+  set rows  [lsort -integer -index 2 $loads]
+  set per_row [expr {int(ceil(double($count) / $side))}]
+  for {set row 0} {$row < $side} {incr row} {
+    set members [lsort -integer -index 1 [lrange $rows [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]]
+    if {![llength $members]} {
+      continue
+    }
+    set row_net    [odb::dbNet_create $block "${port}_row_net_$row"]
+    set row_buffer [odb::dbInst_create $block $master "${port}_row_$row"]
+    [$row_buffer findITerm A] connect $root
+    [$row_buffer findITerm Y] connect $row_net
+    set per_leaf [expr {int(ceil(double([llength $members]) / $side))}]
+    set row_x 0
+    set row_y 0
+    set leaves 0
+    for {set column 0} {$column < $side} {incr column} {
+      set pins [lrange $members [expr {$column * $per_leaf}] [expr {($column + 1) * $per_leaf - 1}]]
+      if {![llength $pins]} {
+        continue
+      }
+      set leaf_net    [odb::dbNet_create $block "${port}_leaf_net_${row}_$column"]
+      set leaf_buffer [odb::dbInst_create $block $master "${port}_leaf_${row}_$column"]
+      [$leaf_buffer findITerm A] connect $row_net
+      [$leaf_buffer findITerm Y] connect $leaf_net
+      set sum_x 0
+      set sum_y 0
+      foreach pin $pins {
+        lassign $pin iterm x y
+        $iterm disconnect
+        $iterm connect $leaf_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $pins]}]
+      set y [expr {$sum_y / [llength $pins]}]
+      $leaf_buffer setLocation $x $y
+      $leaf_buffer setPlacementStatus PLACED
+      incr row_x $x
+      incr row_y $y
+      incr leaves
+    }
+    $row_buffer setLocation [expr {$row_x / $leaves}] [expr {$row_y / $leaves}]
+    $row_buffer setPlacementStatus PLACED
+  }
+  puts [format "scan: %s tree of %d rows, %d loads, at most %d a leaf" $port $side $count [expr {int(ceil(double($per_row) / $side))}]]
+}

@@ -57,7 +57,8 @@ foreach port [get_ports {cell_valid cell_last cell_data* cell_hdr* evt_*}] {
 # routed, so the builder doesn't pad the tree for the platform's much
 # higher clock resistance. The dummy loads that the builder adds to balance
 # branches break it with several corners loaded (CTS-0118), so it goes
-# without them.
+# without them. Leaves of 20 flops take a BUFx6f_L: with BUFx12_L leaves
+# the tree held 13 um2 more and read 4 ps more insertion at SS.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis \
   -clk_nets                     clk_core \
@@ -66,6 +67,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size         20 \
   -sink_clustering_max_diameter 30 \
+  -sink_clustering_buffer       BUFx6f_ASAP7_75t_L \
   -balance_levels \
   -repair_clock_nets \
   -dont_use_dummy_load
@@ -91,6 +93,11 @@ clock_tree_synthesis \
 # leaves, which lie along 35 um of the west edge, had taken 19 ps at FF
 # against 8 ps estimated.
 #
+# A gated entry's leaf drives at most 24 flops within 30 um, about 20 fF,
+# which a BUFx6f_L drives with 31 ps of clock-pin slew at TT on placement
+# estimates. BUFx12_L leaves there held 23 um2 more, 0.4 points of the
+# partition's utilization, for 3 to 5 ps less insertion.
+#
 # The MAC column is a single BUFx4_L, which puts the input registers 22 to
 # 36 ps ahead of the mean at SS on placement estimates, and 19 to 38 ps
 # routed. The lead must stay inside sign-off's 64 ps for port registers
@@ -102,6 +109,7 @@ set branch_cell  BUFx12_ASAP7_75t_L
 set mac_column   {BUFx4_ASAP7_75t_L}
 set plain_column {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set leaf_cell    BUFx12_ASAP7_75t_L
+set gated_leaf   BUFx6f_ASAP7_75t_L
 set leaf_sinks   24
 set leaf_span    30.0
 set dbu          [$block getDbUnitsPerMicron]
@@ -209,7 +217,7 @@ foreach gate $gates {
   set place [centre $sinks]
   $gate setLocation [expr {round([lindex $place 0] * $dbu)}] [expr {round([lindex $place 1] * $dbu)}]
   set name rx_gate[llength $gate_clocks]
-  set leaves [leaf_buffers $gated_net $sinks $leaf_cell $leaf_sinks $leaf_span ${name}_leaf]
+  set leaves [leaf_buffers $gated_net $sinks $gated_leaf $leaf_sinks $leaf_span ${name}_leaf]
   clock_buffer $gated_net $leaves $middle_cell $place ${name}_middle
   lappend gate_clocks [list [sta_pin [$gate findITerm CLK]] {*}$place]
 }

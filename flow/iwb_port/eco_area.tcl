@@ -45,8 +45,9 @@ set hold_margin   15.0
 set setup_margin  30.0
 set slew_limit    200.0
 # Utilization to reach: 52% less room for the shift ECO's buffers (about
-# 2.1 um2, 0.04%) and a margin
-set target_percent 51.85
+# 2.1 um2, 0.04%) and a margin. Builds that differ only in placement have
+# come out up to 0.7 points apart here, so the margin is a third of a point.
+set target_percent 51.6
 
 proc area_of { block } {
   set area 0

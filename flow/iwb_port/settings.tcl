@@ -53,3 +53,9 @@ set keepout_depth    2.16
 set scan_clocks      {rx_clk clk_core}
 set chain_count      16
 set chain_limit      600
+
+# Scan enable tree
+# A BUFx4f_R leaf with 90 enable pins missed the slew limit at SS after
+# placement, and one with 37 read 186 ps at worst.
+set enable_leaf      40
+set enable_buffer    BUFx4f_ASAP7_75t_R
