@@ -23,12 +23,15 @@ read_constraints $sdc_file
 free_scan_enable scan_en
 
 # Setup, then hold
-# The HB delay cells are freed for hold alone. Hold inside the partition
-# reads 4 to 6 ps better than in flat timing of the whole block, so 5 ps
-# must remain beyond the SDC's uncertainty. Legalization and routing took
-# 2 to 3 ps of it, so repair aims at 8 ps.
+# Global route takes 20 to 40 ps from the paths of cell_ready to the output
+# queue, whose fanout reaches the whole head cell, and no later stage repairs
+# setup, so repair keeps 40 ps in hand. The HB delay cells are freed for
+# hold alone. Hold inside the partition reads 4 to 6 ps better than in flat
+# timing of the whole block, so 5 ps must remain beyond the SDC's
+# uncertainty. Legalization and routing took 2 to 3 ps of it, so repair aims
+# at 8 ps.
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 40 -repair_tns 100
 
 # MAC input hold delay
 # Each MAC input gets its own chain, for the reasons given with the

@@ -32,11 +32,10 @@ module iwb_cell_out (
   logic [6:0]   credit;
   logic         transfer;
   logic         first_beat;
-  logic         next_valid;
-  logic [511:0] next_data;
-  logic [27:0]  next_hdr;
-  logic         head_load;
-  logic         upper_load;
+  logic         head_free;
+  logic         head_from_close;
+  logic         head_from_tail;
+  logic         tail_from_close;
   logic         head_full_next;
   logic         cell_last_next;
   logic         credit_zero_next;
@@ -51,24 +50,18 @@ module iwb_cell_out (
   // Queue of two cells
   // ==========================================================================
 
-  // The next cell is the one in the tail, else one closing now. The packer
-  // closes a cell only when the queue will have room for it, so a cell
-  // closes only while the tail is empty, and the tail is full only while
-  // the head is.
-  //
-  // The head refills in the cycle of its second beat, so cells can leave
-  // back to back. The head cell's lower half is the output register itself,
-  // and after the first beat the upper half moves down into it. The upper
-  // half is then free and takes the next cell's upper half at once, and the
-  // tail takes every closing cell, so cell_ready steers only the lower half,
-  // the header and the state flags.
-  assign next_valid     = tail_full || close_valid;
-  assign next_data      = tail_full ? tail_data : close_data;
-  assign next_hdr       = tail_full ? tail_hdr  : close_hdr;
-  assign head_load      = next_valid && (!head_full || cell_leave);
-  assign upper_load     = next_valid && (!head_full || cell_last);
-  assign head_full_next = head_load || (head_full && !cell_leave);
-  assign cell_last_next = first_beat || (cell_last && !cell_leave);
+  // The head refills in the cycle of its cell's second beat, so cells can
+  // leave back to back. Its lower half is the output register itself, and
+  // the upper half moves down into it with the first beat. The packer closes
+  // a cell only when the queue has room for it, so the tail is empty
+  // whenever a cell closes and can take every closing cell, which keeps
+  // cell_ready off the tail's enables.
+  assign head_free       = !head_full || cell_leave;
+  assign head_from_close = close_valid && head_free && !tail_full;
+  assign head_from_tail  = tail_full && head_free;
+  assign tail_from_close = close_valid && !head_from_close;
+  assign head_full_next  = head_from_close || head_from_tail || (head_full && !cell_leave);
+  assign cell_last_next  = first_beat || (cell_last && !cell_leave);
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
@@ -77,23 +70,28 @@ module iwb_cell_out (
       cell_last <= 1'b0;
     end else begin
       head_full <= head_full_next;
-      tail_full <= next_valid && !head_load;
+      tail_full <= tail_from_close || (tail_full && !head_from_tail);
       cell_last <= cell_last_next;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (head_load) begin
-      cell_data <= next_data[255:0];
-      cell_hdr  <= next_hdr;
+    if (head_from_close) begin
+      cell_data  <= close_data[255:0];
+      cell_hdr   <= close_hdr;
+    end else if (head_from_tail) begin
+      cell_data  <= tail_data[255:0];
+      cell_hdr   <= tail_hdr;
     end else if (first_beat) begin
-      cell_data <= head_upper;
+      cell_data  <= head_upper;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (upper_load) begin
-      head_upper <= next_data[511:256];
+    if (head_from_close) begin
+      head_upper <= close_data[511:256];
+    end else if (head_from_tail) begin
+      head_upper <= tail_data[511:256];
     end
   end
 
