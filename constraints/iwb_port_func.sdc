@@ -91,11 +91,17 @@ set_false_path -hold -from [get_ports rx_rst_n]
 # ----------------------------------------------------------------------------
 
 set core_outside [at_mean_arrival clk_core]
-set top_inputs   [get_ports {core_rst cell_ready credit_ret cfg_*}]
+set top_inputs   [get_ports {core_rst credit_ret cfg_*}]
 set top_outputs  [get_ports {cell_valid cell_last cell_data* cell_hdr* evt_*}]
 
 set_input_delay  {*}$core_outside -max 341 $top_inputs
 set_input_delay  {*}$core_outside -min   0 $top_inputs
+
+# cell_ready comes from the staging unit's register beside the cell pins and
+# steers the whole head cell inside, so it keeps 30% of the period outside.
+set_input_delay  {*}$core_outside -max 256 [get_ports cell_ready]
+set_input_delay  {*}$core_outside -min   0 [get_ports cell_ready]
+
 set_output_delay {*}$core_outside -max 427 $top_outputs
 set_output_delay {*}$core_outside -min   0 $top_outputs
 

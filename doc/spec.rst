@@ -282,8 +282,10 @@ with zero bytes only if the head comes later.
 
 A finished cell enters the two-cell output queue and leaves as two 256-bit
 beats. The head of the queue refills in the cycle of a cell's second beat,
-and the packer may step in the cycle in which a cell leaves, so cells leave
-back to back. The first beat takes a credit. The top returns the credit with
+so cells leave back to back. Only a packer step that may close a cell waits
+for a free place in the queue. It is told from registered state alone, since
+a cell closes only at a timeout, at a write offset of 48 or more, or at a
+second end. The first beat takes a credit. The top returns the credit with
 ``credit_ret`` when it reads the cell from staging. The credit-low flag
 follows the counter with the hysteresis of ``cfg_xoff`` and ``cfg_xon``, and
 crosses to ``rx_clk`` as pause. It crosses through a copy that holds a
@@ -725,9 +727,12 @@ ports                               dir     budget   derived from
 ``cell_*``, ``evt_*``               out     427 ps   50% of the core period, for the
                                                      top wire and beat steering, the
                                                      SRAM setup and the lead
-``cell_ready``, ``credit_ret``,     in      341 ps   40% of the core period, for a top
-``cfg_*``, ``core_rst``                              register's clock to output and
+``credit_ret``, ``cfg_*``,         in      341 ps   40% of the core period, for a top
+``core_rst``                                         register's clock to output and
                                                      wire
+``cell_ready``                      in      256 ps   30% of the core period, for the
+                                                     staging unit's register beside
+                                                     the cell pins
 ``scan_in``, ``scan_out``           in/out  30%      shift mode, as at the top pins
 ==================================  ======  =======  ==================================
 
@@ -735,7 +740,8 @@ Inside the partition a MAC input's path has about 763 ps at SS to reach its
 first register, whose clock arrives after the tree. For hold, the same path
 must be at least (20 + 1.05 x tree + 10 + hold time) / 0.95, about 193 ps at
 FF and 310 ps at SS. A core output register has 401 ps to its pin, and a core
-input pin 487 ps to its registers. Of the 427 ps outside, the SRAM setup and the
+input pin 487 ps to its registers. ``cell_ready`` steers the whole head cell
+of the output queue, 540 registers, and takes 572 ps inside. Of the 427 ps outside, the SRAM setup and the
 lead at SS take 110 ps, which leaves 317 ps for the top's wire to the SRAM
 pins. The scan ports keep the top's 30% of the 10 ns shift period, since the
 top's wire from its scan pins to a partition takes well under 1 ns of the 4 ns

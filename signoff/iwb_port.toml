@@ -47,11 +47,18 @@ output_ns = [0.0, 0.640]
 # Ports toward the top meet top registers or staging SRAM pins within about a
 # partition's side. Inputs leave the top 40% of the core period for its
 # register and wire, and outputs leave it 50% for wire, write-beat steering
-# and the SRAMs' clock lead and setup.
+# and the SRAMs' clock lead and setup. cell_ready leaves it 30%, since its
+# register is the staging unit's beside the cell pins, and inside it
+# steers the whole head cell of the output queue.
 [[timing.port]]
-name     = ["core_rst", "cell_ready", "credit_ret", "cfg_*"]
+name     = ["core_rst", "credit_ret", "cfg_*"]
 modes    = ["func"]
 input_ns = [0.0, 0.341]
+
+[[timing.port]]
+name     = ["cell_ready"]
+modes    = ["func"]
+input_ns = [0.0, 0.256]
 
 [[timing.port]]
 name      = ["cell_valid", "cell_last", "cell_data", "cell_hdr", "evt_*"]
