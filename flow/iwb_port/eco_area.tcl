@@ -25,6 +25,7 @@
 source flow/iwb_port/corners.tcl
 source flow/common/checks.tcl
 source flow/iwb_port/settings.tcl
+source flow/marlin_iwb/eco_procs.tcl
 
 read_db $stage_dir/5_global_route.odb
 set_flow_options
@@ -42,6 +43,7 @@ read_constraints $sdc_file
 # Setup keeps 30 ps through a downsized buffer, half the partition's slack
 # at SS on commit b72c231 (54.2 ps).
 set hold_margin   15.0
+set setup_target  5.0
 set setup_margin  30.0
 set slew_limit    200.0
 # Utilization to reach: 52% less room for the shift ECO's buffers (about
@@ -65,14 +67,6 @@ proc core_of { block } {
   set box [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
   return [expr { double([$box dx]) * [$box dy] / $dbu / $dbu }]
-}
-
-proc pin_slack { pin_name kind } {
-  set slack [get_property [get_pins $pin_name] [expr { $kind eq "hold" ? "slack_min" : "slack_max" }]]
-  if { $slack eq "" || $slack eq "INF" } {
-    return 1e6
-  }
-  return $slack
 }
 
 # Worst slew at the loads of an output pin, in ps
@@ -115,6 +109,27 @@ utl::info FLW 101 [format "Area ECO: %.2f um2 on %.2f um2 of core, %.3f%%; targe
   $start $core [expr { 100.0 * $start / $core }] $target_percent]
 utl::info FLW 102 [format "Area ECO, before: setup WNS %.1f ps at SS, hold WNS %s ps." [worst_slack -max -corner SS] \
   [join [lmap corner $corners { format "%.1f at %s" [worst_slack -min -corner $corner] $corner }] ", "]]
+
+# Setup on the routed wires
+# No stage after repair mends setup, and detailed routing took 26 ps from
+# the FIFO's read multiplexer on commit eb5e28d (+19.7 ps at global route,
+# -6.5 ps at the final stage). Cells on the paths that miss go one flavour
+# faster, which keeps every footprint and wire, and each swap is listed for
+# the ECO session like the area swaps below.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+vt_repair_setup $setup_target $hold_margin 6
+foreach inst [$block getInsts] {
+  set before [dict get $masters [$inst getName]]
+  if { [[$inst getMaster] getName] ne $before } {
+    lappend swaps [list [$inst getName] $before [[$inst getMaster] getName]]
+  }
+}
+settled_arrivals
+utl::info FLW 107 [format "Area ECO, setup: %d cells one flavour faster, setup WNS %.1f ps at SS." \
+  [llength $swaps] [worst_slack -max -corner SS]]
 
 # Tries smaller masters in order, keeps the first that holds every guard
 proc try_smaller { inst sizes flavour pin_name guards } {

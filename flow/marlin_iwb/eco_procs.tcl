@@ -311,3 +311,140 @@ proc eco_raise_early_sinks { block clock slew_limit { leaf_steps 1.5 } } {
   }
   return $stages
 }
+
+# ----------------------------------------------------------------------------
+# Flavours
+# ----------------------------------------------------------------------------
+
+proc vt_of { master_name } {
+  if { [regexp {_ASAP7_75t_(L|R|SL)$} $master_name - flavour] } {
+    return $flavour
+  }
+  return ""
+}
+
+# One step: R to L to SL is faster, SL to L to R slower
+proc vt_step { flavour direction } {
+  if { $direction eq "faster" } {
+    return [dict get {R L L SL SL ""} $flavour]
+  }
+  return [dict get {SL L L R R ""} $flavour]
+}
+
+proc vt_swap { inst flavour } {
+  set name [[$inst getMaster] getName]
+  set target [regsub {_ASAP7_75t_(L|R|SL)$} $name "_ASAP7_75t_$flavour"]
+  set master [[ord::get_db] findMaster $target]
+  if { $master eq "NULL" } {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+# Cells of a path's data part, each once, with their output pin. Clock
+# buffers, clock gates and macros are left as they are.
+proc path_cells { path_end } {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] ne "output" || [get_property $pin is_hierarchical] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { $inst eq "NULL" || [[$inst getMaster] isBlock] || [vt_of [[$inst getMaster] getName]] eq "" } {
+      continue
+    }
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    if { $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    lappend cells [list $inst [get_full_name $pin]]
+  }
+  return $cells
+}
+
+# Worst slack through a pin, of one kind, over the loaded corners
+proc pin_slack { pin_name kind } {
+  set slack [get_property [get_pins $pin_name] [expr { $kind eq "setup" ? "slack_max" : "slack_min" }]]
+  if { $slack eq "" || $slack eq "INF" } {
+    return 1e6
+  }
+  return $slack
+}
+
+# ----------------------------------------------------------------------------
+# Setup: faster flavours on failing paths
+# ----------------------------------------------------------------------------
+
+# Each cell on a path that misses the target at SS goes one flavour faster,
+# unless hold through its output pin, the worst of every corner, would then
+# fall below the guard; the swap is then taken back. Rounds repeat while
+# paths still miss and swaps are made.
+proc vt_repair_setup { target guard max_rounds } {
+  set total 0
+  for { set round 1 } { $round <= $max_rounds } { incr round } {
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 500 \
+                        -endpoint_path_count 1 -slack_max $target] {
+      # A lockup latch that borrows time reads exactly zero slack
+      set endpoint [get_property $path_end endpoint]
+      if { ![catch { get_cells -of_objects $endpoint } cell] && [llength $cell] == 1
+           && [string match DLL* [get_property $cell ref_name]] } {
+        continue
+      }
+      lappend paths [path_cells $path_end]
+    }
+    if { [llength $paths] == 0 } {
+      break
+    }
+    set swaps 0
+    set tried [dict create]
+    foreach cells $paths {
+      foreach cell $cells {
+        lassign $cell inst pin_name
+        set name [$inst getName]
+        if { [dict exists $tried $name] } {
+          continue
+        }
+        dict set tried $name 1
+        set flavour [vt_of [[$inst getMaster] getName]]
+        set faster [vt_step $flavour faster]
+        set before [pin_slack $pin_name hold]
+        if { $faster eq "" || ![vt_swap $inst $faster] } {
+          continue
+        }
+        set after [pin_slack $pin_name hold]
+        if { $after < $guard && $after < $before } {
+          vt_swap $inst $flavour
+          continue
+        }
+        incr swaps
+      }
+    }
+    settled_arrivals
+    utl::info FLW 91 [format "Threshold ECO, setup round %d: %d paths under %.1f ps, %d cells one flavour faster, setup WNS %.1f ps." \
+      $round [llength $paths] $target $swaps [worst_slack -max -corner SS]]
+    incr total $swaps
+    if { $swaps == 0 } {
+      break
+    }
+  }
+  return $total
+}
+
+# Worst slack after swaps
+# The timer keeps its worst slack incrementally, and after this stage's
+# swaps that figure can hold a stale entry. On the closing run's fourth top,
+# after the setup swaps, it read -507.7 ps at u_stage0/cfg_xon[5]$_DFF_P_/SE,
+# a scan-enable pin whose own setup slack read INF; with the arrivals
+# invalidated (sta::arrivals_invalid) the same session read 0.0 ps at the
+# borrowing lockup latch scan_lockup_75/D, as the final stage and sign-off
+# do (record closing_run, section 10). Every worst-slack figure after swaps
+# is therefore read on arrivals computed afresh.
+proc settled_arrivals { } {
+  sta::arrivals_invalid
+}
