@@ -226,6 +226,6 @@ utl::info FLW 105 [format "Area ECO: %d swaps, %.2f um2 less, %.3f%%." \
 # The list for the ECO session: instance, master before, master after
 set out [open $stage_dir/5_area_swaps.txt w]
 foreach swap $swaps {
-  puts $out [join $swap " "]
+  puts $out [list {*}$swap]
 }
 close $out
