@@ -85,6 +85,19 @@ eco_port_hold "ECO, after"
 # functional mode. Each is judged here in shift mode as well, and goes back
 # to its former master where the hold slack through its output would fall
 # below the same 10 ps.
+proc output_hold { inst } {
+  set worst 1e6
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_min]
+      if { $slack ne "" && $slack ne "INF" && $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 set area_kept 0
 set area_back 0
 set swap_file [open $stage_dir/5_area_swaps.txt r]
@@ -95,8 +108,8 @@ foreach line [split [string trim [read $swap_file]] "\n"] {
     error "area ECO: $name not found"
   }
   $inst swapMaster [[ord::get_db] findMaster $after]
-  set slack [get_property [get_pins $name/Y] slack_min]
-  if { $slack ne "" && $slack ne "INF" && $slack < 10.0 } {
+  set slack [output_hold $inst]
+  if { $slack < 10.0 } {
     $inst swapMaster [[ord::get_db] findMaster $before]
     incr area_back
   } else {
