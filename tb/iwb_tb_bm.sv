@@ -41,6 +41,7 @@ module iwb_tb_bm
   int      offer_mode [2];
   int      offer_percent [2];
   int      release_left [2];
+  longint  offer_once [2];
   bit      phase_enable;
   int      phase_offset;
   logic [7:0] slot_old [2];
@@ -96,6 +97,7 @@ module iwb_tb_bm
       offer_mode[b] = OFFER_ALWAYS;
       offer_percent[b] = 100;
       release_left[b] = 0;
+      offer_once[b] = FOREVER;
       row_next[b] = 13'(b * 4096);
       slot_old[b] = 8'hE4;
       slot_new[b] = 8'hE4;
@@ -238,6 +240,7 @@ module iwb_tb_bm
       OFFER_ALWAYS:  valid = 1;
       OFFER_RANDOM:  valid = int'(random_word() % 100) < offer_percent[b];
       OFFER_RELEASE: valid = release_left[b] > 0 && cycle % 7 == 0;
+      OFFER_ONCE:    valid = cycle == offer_once[b];
       default:       valid = 0;
     endcase
     offer_valid[b][slot] = valid;

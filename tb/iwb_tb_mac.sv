@@ -33,6 +33,7 @@ module iwb_tb_mac
   bit      clearing;
   bit      port_open;
   bit      in_window;
+  bit      pause_before;
 
   initial begin
     state = IDLE;
@@ -49,6 +50,7 @@ module iwb_tb_mac
     stray_left = 0;
     next_start = 0;
     in_window = 0;
+    pause_before = 0;
     packet = '0;
   end
 
@@ -188,6 +190,9 @@ module iwb_tb_mac
       accepting = 1;
     if (pause)
       pause_rx_high[port]++;
+    if (pause === 1'b1 && !pause_before)
+      pause_rises[port]++;
+    pause_before = pause === 1'b1;
     if (pause && in_window)
       pause_seen_in_window[port] = 1;
 

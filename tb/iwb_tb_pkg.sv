@@ -23,6 +23,7 @@ package iwb_tb_pkg;
   localparam int OFFER_ALWAYS  = 1;
   localparam int OFFER_RANDOM  = 2;
   localparam int OFFER_RELEASE = 3;
+  localparam int OFFER_ONCE    = 4;
 
   // Counter numbers
   localparam int K_CELLS      = 0;
@@ -69,6 +70,8 @@ package iwb_tb_pkg;
   // --------------------------------------------------------------------------
 
   int      error_count;
+  int      failures_before;
+  realtime first_failure;
   bit      trace;
   string   test_name;
 
@@ -86,6 +89,7 @@ package iwb_tb_pkg;
   longint  drops_max     [PORTS];
   longint  beats_offered [PORTS];
   longint  pause_rx_high [PORTS];
+  longint  pause_rises   [PORTS];
   bit      pause_seen_in_window [PORTS];
   longint  mac_cycle     [PORTS];
 
@@ -121,6 +125,8 @@ package iwb_tb_pkg;
 
   function automatic void fail(string text);
     error_count++;
+    if (error_count == failures_before + 1)
+      first_failure = $realtime;
     if (error_count <= MAX_ERRORS)
       $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
     if (error_count == MAX_ERRORS)
@@ -241,6 +247,25 @@ package iwb_tb_pkg;
                      p, entry.ident, entry.length, entry.err, entry.cut, entry.beats_sent, entry.t_first);
   endfunction
 
+  // A packet that matches a later entry exactly reports the entries before it
+  // as lost and moves j on to it, so that one loss is reported once
+  localparam int RESYNC_DEPTH = 32;
+
+  function automatic int resync(int p, ref int j, input bit err);
+    int lost;
+    for (int k = j + 1; k < sent_log[p].size() && k <= j + RESYNC_DEPTH; k++) begin
+      if (!sent_log[p][k].skipped && compare_packet(p, sent_log[p][k], err, 0) == 2) begin
+        lost = 0;
+        for (int i = j; i < k; i++)
+          lost += !sent_log[p][i].skipped && !lossable(p, sent_log[p][i]);
+        fail($sformatf("lost %s and %0d more before packet %0d", describe(p, j), lost - 1, sent_log[p][k].ident));
+        j = k;
+        return 2;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic void packet_done(int p, bit err);
     int j;
     int kind;
@@ -254,6 +279,9 @@ package iwb_tb_pkg;
         if (kind != 0)
           break;
         if (!lossable(p, sent_log[p][j])) begin
+          kind = resync(p, j, err);
+          if (kind != 0)
+            break;
           fail($sformatf("port %0d: rebuilt packet of %0d bytes, err %0d, does not match %s", p, length, err,
                          describe(p, j)));
           rebuilt[p].delete();

@@ -243,9 +243,10 @@ module marlin_iwb_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
-  real core_period;
-  real rx_period [PORTS];
-  int  core_edges;
+  real     core_period;
+  real     rx_period [PORTS];
+  realtime rx_rise   [PORTS];
+  int      core_edges;
 
   // clk_fab toggles with every fourth clk_core edge, so its rising edges are aligned
   initial begin
@@ -272,6 +273,8 @@ module marlin_iwb_tb;
       forever begin
         #(rx_period[p] / 2.0);
         rx_clk[p] = !rx_clk[p];
+        if (rx_clk[p])
+          rx_rise[p] = $realtime;
       end
     end
   end
@@ -721,6 +724,7 @@ module marlin_iwb_tb;
       drops_max[p] = 0;
       beats_offered[p] = 0;
       pause_rx_high[p] = 0;
+      pause_rises[p] = 0;
       pause_seen_in_window[p] = 0;
       mac_cycle[p] = 0;
       beats_delivered[p] = 0;
@@ -800,6 +804,114 @@ module marlin_iwb_tb;
                cells_window[p], in_window);
     end
     $display("FIGURE line_rate_pct %0.2f", lowest);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cell rate: port 0 offered more cells than its read slots take
+  // --------------------------------------------------------------------------
+
+  // Gaps of 0 or 1 rx cycle, five ones in every sixteen, so that a packet
+  // starts every beats + 0.3125 rx cycles on average (line rate for 65-byte
+  // and 1-byte packets)
+  function automatic int line_gap(int index);
+    return (index + 1) * 5 / 16 - index * 5 / 16;
+  endfunction
+
+  task automatic rate_input(string name, int length, int merge_wait, int cycles);
+    int p;
+    int beats;
+    int count;
+    int first_log;
+    int sent;
+    int skipped;
+    longint first_pause;
+    longint delivered_before;
+    longint truncated_before;
+    longint rises_before;
+    longint high_before;
+    longint cells_before;
+    longint start_edge;
+    longint end_edge;
+    longint staged;
+    logic [31:0] drops_before;
+    logic [31:0] pause_before;
+    logic [31:0] drops;
+    logic [31:0] pause;
+    logic [31:0] taken;
+    real used;
+    string failed;
+    p = 0;
+    beats = (length + BEAT_BYTES - 1) / BEAT_BYTES;
+    count = int'(real'(cycles) * core_period / (rx_period[p] * (real'(beats) + 0.3125)));
+
+    ahb.write_check(MERGE, 32'(merge_wait), 0);
+    ahb.read_check(counter_address(p, K_DROPS), drops_before, 0);
+    ahb.read_check(counter_address(p, K_PAUSE), pause_before, 0);
+    first_log = sent_log[p].size();
+    delivered_before = delivered[p];
+    truncated_before = truncated[p];
+    rises_before = pause_rises[p];
+    high_before = pause_rx_high[p];
+    failures_before = error_count;
+    wait_core(4);
+
+    // Line-rate schedule; a packet whose start finds pause high is not sent
+    start_edge = bm.cycle;
+    cells_before = cells_seen[p];
+    first_pause = -1;
+    for (int k = 0; k < count; k++)
+      tx_queue[p].push_back(new_packet(p, length, 0, line_gap(k), 0, 0));
+    while (!all_idle()) begin
+      wait_core(16);
+      if (first_pause < 0 && pause_rises[p] != rises_before)
+        first_pause = bm.cycle - start_edge;
+    end
+    end_edge = bm.cycle;
+    used = real'(cells_seen[p] - cells_before) * 4.0 / real'(end_edge - start_edge);
+    ahb.read_check(counter_address(p, K_CELLS), taken, 0);
+    staged = longint'(taken) - cells_seen[p];
+
+    wait_core(600);
+    ahb.read_check(counter_address(p, K_DROPS), drops, 0);
+    ahb.read_check(counter_address(p, K_PAUSE), pause, 0);
+    sent = 0;
+    skipped = 0;
+    for (int j = first_log; j < sent_log[p].size(); j++) begin
+      if (sent_log[p][j].skipped)
+        skipped++;
+      else
+        sent++;
+    end
+
+    // Losses stay with the input that caused them
+    if (delivered[p] - delivered_before != sent)
+      fail($sformatf("cell_rate %s: %0d of %0d packets sent were delivered", name, delivered[p] - delivered_before, sent));
+    match_index[p] = sent_log[p].size();
+    if (truncated[p] != truncated_before)
+      fail($sformatf("cell_rate %s: %0d packets cut by an abort word", name, truncated[p] - truncated_before));
+    if (drops != drops_before)
+      fail($sformatf("cell_rate %s: %0d beats counted as drops", name, drops - drops_before));
+    if (used < 0.99)
+      fail($sformatf("cell_rate %s: %0.1f%% of the read slots used, offered more cells than they take", name, 100.0 * used));
+
+    failed = error_count == failures_before ? "no failure" :
+             $sformatf("first failure %0d core cycles in", longint'((first_failure - real'(start_edge) * core_period) / core_period));
+    $display("cell_rate %s: %0d packets sent in %0d core cycles, %0d delivered, %0d held back by pause, %s",
+             name, sent, end_edge - start_edge, delivered[p] - delivered_before, skipped, failed);
+    $display("cell_rate %s: pause rose %0d times (%s), high %0d rx cycles, pause counter %0d, drops counter %0d",
+             name, pause_rises[p] - rises_before, first_pause < 0 ? "never" : $sformatf("first %0d core cycles in", first_pause),
+             pause_rx_high[p] - high_before, pause - pause_before, drops - drops_before);
+    $display("cell_rate %s: %0.1f%% of read slots used, %0d cells staged when the MAC stopped", name, 100.0 * used, staged);
+  endtask
+
+  task automatic test_cell_rate();
+    scheduled[0] = 1;
+    power_up(1);
+    rate_input("65-byte packets, merge wait 0", 65, 0, 20000);
+    rate_input("1-byte packets, merge wait 0", 1, 0, 4000);
+    rate_input("1-byte packets, merge wait 1", 1, 1, 4000);
+    rate_input("1-byte packets, merge wait 32", 1, 32, 10000);
+    final_checks();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1002,7 +1114,159 @@ module marlin_iwb_tb;
       if (real'(value) < measured - 24.0 || real'(value) > measured + 24.0)
         fail($sformatf("port %0d: pause counter %0d, pin high for %0.1f core cycles", p, value, measured));
     end
+    single_settings();
     final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Credit-low settings of one core cycle
+  // --------------------------------------------------------------------------
+
+  // Two staged cells leave credit 62, which xoff 61 and xon 63 leave clear.
+  // WATER = 0x3F3E reaches the partitions at core edge E+4, and the offer of
+  // cycle E+1 returns a credit in cycle E+4, so credit 62 meets xoff 62 in that
+  // cycle alone and the flag is set in cycle E+5 only. Traffic cannot make a
+  // setting this short, because a port takes no beat in its read cycle.
+  localparam int PHASE_BINS = 8;
+
+  int settings_seen;
+  int settings_missed;
+  int phase_count [PHASE_BINS];
+
+  // Position of a time in port p's rx cycle, from 0 at a rising edge to 1
+  function automatic real rx_phase(int p, realtime moment);
+    real phase;
+    phase = (moment - rx_rise[p]) / rx_period[p];
+    return phase - $floor(phase);
+  endfunction
+
+  // Pause must be low up to the setting, high in an rx cycle that starts
+  // within 4 rx cycles of its end, and low again once the flag has cleared
+  task automatic watch_setting(int p, longint set_edge, output real phase);
+    realtime set_time;
+    realtime raised;
+    bit early;
+    early = 0;
+    while (ahb.core_edge < set_edge) begin
+      @(negedge clk_core);
+      if (rx_pause[p] !== 1'b0)
+        early = 1;
+    end
+    set_time = $realtime - core_period / 2.0;
+    phase = rx_phase(p, set_time);
+    if (early)
+      fail($sformatf("port %0d: pause high before the one-cycle setting of core cycle %0d", p, set_edge));
+
+    raised = 0;
+    while ($realtime < set_time + core_period + 4.5 * rx_period[p]) begin
+      @(negedge rx_clk[p]);
+      if (raised == 0 && rx_pause[p] === 1'b1 && $realtime <= set_time + core_period + 4.5 * rx_period[p])
+        raised = $realtime;
+    end
+    while ($realtime < set_time + 2.0 * core_period + 5.0 * rx_period[p])
+      @(negedge rx_clk[p]);
+
+    settings_seen++;
+    phase_count[int'($floor(phase * PHASE_BINS))]++;
+    if (raised == 0) begin
+      settings_missed++;
+      fail($sformatf("port %0d: credit-low setting of core cycle %0d alone, %0.2f rx cycles after an rx edge, raised no pause within 4 rx cycles",
+                     p, set_edge, phase));
+    end else if (trace)
+      $display("port %0d: setting of core cycle %0d at rx phase %0.2f, pause seen %0.2f rx cycles later", p, set_edge, phase,
+               (raised - set_time) / rx_period[p]);
+    if (rx_pause[p] !== 1'b0)
+      fail($sformatf("port %0d: pause still high 5 rx cycles after the one-cycle setting of core cycle %0d", p, set_edge));
+  endtask
+
+  task automatic single_settings();
+    int slot;
+    int port [2];
+    real phase [2];
+    logic [7:0] half;
+    logic [31:0] count_first [2];
+    logic [31:0] count_last [2];
+    longint closing;
+    longint aimed;
+    int phases_hit;
+    settings_seen = 0;
+    settings_missed = 0;
+    for (int i = 0; i < PHASE_BINS; i++)
+      phase_count[i] = 0;
+    bm.offer_mode[0] = OFFER_NONE;
+    bm.offer_mode[1] = OFFER_NONE;
+
+    // Every clk_fab edge falls in the same slot, so the offer of cycle E+1 does too
+    ahb.step();
+    slot = bm.slot_at(ahb.core_edge + 1);
+
+    // Each rotation of the slot table gives that slot to ports r and 4+r
+    for (int rotation = 0; rotation < 4; rotation++) begin
+      port[0] = rotation;
+      port[1] = 4 + rotation;
+      for (int s = 0; s < 4; s++)
+        half[2 * s +: 2] = 2'(s - slot + rotation);
+      write_slot({half, half});
+      wait_core(40);
+
+      for (int third = 0; third < 3; third++) begin
+        ahb.write_check(WATER, 32'h3F3D, 0);
+        for (int b = 0; b < 2; b++)
+          for (int k = 0; k < 2; k++)
+            tx_queue[port[b]].push_back(new_packet(port[b], 64, 0, 2, 0, 0));
+        while (!all_idle())
+          wait_core(16);
+        wait_core(100);
+        for (int b = 0; b < 2; b++)
+          ahb.read_check(counter_address(port[b], K_PAUSE), count_first[b], 0);
+
+        // The checked write closes at the fourth clk_fab edge from here, so the
+        // setting follows this edge by 21 core cycles. Each clk_fab cycle of
+        // waiting moves it by two thirds of an rx cycle.
+        do begin
+          ahb.step();
+          aimed = ahb.core_edge + 21;
+        end while (int'($floor(3.0 * rx_phase(port[0], $realtime + (20.5 * core_period)))) != third);
+        ahb.write_check(WATER, 32'h3F3E, 0);
+        closing = ahb.last_data_edge;
+        for (int b = 0; b < 2; b++) begin
+          bm.offer_once[b] = closing + 1;
+          bm.offer_mode[b] = OFFER_ONCE;
+        end
+        fork
+          watch_setting(port[0], closing + 5, phase[0]);
+          watch_setting(port[1], closing + 5, phase[1]);
+        join
+        if (closing + 5 != aimed || int'($floor(3.0 * phase[0])) != third)
+          fail($sformatf("port %0d: setting in core cycle %0d at rx phase %0.2f, aimed at cycle %0d in third %0d", port[0],
+                         closing + 5, phase[0], aimed, third));
+
+        wait_core(20);
+        for (int b = 0; b < 2; b++) begin
+          ahb.read_check(counter_address(port[b], K_PAUSE), count_last[b], 0);
+          if (count_last[b] - count_first[b] != 32'd1)
+            fail($sformatf("port %0d: pause counter rose by %0d for WATER 3F3E at core edge %0d and a credit returned in cycle %0d, expected 1",
+                           port[b], count_last[b] - count_first[b], closing + 4, closing + 4));
+        end
+
+        // Last staged cell out
+        bm.offer_mode[0] = OFFER_ALWAYS;
+        bm.offer_mode[1] = OFFER_ALWAYS;
+        wait_core(60);
+        bm.offer_mode[0] = OFFER_NONE;
+        bm.offer_mode[1] = OFFER_NONE;
+      end
+    end
+    write_slot(16'hE4E4);
+    ahb.write_check(WATER, 32'h3020, 0);
+    bm.offer_mode[0] = OFFER_ALWAYS;
+    bm.offer_mode[1] = OFFER_ALWAYS;
+
+    phases_hit = 0;
+    for (int i = 0; i < PHASE_BINS; i++)
+      phases_hit += phase_count[i] != 0;
+    $display("pause: %0d credit-low settings of one core cycle over %0d of %0d eighths of the rx cycle, %0d raised no pause",
+             settings_seen, phases_hit, PHASE_BINS, settings_missed);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1527,6 +1791,7 @@ module marlin_iwb_tb;
       "runts":      test_case("runts");
       "overflow":   test_overflow();
       "pause":      test_pause();
+      "cell_rate":  test_cell_rate();
       "registers":  test_registers();
       "rx_reset":   test_rx_reset();
       "core_reset": test_core_reset();
