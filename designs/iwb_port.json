@@ -33,6 +33,7 @@
       "runts": "+test=runts",
       "overflow": "+test=overflow",
       "pause": "+test=pause",
+      "cell_rate": "+test=cell_rate",
       "registers": "+test=registers",
       "rx_reset": "+test=rx_reset",
       "core_reset": "+test=core_reset",

@@ -273,19 +273,20 @@ C5     Setup at the top's bus 1        medium    Sizing on extracted wires in   
                                                  (top_sixth).                    the data flow are not built.
 C6     Slew on ``scan_mode`` and long  medium    Constant output ports driven    top_closing, top_fourth,
        nets, an M2 spacing at an SRAM            from a buffer and tie cell at   top_fifth, top_sixth,
-       pin, and partition pins moved             the port, ``scan_mode``         closing_run. Slew passes from
-       off straps only after the                 released for slew repair in     the sixth build; routing is
-       floorplan.                                the ECO, which aims 20% below   clean on the closing run's
-                                                 the limit, repair kept off      fourth top. The third top's M2
-                                                 clock nets, BUFx4f_R on the     spacing lay in the 0.43 um
-                                                 partition's outputs, a top      strip between the rows' end
-                                                 buffer halfway on each          caps and the notch's edge,
-                                                 partition output net over 80    which nothing keeps the router
-                                                 um (top_fifth), and a buffer    out of (closing_run, section
-                                                 halfway on each routed net      7); a blockage there is not
-                                                 over 230 ps of extracted slew   built. Open: the pin plan off
-                                                 between the ECO rounds          the straps is not yet in the
-                                                 (top_sixth).                    floorplan stage.
+       pin, and partition pins moved             the port, ``scan_mode``         closing_run, port_rate. Slew
+       off straps only after the                 released for slew repair in     passes from the sixth build;
+       floorplan.                                the ECO, which aims 20% below   routing is clean on the
+                                                 the limit, repair kept off      closing run's fourth top. The
+                                                 clock nets, BUFx4f_R on the     third top's M2 spacing lay in
+                                                 partition's outputs, a top      the 0.43 um strip between the
+                                                 buffer halfway on each          rows' end caps and the notch's
+                                                 partition output net over 80    edge (closing_run, section 7).
+                                                 um (top_fifth), and a buffer    The top's floorplan stage
+                                                 halfway on each routed net      blocks M2 over that strip, and
+                                                 over 230 ps of extracted slew   the partition's floorplan
+                                                 between the ECO rounds          stage places its pins clear of
+                                                 (top_sixth).                    the straps. Open: no top is
+                                                                                 built with either.
 C7     Flat timing left 49 drivers     medium    The top's SPEF is read before   own_flat_shift. Flat timing
        unannotated and dropped the               each partition's, and unloaded  now annotates every driver.
        wire inside partition pins.               nets count as exact zeros.

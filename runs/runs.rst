@@ -88,4 +88,12 @@ marlin_iwb         closing 4, ECO 2     0.0        0        +10.0               
 marlin_iwb         closing 4, final     0.0        0        +4.1       0         0      5,392        closing_run.rst
 iwb_port           clean run, final     +46.0      0        +10.1      0         0      2,942        clean_run.rst
 marlin_iwb         clean run, final     0.0        0        +4.1       0         0      5,392        clean_run.rst
+iwb_port           step at leave, GR    -46.9      -2,572   +8.1       0                2,976        port_rate.rst
+iwb_port           early upper, GR      +12.0      0                   0                             port_rate.rst
+iwb_port           trial, margin 0, GR  -18.9      -293     +8.5       0                2,935        port_rate.rst
+iwb_port           trial, margin 40     +13.0      0        +8.5       0                2,935        port_rate.rst
+iwb_port           9531091, GR          -20.0      -471                0                2,944        port_rate.rst
+iwb_port           cell_ready 256, GR   +19.7      0        +7.7       0                2,935        port_rate.rst
+iwb_port           first final          -6.5       -12      +8.9       0         0      2,929        port_rate.rst
+iwb_port           repaired, final      +25.9      0        +8.8       0         0      2,929        port_rate.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================

@@ -15,42 +15,43 @@ The picture is the routed top of the closing run's fourth build (record
 with its cells coloured by unit: eight partitions along the south and west
 edges, their SRAM groups on the inner side, the AHB-Lite slave and counters
 at the north end of the west leg, and bus pipelines running to the
-write-bus pins on the east edge of the south leg. The routed partition is
-in `runs/iwb_port_routed.png`.
+write-bus pins on the east edge of the south leg. The routed partition of
+commit `c669daf`, with the repaired RTL, is in `runs/iwb_port_routed.png`
+(drawn by `flow/iwb_port/route_image.tcl`).
 
-**Status: SIGNOFF PASS at both levels, release 1.0.** The closing run (record `runs/closing_run.rst`) has
-built both levels to GDS, run both sign-off runs and every project script.
-The partition (commit `c031239`, views of commit `e078a55`) gives SIGNOFF
-PASS. The top's fourth build (commits `6831940` and `8d084c7`; its
-sign-off inputs are those of commit `d1a1230`) meets every layout check of
-its sign-off: setup, hold, clock-pin slew, routing, IR drop, DRC, LVS and
-power; its first sign-off run failed only on two `signoff/pending` rows
-under which nothing failed any more, and they were removed. `signoff run --release` on the same checkout (commit `d1a1230`) then gave SIGNOFF PASS on both configurations: 29 checks on the partition and 31 on the top, each with its figures compared with the record (record, section 8).
-All seven project scripts pass on that pair, the clock tree among them:
-93.1 ps at SS and 89.4 ps at FF through the hierarchy against 100 ps, with
-557.4 ps of insertion against 595 ps. The closing run spans three working
-sessions on one build folder, and its top was built four times (record,
-sections 4 to 7).
+**Status: the head of main is not signed off.** Release 1.0 (section
+Release 1.0) stands for the RTL before commit `35e2cde`. Since then the
+partition's RTL has been repaired and its flow changed, so both levels need a
+new layout and one `make signoff` from a clean checkout of the head, which
+has not been run (it takes about six hours):
 
-A clean run, one `make signoff` on a new clone of commit `df5cf74` with an
-empty build folder (record `runs/clean_run.rst`, 2026-12-28 01:31 to
-07:38 UTC), rebuilt both levels from committed files alone and gave
-SIGNOFF PASS at both levels, with all seven project scripts passing in the
-same run (`make signoff` exit 0). Every database of both levels equals the
-closing run's byte for byte (the GDS equal as layouts), bar one placement
-database whose two flipped cells the next stage undoes, and both sign-off
-runs wrote figures equal to `runs/signoff.csv`. The partition's run there
-counted 27 checks with `lock` not applicable beside the new clone; a
-release run on the same checkout with the lock gave SIGNOFF PASS on 29.
-The top's run counted 30 (`record` is not compared in a run that writes
-it).
+- RTL (record `runs/port_rate.rst`): the output queue's head refills in the
+  cycle of a cell's second beat, so cells leave back to back; only a packer
+  step that may close a cell waits for room in the queue; pause is also high
+  while the FIFO holds 12 or more beats; a credit-low setting of one core
+  cycle reaches pause. Before, a MAC that honours pause could lose packets
+  to FIFO overflow with pause low (merge wait 0 with 65-byte packets, or
+  one-byte packets at 595 Mpackets/s), and a one-cycle setting of the flag
+  could leave pause low.
+- Constraints: `cell_ready` keeps 256 ps outside the partition instead of
+  341 ps (design specification, section 6).
+- Partition flow: the pin plan clear of the M5 straps in the floorplan
+  stage, a planned scan-enable tree, BUFx6f clock leaves, 40 ps of setup in
+  hand at repair, and threshold swaps for setup in the area stage on the
+  routed wires. Top flow: an M2 routing blockage over the strip between the
+  row end caps and the notch. All stages run at 15 threads.
 
-The skew came within its limit through a clock trim in the top's last ECO
-stage, which changes only threshold flavours on the last route's own
-extraction: the buffers on the latest sink's path go one flavour faster
-and those on the earliest's one slower, each kept only where the skew falls
-and timing holds (record `runs/top_tree4.rst`, section 8). The RTL is
-frozen.
+The repaired partition (commit `c669daf`, hand-off views of commit
+`d20ab8f`) was built from synthesis and gives SIGNOFF PASS on 28 checks
+(`make signoff-port`, 2026-12-29 00:30 to 00:54 UTC, recorded in
+`runs/signoff.csv`): setup +25.8 ps at SS from `cell_ready`, hold +8.8 ps
+at FF in both modes, 2,928.7 um2 of cells, IR drop 0.147% / 0.156%, power
+8.616 mW, mutants 29 of 30 and 20 of 20. The project's floorplan script
+reads its utilization at 51.71% against 52%. No top has been built on it
+(`runs/port_rate.rst`, section 5).
+
+The figures below, and the documents' figures of layouts, come from the
+release 1.0 pair unless they name another run.
 
 ## Targets and results
 
@@ -135,11 +136,15 @@ Closed:
 Open:
 
 - The clean run's partition sign-off in `make signoff` left `lock` not applicable, since the sign-off tool finds the locked limits beside the checkout and none stood beside the new clone; its release run on the same checkout and the top's run compared them and passed (`runs/clean_run.rst`, sections 3 and 5). A clean run takes about 6 hours 10 minutes (the partition 45 minutes, the top 3 hours 15 minutes to GDS, its sign-off 1 hour 40 minutes, the scripts 15 minutes).
-- The M2 spacing violation of the closing run's third top lay in the 0.43 um strip between the rows' end caps and the notch's inner edge, which nothing keeps the router out of; the fourth top's reroutes left none, but any reroute can put one there again. A routing blockage on M2 over that strip is not built (`runs/closing_run.rst`, section 7).
+- The M2 spacing violation of the closing run's third top lay in the 0.43 um strip between the rows' end caps and the notch's inner edge. The top's floorplan stage now blocks M2 over that strip (commit `ab888e1`), but no top has been built with it.
 - The flow's final report reads the skew through the hierarchy at 98.1 ps at SS and 102.3 ps at FF, since it takes a lockup latch on its falling edge and the partitions' flops at their mean insertion; the project's clock-tree script, which reads every sink on its rising edge and the partitions flat, gives the 93.1 and 89.4 ps that are judged.
 - The SRAM clock lead is 35.9 ps at SS and 38.7 ps at FF against the planned 60 and 30 ps; the specification now derives hold and the two SRAM paths from the built lead (section 6.3).
 - A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
-- The partition's pin plan off the supply straps in its floorplan stage is not built (review table, C6): the five scan pins that the plan puts on an M5 strap are moved 0.05 to 0.24 um by the tree stage, after placement. Building it changes the partition and so needs a new pair and a new sign-off.
+- The partition's pin plan now keeps every pin clear of the M5 straps in the floorplan stage, and the grid stage fails on a pin within two M5 spacings of a strap (seen to fail on the old plan's five scan pins). It is built in the head's partition, which has no top and no clean-run sign-off yet.
+- The head's pair of layouts: the top has not been built on the repaired partition, so the top-level path from the staging register to `cell_ready` (256 ps outside the partition) is not yet timed, and no `make signoff` of the head has run. The next clean run must also renew the hand-off views of the top, the pin order, the hold table, the specification's section 10 and the integration figures.
+- Synthesis of the partition is sensitive to text that does not change the logic: two builds of the same queue, differing only in comment lines and two unused declarations, synthesized to 16,749 and 16,775 cells and read +13.0 and -20.0 ps at global route (`runs/port_rate.rst`, section 3).
+- The top's abstract obstructs M8 and M9 over the whole 462.24 um square, while the integration notes (section 1) let the chip route over the block on M8. The abstract is written by `flow/common/handoff/views.tcl`; the cause (likely the notch's full-layer obstruction) is not checked.
+- The design specification's figures of the top (sections 6.7, 8 and 10) and the integration notes' views, power and IR drop are those of release 1.0's pair.
 - The top's port-register skew on `clk_core` reads 42.1 ps at SS against 42.7 ps, with 0.6 ps to spare: `u_free_ptr0.offer_row[3]` arrives 42 ps before the register mean. Any later change to the tree can break it.
 
 ## Release 1.0
