@@ -749,10 +749,11 @@ left inside. ``rx_rst_n`` goes only to the partition's reset synchronizer and
 is bounded to one MAC period. ``scan_en`` and ``scan_mode`` are constant in
 each mode.
 
-The routed partition meets every budget in its sign-off run. Its worst setup
-path at SS runs from ``cell_ready`` to the output queue's ``cell_data``
-registers, with +59.3 ps of slack, and its worst output path ends at
-``evt_pause`` with +89.8 ps.
+The routed partition of commit ``c669daf`` meets every budget in its
+sign-off run (record ``port_rate``). Its worst setup path at SS runs from
+``cell_ready`` to the output queue's ``cell_data`` registers, with +25.8 ps
+of slack, and its worst output path ends at ``cell_data[22]`` with
++162.8 ps.
 
 7 Floorplan
 ===========

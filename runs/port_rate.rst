@@ -166,8 +166,8 @@ configuration was not run this way here; it runs in CI on landing.
 The partition of commit ``c669daf`` was built from synthesis in one
 ``make views-port`` at 15 threads (the ECO stage and the stages after it
 again after the two swap-list fixes, on the same earlier databases), and
-signed off with ``make signoff-port SIGNOFF_PORT_JOBS=15`` on commit
-``d253fa5``, whose views and bench it reads (00:30 to 00:54 UTC)::
+signed off with ``make signoff-port SIGNOFF_PORT_JOBS=15`` on the tree of
+commit ``7a61d0b``, whose views and bench it reads (00:30 to 00:54 UTC)::
 
     SIGNOFF PASS iwb_port: 28 passed; not applicable: frozen, macros,
       antenna, levels, faults, record

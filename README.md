@@ -42,7 +42,7 @@ has not been run (it takes about six hours):
   row end caps and the notch. All stages run at 15 threads.
 
 The repaired partition (commit `c669daf`, hand-off views of commit
-`d20ab8f`) was built from synthesis and gives SIGNOFF PASS on 28 checks
+`4fde47e`) was built from synthesis and gives SIGNOFF PASS on 28 checks
 (`make signoff-port`, 2026-12-29 00:30 to 00:54 UTC, recorded in
 `runs/signoff.csv`): setup +25.8 ps at SS from `cell_ready`, hold +8.8 ps
 at FF in both modes, 2,928.7 um2 of cells, IR drop 0.147% / 0.156%, power
@@ -124,7 +124,8 @@ Closed:
 - Flat timing, scan shift, four-state reset, hold table, SLVT share and floorplan figures on the closing run's pair.
 - Specification, interface specification, integration notes and review tables (`doc/`); the specification's SRAM lead derivation now takes the built lead (section 6.3, review R9).
 - Reference model (`model/iwb_model.py`) and the self-checking testbench (`tb/`), whose runs pass on the RTL and on the netlists of both levels.
-- Full-size RTL of both levels, frozen at commit `66beb0b` (declared in the specification, section 10.5). MERGE_ALIGN stays at 1 byte (16,948 cells). Later RTL changes need a reason from a report, a review or a failing test.
+- Full-size RTL of both levels, frozen at commit `66beb0b` (declared in the specification, section 10.5). MERGE_ALIGN stays at 1 byte. Later RTL changes need a reason from a report, a review or a failing test; the partition's repairs of commits `35e2cde` to `9531091` answer the failing `cell_rate` and `pause` tests (`runs/port_rate.rst`), and the repaired partition synthesizes to 16,775 cells.
+- The repaired partition's sign-off: SIGNOFF PASS on commit `c669daf`'s layout (`runs/port_rate.rst`, section 5).
 - One `make signoff` from a new checkout and an empty build folder: SIGNOFF PASS at both levels and all seven project scripts passing in the same run, with every database equal to the closing run's (`runs/clean_run.rst`, commit `df5cf74`).
 - Both levels from synthesis to GDS, the top with an ECO stage on the routed database in two rounds, a split stage between them and a threshold stage after them.
 - The threshold stage's worst-slack figure: it read -401.9 to -642.6 ps after its setup swaps from a stale entry of the timer's incremental worst-slack list (a scan-enable pin with INF slack). The stage now reads every worst-slack figure on arrivals computed afresh; run again on the fourth top's database it wrote the same database byte for byte and read 0.0 ps (`runs/closing_run.rst`, section 10, commit `c1bae3a`).
