@@ -131,7 +131,7 @@ Closed:
 - The threshold stage's worst-slack figure: it read -401.9 to -642.6 ps after its setup swaps from a stale entry of the timer's incremental worst-slack list (a scan-enable pin with INF slack). The stage now reads every worst-slack figure on arrivals computed afresh; run again on the fourth top's database it wrote the same database byte for byte and read 0.0 ps (`runs/closing_run.rst`, section 10, commit `c1bae3a`).
 - Output hold, output setup, port buffers and port-register skew at the top.
 - The MAC inputs' budget between the levels (review table, C1).
-- Hand-off views of both levels (`make handoff`), their committed text views (the top's abstract of the closing run equals the committed one) and the pin order (`doc/pin_order.rst`, unchanged by the closing run).
+- Hand-off views of both levels (`make handoff`). The committed partition views are the repaired partition's (commit `4fde47e`); the committed top abstract and the pin order (`doc/pin_order.rst`) are release 1.0's, and the pin order does not yet show the partition's moved scan pin (`scan_out[14]` at 70.284 um).
 - CI: function checks, coverage and mutants of both levels, the partition through placement with its floorplan check, and early constraint checks of both levels. `.ci/run` with an empty HOME on a fresh clone of commit `a896e42` passed, 8 of 8 steps (2026-12-28, 07:40 to 07:57 UTC).
 
 Open:
