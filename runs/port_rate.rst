@@ -148,8 +148,12 @@ RTL before the repair (commit ``e045c93``) and of the repaired RTL::
 
 With merge wait 0 and 65-byte packets the repaired port carried what the
 slots give without pause: 22 cells stood in staging when the MAC stopped,
-and credit never fell to xoff. The same tests built with ``MERGE_ALIGN``
-2 and 4 passed (the helper's own Verilator builds, not a committed check).
+and credit never fell to xoff. Built with the bench's ``IWB_MERGE_ALIGN``
+define at 2 or 4 alone, ``cell_rate`` fails its MERGE 1 and MERGE 32
+inputs, because the RTL keeps ``iwb_port``'s parameter default of 1 and the
+bench expects aligned heads. With the RTL parameter set to the same value
+in scratch copies, both new runs pass at 2 and at 4 (the helper's own
+Verilator builds, not a committed check).
 A build with the flag's copy held for one cycle only failed the pause
 check as the old RTL did (8 of 24).
 

@@ -145,6 +145,7 @@ Open:
 - The head's pair of layouts: the top has not been built on the repaired partition, so the top-level path from the staging register to `cell_ready` (256 ps outside the partition) is not yet timed, and no `make signoff` of the head has run. The next clean run must also renew the hand-off views of the top, the pin order, the hold table, the specification's section 10 and the integration figures.
 - Synthesis of the partition is sensitive to text that does not change the logic: two builds of the same queue, differing only in comment lines and two unused declarations, synthesized to 16,749 and 16,775 cells and read +13.0 and -20.0 ps at global route (`runs/port_rate.rst`, section 3).
 - The top's abstract obstructs M8 and M9 over the whole 462.24 um square, while the integration notes (section 1) let the chip route over the block on M8. The abstract is written by `flow/common/handoff/views.tcl`; the cause (likely the notch's full-layer obstruction) is not checked.
+- The bench's `IWB_MERGE_ALIGN` define and the RTL's `MERGE_ALIGN` parameter are set apart and can disagree: built with the define alone at 2 or 4, `cell_rate` fails, since the RTL stays at 1. The case files of the workload, mixed and runts runs exist for alignment 1 only.
 - The design specification's figures of the top (sections 6.7, 8 and 10) and the integration notes' views, power and IR drop are those of release 1.0's pair.
 - The top's port-register skew on `clk_core` reads 42.1 ps at SS against 42.7 ps, with 0.6 ps to spare: `u_free_ptr0.offer_row[3]` arrives 42 ps before the register mean. Any later change to the tree can break it.
 
