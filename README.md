@@ -132,7 +132,7 @@ Closed:
 - Output hold, output setup, port buffers and port-register skew at the top.
 - The MAC inputs' budget between the levels (review table, C1).
 - Hand-off views of both levels (`make handoff`). The committed partition views are the repaired partition's (commit `4fde47e`); the committed top abstract and the pin order (`doc/pin_order.rst`) are release 1.0's, and the pin order does not yet show the partition's moved scan pin (`scan_out[14]` at 70.284 um).
-- CI: function checks, coverage and mutants of both levels, the partition through placement with its floorplan check, and early constraint checks of both levels. `.ci/run` with an empty HOME on a fresh clone of commit `ef34be3` passed, 8 of 8 steps (2026-12-29, 01:01 to 01:30 UTC); the commit after it changes the README alone.
+- CI: function checks, coverage and mutants of both levels, the partition through placement with its floorplan check, and early constraint checks of both levels. `.ci/run` with an empty HOME on a fresh clone of commit `ef34be3` passed, 8 of 8 steps (2026-12-29, 01:01 to 01:30 UTC); the commits after it change the README and the run record alone.
 
 Open:
 
