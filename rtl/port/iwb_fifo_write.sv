@@ -48,6 +48,9 @@ module iwb_fifo_write (
   logic [2:0]   drop_count;
   logic [2:0]   drop_count_next;
   logic [4:0]   used;
+  logic [15:0]  end_entry;
+  logic [15:0]  end_held;
+  logic [4:0]   ends;
   logic         room;
   logic         run;
   logic         gate;
@@ -157,12 +160,25 @@ module iwb_fifo_write (
   assign abort        = run && packet_open && (!gate_late || (in_valid && !take_beat));
   assign drop         = live && in_valid && !take_beat;
 
-  // Pause level. After the first cycle that counts 12 entries, a MAC that
-  // honours pause sends two more one-beat packets at most (the pause and
-  // input registers), which entries 13 and 14 hold. A packet of more beats
-  // is read faster than it arrives. The read pointer is seen late, so the
-  // count is never low.
-  assign fifo_high    = used >= 5'd12;
+  // Pause level. Each packet end in the FIFO can hold the read side for a
+  // cell of its own, so ends are counted as well as entries. Four ends keep
+  // the backlog ahead of a packet that the MAC may still finish to five
+  // cells, which drain while it brings about nine beats. After the first
+  // cycle that counts 12 entries, two more one-beat packets can come (the
+  // pause and input registers), which entries 13 and 14 hold. The read
+  // pointer is seen late, so neither count is ever low.
+  for (genvar i = 0; i < 16; i++) begin : held
+    assign end_held[i] = end_entry[i] && 5'(4'(i) - read_pointer[3:0]) < used;
+  end
+
+  always_comb begin
+    ends = 5'd0;
+    for (int i = 0; i < 16; i++) begin
+      ends = ends + 5'(end_held[i]);
+    end
+  end
+
+  assign fifo_high    = used >= 5'd12 || ends >= 5'd4;
 
   always_ff @(posedge rx_clk) begin
     if (rx_rst || !run || abort) begin
@@ -183,6 +199,15 @@ module iwb_fifo_write (
 
   for (genvar i = 0; i < 16; i++) begin : decode
     assign entry_write[i] = (take_beat || abort) && write_pointer[3:0] == 4'(i);
+  end
+
+  // End flag of each entry
+  always_ff @(posedge rx_clk) begin
+    for (int i = 0; i < 16; i++) begin
+      if (entry_write[i]) begin
+        end_entry[i] <= in_eop || abort;
+      end
+    end
   end
 
   // ==========================================================================
