@@ -17,6 +17,7 @@ module iwb_fifo_write (
   input  logic         hold_core,
   input  logic         ack_core,
   input  logic [4:0]   read_gray_core,
+  input  logic [15:0]  entry_end,
 
   output logic         request,
   output logic [4:0]   write_gray,
@@ -48,8 +49,9 @@ module iwb_fifo_write (
   logic [2:0]   drop_count;
   logic [2:0]   drop_count_next;
   logic [4:0]   used;
-  logic [15:0]  end_entry;
-  logic [15:0]  end_held;
+  logic [15:0]  below_write;
+  logic [15:0]  below_read;
+  logic [15:0]  held;
   logic [4:0]   ends;
   logic         room;
   logic         run;
@@ -167,14 +169,15 @@ module iwb_fifo_write (
   // cycle that counts 12 entries, two more one-beat packets can come (the
   // pause and input registers), which entries 13 and 14 hold. The read
   // pointer is seen late, so neither count is ever low.
-  for (genvar i = 0; i < 16; i++) begin : held
-    assign end_held[i] = end_entry[i] && 5'(4'(i) - read_pointer[3:0]) < used;
-  end
+  assign below_write = ~(16'hffff << write_pointer[3:0]);
+  assign below_read  = ~(16'hffff << read_pointer[3:0]);
+  assign held        = write_pointer[4] == read_pointer[4] ? below_write & ~below_read
+                                                           : below_write | ~below_read;
 
   always_comb begin
     ends = 5'd0;
     for (int i = 0; i < 16; i++) begin
-      ends = ends + 5'(end_held[i]);
+      ends = ends + 5'(held[i] && entry_end[i]);
     end
   end
 
@@ -199,15 +202,6 @@ module iwb_fifo_write (
 
   for (genvar i = 0; i < 16; i++) begin : decode
     assign entry_write[i] = (take_beat || abort) && write_pointer[3:0] == 4'(i);
-  end
-
-  // End flag of each entry
-  always_ff @(posedge rx_clk) begin
-    for (int i = 0; i < 16; i++) begin
-      if (entry_write[i]) begin
-        end_entry[i] <= in_eop || abort;
-      end
-    end
   end
 
   // ==========================================================================

@@ -41,6 +41,7 @@ module iwb_rx_fifo (
   logic [134:0]       entry_word;
   logic [15:0]        entry_clock;
   logic [15:0][134:0] entries;
+  logic [15:0]        entry_end;
 
   // Enable source flop for the crossing
   always_ff @(posedge clk_core) begin
@@ -60,6 +61,7 @@ module iwb_rx_fifo (
     .hold_core      (hold),
     .ack_core       (ack),
     .read_gray_core (read_gray),
+    .entry_end      (entry_end),
     .request        (request),
     .write_gray     (write_gray),
     .drop_gray      (drop_gray),
@@ -87,7 +89,8 @@ module iwb_rx_fifo (
       stored <= entry_word;
     end
 
-    assign entries[i] = stored;
+    assign entries[i]   = stored;
+    assign entry_end[i] = stored[133] || stored[134];
   end
 
   iwb_fifo_read read_side (
