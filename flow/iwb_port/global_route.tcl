@@ -46,6 +46,12 @@ free_scan_enable scan_en
 # must be set up in the session first (else SIGFPE).
 detailed_placement
 
+# Slew on the global route's wires
+# A select net of 108 loads behind one BUFx10 passed repair on placement
+# estimates and reached 395 ps against the 320 ps limit once routed, so
+# slew and load are repaired again here, ahead of hold.
+repair_design
+
 # Repaired to 8 ps here, scan paths between FIFO entries came out at 3.3 ps
 # at FF after extraction, so the margin is 12 ps. The MAC input paths are
 # held out of this repair and get their own chains below to 8 ps, which
