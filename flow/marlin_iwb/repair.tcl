@@ -171,10 +171,10 @@ unset_dont_touch $leaf_nets
 # The HB delay cells are freed for hold alone. Hold repair may add buffers
 # up to 10% of the instance count, and their area share, whose limit is
 # 10%, is reported with the figures.
-# The nets from the partition pins to those buffers are held as well: hold
-# repair that picks a partition pin whose only load is a held buffer stops
-# with RSZ-3009 (no load left to buffer), and it repairs after the buffer
-# instead.
+# The halfway buffers are held, and so are the nets from the partition
+# pins into them: hold repair that picks a partition pin whose only load is
+# a held buffer stops with RSZ-3009 (no load left to buffer). It then
+# repairs after the buffer instead.
 if { $output_buffers } {
   set_dont_touch [get_cells output_buffer_*]
   set_dont_touch [get_nets -of_objects [get_pins output_buffer_*/A]]
