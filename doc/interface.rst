@@ -186,8 +186,10 @@ is high:
   raises pause as a setting of two would, so every setting raises pause for
   at least one ``rx{p}_clk`` cycle;
 * in the ``rx{p}_clk`` cycle after each cycle in which the write side counts
-  12 or more entries in the port's FIFO. The write side sees the read pointer
-  through a synchronizer, so its count is never below the true one;
+  12 or more entries, or 4 or more packet ends, in the port's FIFO. An end is
+  an entry written from a beat with ``eop`` or as an abort word. The write
+  side sees the read pointer through a synchronizer, so its counts are never
+  below the true ones;
 * from the first ``rx{p}_clk`` edge after ``rx{p}_rst_n`` falls, and from at
   most four ``rx{p}_clk`` cycles after the start of core cycle X of a core
   reset (section 2.1), until the port accepts beats again (section 4.4);

@@ -294,15 +294,27 @@ least two core cycles toward ``rx_clk``, longer than an ``rx_clk`` period,
 and raises pause. Longer settings are copied as they are. ``evt_pause`` and
 the pause-cycle counter show the flag itself.
 
-Pause is also high while the write side counts 12 or more FIFO entries. This
-level covers one-beat packets whose cells close faster than the output can
-carry them. After the first cycle that counts 12 entries, a MAC that honours
-pause sends at most two more one-beat packets, one already in the input
-register and one at the pins before the pause register rises. Entries 13 and
-14 hold them, within the 15 that the write rule allows beside the abort
-word. A packet of more beats is read faster than it arrives. The write side
-sees the read pointer through a synchronizer, so its count is never below
-the true one.
+Pause is also high while the write side counts 12 or more FIFO entries or
+4 or more packet ends in them. At a merge wait of 0 or 1, one-beat packets
+behind a backlog each take a cell of their own, and the output carries 0.375
+cells a core cycle, 0.56 an ``rx_clk`` cycle, while a packet that the MAC
+may still finish after pause rises brings a beat in every ``rx_clk`` cycle.
+After the first cycle that counts 4 ends, a MAC that honours pause sends at
+most two more one-beat packets, one already in the input register and one at
+the pins before the pause register rises. At most five cells thus stand
+ahead of a packet that starts before pause, and they drain in about nine
+``rx_clk`` cycles, in which that packet brings about nine beats. Beats of
+packets of two or more beats leave faster than they arrive (at least two
+beats a cell, 1.125 an ``rx_clk`` cycle), and the level of 12 entries stops
+new packets when the FIFO fills with them. Entries 13 and 14 then hold the
+two beats that can still come, within the 15 that the write rule allows
+beside the abort word. The write side sees the read pointer through a
+synchronizer, so neither count is ever below the true one. An end level of 3
+would leave more room but holds back one-byte packets at a merge wait of 32,
+whose cells the output carries, so that the port used 82% of its read slots.
+In 448 seeds of the bench's ``train_rate`` trains at merge waits 0 and 1
+(record ``port_train``), the write side counted at most 14 entries, one
+short of refusing a beat.
 
 3.3 Special cases
 -----------------
