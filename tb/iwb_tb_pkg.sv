@@ -275,7 +275,7 @@ package iwb_tb_pkg;
     kind = 0;
     while (j < sent_log[p].size()) begin
       if (!sent_log[p][j].skipped) begin
-        kind = compare_packet(p, sent_log[p][j], err, lossable(p, sent_log[p][j]));
+        kind = compare_packet(p, sent_log[p][j], err, 1);
         if (kind != 0)
           break;
         if (!lossable(p, sent_log[p][j])) begin
@@ -297,10 +297,17 @@ package iwb_tb_pkg;
       return;
     end
     match_index[p] = j + 1;
-    delivered[p]++;
     beats_delivered[p] += (length + BEAT_BYTES - 1) / BEAT_BYTES;
     if (kind == 1)
       truncated[p]++;
+
+    // A packet closed early by an error end outside a loss window is counted as cut, not delivered
+    if (kind == 1 && !lossable(p, sent_log[p][j])) begin
+      fail($sformatf("%s cut to %0d bytes by an error end", describe(p, j), length));
+      rebuilt[p].delete();
+      return;
+    end
+    delivered[p]++;
     if (kind == 2 && sent_log[p][j].window)
       window_bytes[p] += length;
     rebuilt[p].delete();
