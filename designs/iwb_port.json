@@ -38,8 +38,7 @@
       "rx_reset": "+test=rx_reset",
       "core_reset": "+test=core_reset",
       "fab_reset": "+test=fab_reset",
-      "all_resets_1": "+test=all_resets +seed=1",
-      "all_resets_2": "+test=all_resets +seed=2"
+      "all_resets": "+test=all_resets +seed=1"
     }
   },
   "spec": "doc/spec.rst",

@@ -28,7 +28,7 @@ runs, and every top figure so far is from placement with ideal clocks.
 ref    failing case                    severity  fix                             covered by
 =====  ==============================  ========  ==============================  ==============================
 R1     An rx reset alone clears the    high      The FIFO is one reset unit.     Bench rx_reset, core_reset,
-       FIFO's write pointer while the            Both pointers are cleared by    all_resets_1 and all_resets_2
+       FIFO's write pointer while the            Both pointers are cleared by    and all_resets
        read side runs, so three Gray             request and acknowledge, the    pass. They reset each domain
        bits change at once and stale             write side drops beats and      alone in mid-traffic and at
        entries are read. A core reset            holds pause until then, and     minimum length, and all

@@ -1034,8 +1034,8 @@ core_reset      core resets alone at the minimum length and longer, the bank
                 a slot-table copy
 fab_reset       fabric resets alone, the first access after one, resets in
                 each cycle of a checked write and of a slot-table copy
-all_resets_1,   every reset at once from a random state, each released after
-all_resets_2    its own length, with seeds 1 and 2
+all_resets      every reset at once from a random state, four times, each
+                released after its own length
 ==============  ============================================================
 
 The buffer-manager model in the testbench checks the bank and row of every

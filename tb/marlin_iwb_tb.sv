@@ -1697,7 +1697,7 @@ module marlin_iwb_tb;
     bm.offer_mode[1] = OFFER_RANDOM;
     bm.offer_percent[0] = random_range(50, 100);
     bm.offer_percent[1] = random_range(50, 100);
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 4; round++) begin
       write_slot(random_slot());
       ahb.write_check(MERGE, 32'(random_range(8, 96)), 0);
       xoff = random_range(8, 40);
