@@ -39,6 +39,7 @@
       "overflow": "+test=overflow",
       "pause": "+test=pause",
       "cell_rate": "+test=cell_rate",
+      "train_rate": "+test=train_rate",
       "registers": "+test=registers",
       "rx_reset": "+test=rx_reset",
       "core_reset": "+test=core_reset",

@@ -1034,13 +1034,23 @@ core_reset      core resets alone at the minimum length and longer, the bank
                 a slot-table copy
 fab_reset       fabric resets alone, the first access after one, resets in
                 each cycle of a checked write and of a slot-table copy
+cell_rate       port 0 offered more cells than its read slots take (65-byte
+                and 1-byte packets at line rate, merge waits 0 to 32), by a
+                MAC that honours pause. Fails on any packet lost, cut or
+                counted as dropped.
+train_rate      port 0 with trains of 4 to 80 one-beat packets, each closed
+                by a packet of 65 to 1500 bytes, at merge waits 0 and 1 with
+                a packet in every rx cycle, and at merge wait 0 with 1-byte
+                trains spaced as on a 100GbE line, by a MAC that honours
+                pause. Fails on any packet lost, cut or counted as dropped.
 all_resets      every reset at once from a random state, four times, each
                 released after its own length
 ==============  ============================================================
 
 The buffer-manager model in the testbench checks the bank and row of every
-cell against its offer in every run. All eleven runs pass on the RTL. In the
-partition's sign-off run they also passed with the partition's synthesized
+cell against its offer in every run. All twelve runs pass on the RTL. The
+train_rate run has not yet been run on the netlists. In the partition's
+sign-off run the earlier runs also passed with the partition's synthesized
 and final netlists in place of its RTL, and the workload run gave
 ``line_rate_pct`` = 100.00. Line and branch coverage of the partition was
 100%, and its mutants were caught at 96.7% (29 of 30).

@@ -915,6 +915,121 @@ module marlin_iwb_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Train rate: trains of one-beat packets on port 0, each closed by a long one
+  // --------------------------------------------------------------------------
+
+  // Trains of 4 to 80 one-beat packets of 1 to small_max bytes, each train
+  // followed by a packet of 65 to 1500 bytes. Back to back, a packet starts in
+  // the cycle after the last beat of the one before. Line spaced, it starts
+  // (n + 20) / 16 rx cycles after the start of the one before, for n bytes in
+  // that one, and the fraction is carried as in line_gap.
+  function automatic int train_schedule(int p, int small_max, bit spaced, int cycles);
+    int trains;
+    int train;
+    int length;
+    int beats;
+    int previous_beats;
+    longint total;
+    longint position;
+    longint start;
+    longint previous_start;
+    total = 16 * longint'(real'(cycles) * core_period / rx_period[p]);
+    position = 0;
+    previous_start = 0;
+    previous_beats = 0;
+    trains = 0;
+    while (position < total) begin
+      train = random_range(4, 80);
+      trains++;
+      for (int i = 0; i <= train; i++) begin
+        length = i < train ? random_range(1, small_max) : random_range(65, 1500);
+        beats = (length + BEAT_BYTES - 1) / BEAT_BYTES;
+        start = position / 16;
+        tx_queue[p].push_back(new_packet(p, length, 0, int'(start - previous_start) - previous_beats, 0, 0));
+        previous_start = start;
+        previous_beats = beats;
+        position += spaced ? longint'(length + 20) : longint'(16 * beats);
+      end
+    end
+    return trains;
+  endfunction
+
+  task automatic train_input(string name, int small_max, bit spaced, int merge_wait, int cycles);
+    int p;
+    int trains;
+    int first_log;
+    int sent;
+    int skipped;
+    longint whole;
+    longint cut;
+    longint dropped;
+    longint delivered_before;
+    longint truncated_before;
+    longint rises_before;
+    longint start_edge;
+    longint end_edge;
+    logic [31:0] drops_before;
+    logic [31:0] drops;
+    string failed;
+    p = 0;
+
+    ahb.write_check(MERGE, 32'(merge_wait), 0);
+    ahb.read_check(counter_address(p, K_DROPS), drops_before, 0);
+    first_log = sent_log[p].size();
+    delivered_before = delivered[p];
+    truncated_before = truncated[p];
+    rises_before = pause_rises[p];
+    failures_before = error_count;
+    wait_core(4);
+
+    // Whole schedule queued; a packet whose start finds pause high is not sent
+    start_edge = bm.cycle;
+    trains = train_schedule(p, small_max, spaced, cycles);
+    while (!all_idle())
+      wait_core(16);
+    end_edge = bm.cycle;
+
+    wait_core(600);
+    ahb.read_check(counter_address(p, K_DROPS), drops, 0);
+    sent = 0;
+    skipped = 0;
+    for (int j = first_log; j < sent_log[p].size(); j++) begin
+      if (sent_log[p][j].skipped)
+        skipped++;
+      else
+        sent++;
+    end
+    whole = delivered[p] - delivered_before;
+    cut = truncated[p] - truncated_before;
+    dropped = longint'(sent) - whole - cut;
+
+    // A MAC that honours pause loses nothing while rows are offered
+    if (whole != sent)
+      fail($sformatf("train_rate %s: %0d of %0d packets sent were delivered whole", name, whole, sent));
+    match_index[p] = sent_log[p].size();
+    if (cut != 0)
+      fail($sformatf("train_rate %s: %0d packets cut by an abort word", name, cut));
+    if (drops != drops_before)
+      fail($sformatf("train_rate %s: %0d beats counted as drops", name, drops - drops_before));
+
+    failed = error_count == failures_before ? "no failure" :
+             $sformatf("first failure %0d core cycles in", longint'((first_failure - real'(start_edge) * core_period) / core_period));
+    $display("train_rate %s: %0d trains in %0d core cycles, %0d packets sent, %0d skipped at pause, %s", name, trains,
+             end_edge - start_edge, sent, skipped, failed);
+    $display("train_rate %s: %0d delivered, %0d cut, %0d dropped, drops counter %0d, pause rose %0d times", name, whole, cut,
+             dropped, drops - drops_before, pause_rises[p] - rises_before);
+  endtask
+
+  task automatic test_train_rate();
+    scheduled[0] = 1;
+    power_up(1);
+    train_input("back to back, merge wait 0", 16, 0, 0, 15000);
+    train_input("back to back, merge wait 1", 16, 0, 1, 15000);
+    train_input("line spaced, merge wait 0", 1, 1, 0, 15000);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Deterministic cases: mixed sizes, errors and runts
   // --------------------------------------------------------------------------
 
@@ -1792,6 +1907,7 @@ module marlin_iwb_tb;
       "overflow":   test_overflow();
       "pause":      test_pause();
       "cell_rate":  test_cell_rate();
+      "train_rate": test_train_rate();
       "registers":  test_registers();
       "rx_reset":   test_rx_reset();
       "core_reset": test_core_reset();
