@@ -982,7 +982,7 @@ module marlin_iwb_tb;
     failures_before = error_count;
     wait_core(4);
 
-    // Whole schedule queued; a packet whose start finds pause high is not sent
+    // Line-rate trains, queued ahead
     start_edge = bm.cycle;
     trains = train_schedule(p, small_max, spaced, cycles);
     while (!all_idle())
@@ -1003,7 +1003,7 @@ module marlin_iwb_tb;
     cut = truncated[p] - truncated_before;
     dropped = longint'(sent) - whole - cut;
 
-    // A MAC that honours pause loses nothing while rows are offered
+    // Nothing lost while rows are offered
     if (whole != sent)
       fail($sformatf("train_rate %s: %0d of %0d packets sent were delivered whole", name, whole, sent));
     match_index[p] = sent_log[p].size();
