@@ -46,12 +46,6 @@ free_scan_enable scan_en
 # must be set up in the session first (else SIGFPE).
 detailed_placement
 
-# Slew on the global route's wires
-# A select net of 108 loads behind one BUFx10 passed repair on placement
-# estimates and reached 395 ps against the 320 ps limit once routed, so
-# slew and load are repaired again here, ahead of hold.
-repair_design
-
 # Repaired to 8 ps here, scan paths between FIFO entries came out at 3.3 ps
 # at FF after extraction, so the margin is 12 ps. The MAC input paths are
 # held out of this repair and get their own chains below to 8 ps, which
@@ -95,6 +89,18 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 check_placement -verbose
 
+# Slew after the last moves
+# Legalizing with padding beside the MAC chains moved an inverter that
+# feeds one data bit of all 16 FIFO entries 15 um from its loads, and it
+# reached 521 ps of slew at SS against 320 once routed. Slew and load are
+# therefore repaired on the global route's wires after every move above.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage_figures "global route" $stage_dir/reports/global_route_figures.rpt
 report_checks -path_delay max -corner SS -group_path_count 10 -fields {slew cap fanout} -digits 1 > $stage_dir/reports/global_route_setup.rpt
