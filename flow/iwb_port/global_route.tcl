@@ -94,9 +94,11 @@ check_placement -verbose
 # feeds one data bit of all 16 FIFO entries 15 um from its loads, and it
 # reached 521 ps of slew at SS against 320 once routed. Slew and load are
 # therefore repaired on the global route's wires after every move above.
+# Repaired to the limit itself, a select net of about 100 loads behind one
+# buffer came out of detailed routing at 324 ps, so the repair keeps 10%.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10
 detailed_placement
 check_placement -verbose
 global_connect
