@@ -21,34 +21,36 @@ commit `c669daf`, with the repaired RTL, is in `runs/iwb_port_routed.png`
 
 **Status: the head of main is not signed off.** Release 1.0 (section
 Release 1.0) stands for the RTL before commit `35e2cde`. Since then the
-partition's RTL has been repaired and its flow changed, so both levels need a
-new layout and one `make signoff` from a clean checkout of the head, which
-has not been run (it takes about six hours):
+partition's RTL has been repaired twice and both levels' flows changed, so
+both levels need a new layout and one `make signoff` from a clean checkout
+of the head, which has not run (it takes about six hours):
 
 - RTL (record `runs/port_rate.rst`): the output queue's head refills in the
   cycle of a cell's second beat, so cells leave back to back; only a packer
-  step that may close a cell waits for room in the queue; pause is also high
-  while the FIFO holds 12 or more beats; a credit-low setting of one core
-  cycle reaches pause. Before, a MAC that honours pause could lose packets
-  to FIFO overflow with pause low (merge wait 0 with 65-byte packets, or
-  one-byte packets at 595 Mpackets/s), and a one-cycle setting of the flag
-  could leave pause low.
+  step that may close a cell waits for room in the queue; a credit-low
+  setting of one core cycle reaches pause. Before, a MAC that honours pause
+  could lose packets to FIFO overflow with pause low, and a one-cycle
+  setting of the flag could leave pause low.
+- RTL (record `runs/port_train.rst`): pause is high while the FIFO holds 12
+  or more entries or 4 or more packet ends. Before, a long packet that the
+  MAC finished behind a train of one-beat packets at merge wait 0 or 1 was
+  cut, also at the 100GbE line spacing. The bench's `train_rate` run fails
+  on the old RTL and passes on the new.
 - Constraints: `cell_ready` keeps 256 ps outside the partition instead of
   341 ps (design specification, section 6).
 - Partition flow: the pin plan clear of the M5 straps in the floorplan
   stage, a planned scan-enable tree, BUFx6f clock leaves, 40 ps of setup in
-  hand at repair, and threshold swaps for setup in the area stage on the
-  routed wires. Top flow: an M2 routing blockage over the strip between the
-  row end caps and the notch. All stages run at 15 threads.
+  hand at repair, threshold swaps for setup in the area stage, and a slew
+  and load repair at the end of the global-route stage. Top flow: an M2
+  routing blockage along the notch, and the nets into the halfway buffers
+  held during timing repair (hold repair stopped there with RSZ-3009). All
+  stages run at 15 threads.
 
-The repaired partition (commit `c669daf`, hand-off views of commit
-`4fde47e`) was built from synthesis and gives SIGNOFF PASS on 28 checks
-(`make signoff-port`, 2026-12-29 00:30 to 00:54 UTC, recorded in
-`runs/signoff.csv`): setup +25.8 ps at SS from `cell_ready`, hold +8.8 ps
-at FF in both modes, 2,928.7 um2 of cells, IR drop 0.147% / 0.156%, power
-8.616 mW, mutants 29 of 30 and 20 of 20. The project's floorplan script
-reads its utilization at 51.71% against 52%. No top has been built on it
-(`runs/port_rate.rst`, section 5).
+The clean run of commit `85ef7f9` (record `runs/clean_run_85ef7f9.rst`)
+rebuilt the partition of commit `c669daf` with the same figures and SIGNOFF
+PASS on 28 checks, and then stopped in the top's repair stage on RSZ-3009,
+so it signed off no top. The trials of the head's layouts are in
+`runs/port_train.rst`, sections 4 and 5.
 
 The figures below, and the documents' figures of layouts, come from the
 release 1.0 pair unless they name another run.
@@ -124,14 +126,14 @@ Closed:
 - Flat timing, scan shift, four-state reset, hold table, SLVT share and floorplan figures on the closing run's pair.
 - Specification, interface specification, integration notes and review tables (`doc/`); the specification's SRAM lead derivation now takes the built lead (section 6.3, review R9).
 - Reference model (`model/iwb_model.py`) and the self-checking testbench (`tb/`), whose runs pass on the RTL and on the netlists of both levels.
-- Full-size RTL of both levels, frozen at commit `66beb0b` (declared in the specification, section 10.5). MERGE_ALIGN stays at 1 byte. Later RTL changes need a reason from a report, a review or a failing test; the partition's repairs of commits `35e2cde` to `9531091` answer the failing `cell_rate` and `pause` tests (`runs/port_rate.rst`), and the repaired partition synthesizes to 16,775 cells.
-- The repaired partition's sign-off: SIGNOFF PASS on commit `c669daf`'s layout (`runs/port_rate.rst`, section 5).
+- Full-size RTL of both levels, frozen at commit `66beb0b` (declared in the specification, section 10.5). MERGE_ALIGN stays at 1 byte. Later RTL changes need a reason from a report, a review or a failing test; the partition's repairs of commits `35e2cde` to `9531091` answer the failing `cell_rate` and `pause` tests (`runs/port_rate.rst`), and the end-count pause of commits `5e9496f` and `8054b39` answers the failing `train_rate` run (`runs/port_train.rst`).
+- The repaired partition's sign-off: SIGNOFF PASS on commit `c669daf`'s layout (`runs/port_rate.rst`, section 5), rebuilt equal by the clean run of commit `85ef7f9`. That layout predates the end-count pause.
 - One `make signoff` from a new checkout and an empty build folder: SIGNOFF PASS at both levels and all seven project scripts passing in the same run, with every database equal to the closing run's (`runs/clean_run.rst`, commit `df5cf74`).
 - Both levels from synthesis to GDS, the top with an ECO stage on the routed database in two rounds, a split stage between them and a threshold stage after them.
 - The threshold stage's worst-slack figure: it read -401.9 to -642.6 ps after its setup swaps from a stale entry of the timer's incremental worst-slack list (a scan-enable pin with INF slack). The stage now reads every worst-slack figure on arrivals computed afresh; run again on the fourth top's database it wrote the same database byte for byte and read 0.0 ps (`runs/closing_run.rst`, section 10, commit `c1bae3a`).
 - Output hold, output setup, port buffers and port-register skew at the top.
 - The MAC inputs' budget between the levels (review table, C1).
-- Hand-off views of both levels (`make handoff`). The committed partition views are the repaired partition's (commit `4fde47e`); the committed top abstract and the pin order (`doc/pin_order.rst`) are release 1.0's, and the pin order does not yet show the partition's moved scan pin (`scan_out[14]` at 70.284 um).
+- Hand-off views of both levels (`make handoff`). The committed partition views are those of the end-count partition's second trial (commit `0e3b75c`), whose sign-off failed on slew alone; the committed top abstract and the pin order (`doc/pin_order.rst`) are release 1.0's, and the pin order does not yet show the partition's moved scan pin (`scan_out[14]` at 70.284 um).
 - CI: function checks, coverage and mutants of both levels, the partition through placement with its floorplan check, and early constraint checks of both levels. `.ci/run` with an empty HOME on a fresh clone of commit `ef34be3` passed, 8 of 8 steps (2026-12-29, 01:01 to 01:30 UTC); the commits after it change the README and the run record alone.
 
 Open:
@@ -141,8 +143,10 @@ Open:
 - The flow's final report reads the skew through the hierarchy at 98.1 ps at SS and 102.3 ps at FF, since it takes a lockup latch on its falling edge and the partitions' flops at their mean insertion; the project's clock-tree script, which reads every sink on its rising edge and the partitions flat, gives the 93.1 and 89.4 ps that are judged.
 - The SRAM clock lead is 35.9 ps at SS and 38.7 ps at FF against the planned 60 and 30 ps; the specification now derives hold and the two SRAM paths from the built lead (section 6.3).
 - A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
-- The partition's pin plan now keeps every pin clear of the M5 straps in the floorplan stage, and the grid stage fails on a pin within two M5 spacings of a strap (seen to fail on the old plan's five scan pins). It is built in the head's partition, which has no top and no clean-run sign-off yet.
-- The head's pair of layouts: the top has not been built on the repaired partition, so the top-level path from the staging register to `cell_ready` (256 ps outside the partition) is not yet timed, and no `make signoff` of the head has run. The next clean run must also renew the hand-off views of the top, the pin order, the hold table, the specification's section 10 and the integration figures.
+- At the top, the mutant draw on the end-count RTL leaves one survivor: the end bit of `u_port4`'s FIFO entry 12 stuck at 1, which makes pause rise with three ends held instead of four. No bench run yet checks the end level from the pins (`runs/port_train.rst`, section 5).
+- The end level leaves one entry to spare: in 448 seeds of `train_rate` trains the write side counted at most 14 entries, and a beat is refused at 15 (`runs/port_train.rst`, section 2).
+- The partition's pin plan now keeps every pin clear of the M5 straps in the floorplan stage, and the grid stage fails on a pin within two M5 spacings of a strap (seen to fail on the old plan's five scan pins). The clean run of commit `85ef7f9` signed off a partition built with it.
+- The head's pair of layouts: no `make signoff` of the head has run, and neither level of the head is signed off. The trials of the head's layouts and their results are in `runs/port_train.rst`, sections 4 and 5. The next clean run must also renew the hand-off views of the top, the pin order, the hold table, the specification's section 10 and the integration figures.
 - Synthesis of the partition is sensitive to text that does not change the logic: two builds of the same queue, differing only in comment lines and two unused declarations, synthesized to 16,749 and 16,775 cells and read +13.0 and -20.0 ps at global route (`runs/port_rate.rst`, section 3).
 - The top's abstract obstructs M8 and M9 over the whole 462.24 um square, while the integration notes (section 1) let the chip route over the block on M8. The abstract is written by `flow/common/handoff/views.tcl`; the cause (likely the notch's full-layer obstruction) is not checked.
 - The bench's `IWB_MERGE_ALIGN` define and the RTL's `MERGE_ALIGN` parameter are set apart and can disagree: built with the define alone at 2 or 4, `cell_rate` fails, since the RTL stays at 1. The case files of the workload, mixed and runts runs exist for alignment 1 only.
