@@ -739,7 +739,7 @@ ports                               dir     budget   derived from
 ``cell_*``, ``evt_*``               out     427 ps   50% of the core period, for the
                                                      top wire and beat steering, the
                                                      SRAM setup and the lead
-``credit_ret``, ``cfg_*``,         in      341 ps   40% of the core period, for a top
+``credit_ret``, ``cfg_*``,          in      341 ps   40% of the core period, for a top
 ``core_rst``                                         register's clock to output and
                                                      wire
 ``cell_ready``                      in      256 ps   30% of the core period, for the

@@ -130,6 +130,9 @@ thermometer range              16,822     -17.3 ps,     +40.0 ps,   2,940.3 um2 
 slew repair after the last     same       -17.3 ps      +40.9 ps,   2,940.0 um2  flow's final report: 12
 legalization (``e346734``)                              hold +9.8                pins up to 324.4 ps of
                                                         ps at FF                 slew; not signed off
+the same repair keeping 10%    same       -17.3 ps      +28.8 ps,   2,940 um2    flow's final report: 11
+(``951d376``)                                           hold +10.4               pins up to 390.6 ps of
+                                                        ps at FF                 slew; not signed off
 =============================  =========  ============  ==========  ===========  ==========================
 
 The second trial's sign-off read setup +40.1 ps at SS, hold +7.4 ps at FF,
@@ -142,7 +145,12 @@ hold chains on the west edge, moved it 15 um. The slew and load repair
 moved from ahead of hold repair to the end of that stage; in the third
 trial it fixed that net, and a select net of about 100 loads behind one
 buffer then came out 4.4 ps over the limit, so the repair now keeps 10%
-of the limit.
+of the limit. In the fourth trial that net still read 321.9 ps after
+routing, and an INVx1 into the abort-bit logic of the FIFO entry word
+(``_28180_``, one load) read 390.6 ps at its load. Slew estimated on the
+global route's wires thus misses by up to 70 ps once the partition is
+routed. Slew and load must be repaired on the routed extraction, in the
+ECO stage, and that change has not been made or tried.
 
 5 Function checks and the top
 =============================
@@ -171,4 +179,7 @@ The clean run of commit ``85ef7f9`` stopped in the top's repair stage
 views, with the repair stage's fix, reached the ECO stage: setup -52.0 ps
 and hold -36.9 ps at FF at global route, then setup 0.0 ps and hold +10.0
 ps at FF in the first ECO round's own view, with ``clk_core`` through the
-hierarchy at 145.6 ps at SS against the 100 ps target.
+hierarchy at 145.6 ps at SS against the 100 ps target. The run was stopped
+by hand at 21:33 UTC during the first ECO round's detailed route, to free
+the cores for the partition's trials and CI, so no routed top of the head
+exists and none of its figures is final.

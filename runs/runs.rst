@@ -96,4 +96,13 @@ iwb_port           9531091, GR          -20.0      -471                0        
 iwb_port           cell_ready 256, GR   +19.7      0        +7.7       0                2,935        port_rate.rst
 iwb_port           first final          -6.5       -12      +8.9       0         0      2,929        port_rate.rst
 iwb_port           repaired, final      +25.9      0        +8.8       0         0      2,929        port_rate.rst
+iwb_port           85ef7f9 clean        +25.8      0        +8.8       0         0      2,929        clean_run_85ef7f9.rst
+iwb_port           end flags, GR        -6.0                +8.1       0                2,961        port_train.rst
+iwb_port           end flags, final     +14.1      0        +3.8       0         0      2,962        port_train.rst
+iwb_port           end range, GR        -17.3      -107     +7.0       0                2,949        port_train.rst
+iwb_port           end range, final     +40.1      0        +7.4       0         0      2,940        port_train.rst
+iwb_port           late slew, final     +40.9      0        +9.8       0         0      2,940        port_train.rst
+iwb_port           slew 10%, final      +28.8      0        +10.4      0         0      2,940        port_train.rst
+marlin_iwb         head trial, GR       -52.0      -82      -36.9      0                5,342        port_train.rst
+marlin_iwb         head trial, ECO 1    0.0        0        +10.0                                    port_train.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================
