@@ -77,6 +77,13 @@ lassign [eco_snapshot $block] cells_before nets_before
 # insert_buffer places each new cell through the detailed placer, which
 # must be set up in the session first.
 detailed_placement
+
+# Slew and load on the routed extraction
+# Slew read on the global route's wires came out of detailed routing up
+# to 70 ps higher (390.6 ps against the 320 ps limit on one net), so it is
+# repaired here on the routed wires, ahead of hold.
+repair_design
+
 unset_dont_use [get_lib_cells */HB*_SL]
 repair_timing -hold -hold_margin 10
 eco_port_hold "ECO, after"
