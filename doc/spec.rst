@@ -1031,8 +1031,10 @@ runts           packets in error, runts and a start of packet inside a
                 packet, from cases written by the model
 overflow        two MACs that ignore pause while offers are withheld, the
                 abort word and the drop count
-pause           credit, watermarks and pause on every port, and the
-                pause-cycle counter
+pause           credit, watermarks and pause on every port, the
+                pause-cycle counter, and the FIFO's end level at every
+                entry of every port, where three ends among eleven entries
+                must leave pause low
 registers       the register map and reset values, transfer sizes, checked
                 writes with their wait state, refused watermarks and slot
                 tables, a slot table changed in traffic, a port disabled and

@@ -1230,6 +1230,7 @@ module marlin_iwb_tb;
         fail($sformatf("port %0d: pause counter %0d, pin high for %0.1f core cycles", p, value, measured));
     end
     single_settings();
+    end_level_sweep();
     final_checks();
   endtask
 
@@ -1382,6 +1383,96 @@ module marlin_iwb_tb;
       phases_hit += phase_count[i] != 0;
     $display("pause: %0d credit-low settings of one core cycle over %0d of %0d eighths of the rx cycle, %0d raised no pause",
              settings_seen, phases_hit, PHASE_BINS, settings_missed);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // FIFO end level at every entry
+  // --------------------------------------------------------------------------
+
+  // A start of packet inside an open packet is not an end in the FIFO's count,
+  // yet at merge wait 0 the packer spends three core cycles on it (error end,
+  // pad, head), two rx cycles, so a train of them stays in the FIFO while the
+  // MAC writes a beat a cycle. Six such starts, three one-beat packets and two
+  // more starts put three ends among eleven entries, which must leave pause
+  // low, and the last two starts are written while the three ends are still
+  // held. Eleven entries a trial move the pointers through every entry in
+  // sixteen trials. The last start stays open until the next trial ends it.
+  localparam int LEVEL_TRIALS = 16;
+  localparam int LEVEL_STARTS = 6;
+  localparam int LEVEL_ENDS   = 3;
+  localparam int LEVEL_TAIL   = 2;
+
+  bit level_watch;
+  int level_trial;
+  int level_high [PORTS];
+  int level_failed [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : level_monitor
+    always @(negedge rx_clk[p]) begin
+      if (level_watch && rx_pause[p] !== 1'b0) begin
+        level_high[p]++;
+        if (level_failed[p] != level_trial)
+          fail($sformatf("port %0d: pause high in end-level trial %0d, with %0d ends among %0d entries written since the FIFO was empty",
+                         p, level_trial, LEVEL_ENDS, LEVEL_STARTS + LEVEL_ENDS + LEVEL_TAIL));
+        level_failed[p] = level_trial;
+      end
+    end
+  end
+
+  task automatic end_level_sweep();
+    int total;
+    longint rises_before [PORTS];
+
+    // Merge wait 0, credit far above xoff
+    ahb.write_check(MERGE, 32'h0, 0);
+    wait_core(400);
+
+    level_trial = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      level_high[p] = 0;
+      level_failed[p] = -1;
+    end
+    level_watch = 1;
+
+    // Trains back to back, each after an empty FIFO
+    for (int trial = 0; trial < LEVEL_TRIALS; trial++) begin
+      level_trial = trial;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int k = 0; k < LEVEL_STARTS; k++)
+          tx_queue[p].push_back(new_packet(p, 32, 0, 0, 0, 1));
+        for (int k = 0; k < LEVEL_ENDS; k++)
+          tx_queue[p].push_back(new_packet(p, 16, 0, 0, 0, 0));
+        for (int k = 0; k < LEVEL_TAIL; k++)
+          tx_queue[p].push_back(new_packet(p, 32, 0, 0, 0, 1));
+      end
+      while (!all_idle())
+        wait_core(16);
+      wait_core(200);
+    end
+    level_watch = 0;
+    wait_core(8);
+
+    // With a fourth one-beat packet the level must be reached
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < LEVEL_STARTS; k++)
+        tx_queue[p].push_back(new_packet(p, 32, 0, 0, 0, 1));
+      for (int k = 0; k <= LEVEL_ENDS; k++)
+        tx_queue[p].push_back(new_packet(p, 16, 0, 0, 0, 0));
+    end
+    rises_before = pause_rises;
+    while (!all_idle())
+      wait_core(16);
+    wait_core(200);
+    for (int p = 0; p < PORTS; p++)
+      if (pause_rises[p] == rises_before[p])
+        fail($sformatf("port %0d: pause did not rise with %0d ends held", p, LEVEL_ENDS + 1));
+
+    ahb.write_check(MERGE, 32'h20, 0);
+    total = 0;
+    for (int p = 0; p < PORTS; p++)
+      total += level_high[p];
+    $display("pause: %0d end-level trials on every port, each %0d starts, %0d one-beat packets and %0d starts, pause high in %0d rx cycles",
+             LEVEL_TRIALS, LEVEL_STARTS, LEVEL_ENDS, LEVEL_TAIL, total);
   endtask
 
   // --------------------------------------------------------------------------
