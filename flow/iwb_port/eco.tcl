@@ -81,8 +81,10 @@ detailed_placement
 # Slew and load on the routed extraction
 # Slew read on the global route's wires came out of detailed routing up
 # to 70 ps higher (390.6 ps against the 320 ps limit on one net), so it is
-# repaired here on the routed wires, ahead of hold.
-repair_design
+# repaired here on the routed wires, ahead of hold. The router's second
+# pass moves wires again, and one net repaired to the limit read 327.4 ps
+# after it, so the repair keeps 10%.
+repair_design -slew_margin 10
 
 unset_dont_use [get_lib_cells */HB*_SL]
 repair_timing -hold -hold_margin 10
