@@ -183,3 +183,14 @@ hierarchy at 145.6 ps at SS against the 100 ps target. The run was stopped
 by hand at 21:33 UTC during the first ECO round's detailed route, to free
 the cores for the partition's trials and CI, so no routed top of the head
 exists and none of its figures is final.
+
+The ``pause`` run now also holds three ends among eleven FIFO entries on
+every port, 16 times so that the pointers pass every entry, and fails on
+any ``rx_clk`` cycle with pause high; a last train with a fourth one-beat
+packet must raise pause on every port. Entries stay in the FIFO because a
+start of packet inside an open packet costs the packer three core cycles
+at merge wait 0 and is no end. With ``entry_end`` of one entry forced to 1
+by a scratch bench, the run failed for each of the 8 ports and 16 entries
+(in 4 or 5 of the 16 trials each); on the RTL as it is, all twelve runs
+pass in the engineer's own Verilator build. The sign-off mutant check has
+not been run again with this phase.

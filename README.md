@@ -134,7 +134,7 @@ Closed:
 - Output hold, output setup, port buffers and port-register skew at the top.
 - The MAC inputs' budget between the levels (review table, C1).
 - Hand-off views of both levels (`make handoff`). The committed partition views are those of the end-count partition's second trial (commit `0e3b75c`), whose sign-off failed on slew alone; the committed top abstract and the pin order (`doc/pin_order.rst`) are release 1.0's, and the pin order does not yet show the partition's moved scan pin (`scan_out[14]` at 70.284 um).
-- CI: function checks, coverage and mutants of both levels, the partition through placement with its floorplan check, and early constraint checks of both levels. `.ci/run` with an empty HOME on a fresh clone of commit `ef34be3` passed, 8 of 8 steps (2026-12-29, 01:01 to 01:30 UTC); the commits after it change the README and the run record alone.
+- CI: function checks, coverage and mutants of both levels, the partition through placement with its floorplan check, and early constraint checks of both levels. `.ci/run` with an empty HOME on a fresh clone of commit `340b110` passed, 8 of 8 steps (2026-12-29, 21:16 to 21:54 UTC). The commits after it change the records, the README, the partition's ECO stage (outside CI's reach) and the `pause` run's end-level phase, which CI's function steps have not run.
 
 Open:
 
@@ -143,10 +143,10 @@ Open:
 - The flow's final report reads the skew through the hierarchy at 98.1 ps at SS and 102.3 ps at FF, since it takes a lockup latch on its falling edge and the partitions' flops at their mean insertion; the project's clock-tree script, which reads every sink on its rising edge and the partitions flat, gives the 93.1 and 89.4 ps that are judged.
 - The SRAM clock lead is 35.9 ps at SS and 38.7 ps at FF against the planned 60 and 30 ps; the specification now derives hold and the two SRAM paths from the built lead (section 6.3).
 - A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
-- At the top, the mutant draw on the end-count RTL leaves one survivor: the end bit of `u_port4`'s FIFO entry 12 stuck at 1, which makes pause rise with three ends held instead of four. No bench run yet checks the end level from the pins (`runs/port_train.rst`, section 5).
+- At the top, the mutant draw on the end-count RTL left one survivor: the end bit of `u_port4`'s FIFO entry 12 stuck at 1, which makes pause rise with three ends held instead of four. The `pause` run now holds three ends among eleven entries at every entry of every port and fails on any pause; with that bit forced to 1 in a scratch bench it failed for every port and entry (`runs/port_train.rst`, section 5). The sign-off mutant check has not been run again with it.
 - The end level leaves one entry to spare: in 448 seeds of `train_rate` trains the write side counted at most 14 entries, and a beat is refused at 15 (`runs/port_train.rst`, section 2).
 - The partition's pin plan now keeps every pin clear of the M5 straps in the floorplan stage, and the grid stage fails on a pin within two M5 spacings of a strap (seen to fail on the old plan's five scan pins). The clean run of commit `85ef7f9` signed off a partition built with it.
-- The head's pair of layouts: no `make signoff` of the head has run, and neither level of the head is signed off. The trials of the head's layouts and their results are in `runs/port_train.rst`, sections 4 and 5. The next clean run must also renew the hand-off views of the top, the pin order, the hold table, the specification's section 10 and the integration figures.
+- The head's pair of layouts: no `make signoff` of the head has run, and neither level of the head is signed off. The trials of the head's layouts and their results are in `runs/port_train.rst`, sections 4 and 5. Every partition trial of the end-count RTL left slew misses after routing that the global route's estimate had passed (up to 390.6 ps against 320); the ECO stage now repairs slew on the routed extraction with 10% kept, which is not yet seen through to sign-off. The top's trial reached its first ECO round, with `clk_core` at 145.6 ps through the hierarchy against 100. The next clean run must also renew the hand-off views of the top, the pin order, the hold table, the specification's section 10 and the integration figures.
 - Synthesis of the partition is sensitive to text that does not change the logic: two builds of the same queue, differing only in comment lines and two unused declarations, synthesized to 16,749 and 16,775 cells and read +13.0 and -20.0 ps at global route (`runs/port_rate.rst`, section 3).
 - The top's abstract obstructs M8 and M9 over the whole 462.24 um square, while the integration notes (section 1) let the chip route over the block on M8. The abstract is written by `flow/common/handoff/views.tcl`; the cause (likely the notch's full-layer obstruction) is not checked.
 - The bench's `IWB_MERGE_ALIGN` define and the RTL's `MERGE_ALIGN` parameter are set apart and can disagree: built with the define alone at 2 or 4, `cell_rate` fails, since the RTL stays at 1. The case files of the workload, mixed and runts runs exist for alignment 1 only.
