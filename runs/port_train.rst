@@ -194,3 +194,13 @@ by a scratch bench, the run failed for each of the 8 ports and 16 entries
 (in 4 or 5 of the 16 trials each); on the RTL as it is, all twelve runs
 pass in the engineer's own Verilator build. The sign-off mutant check has
 not been run again with this phase.
+
+6 Slew repair on the routed extraction
+======================================
+
+With slew and load repaired in the ECO stage on the routed extraction, the
+fifth trial (commit ``488c086``) left one pin at 327.4 ps at SS. Keeping
+10% of the limit there (the ECO stage of the head), the sixth
+trial's final report read setup +33.4 ps at SS, hold +10.1 ps at FF and no
+pin over the slew limit (4 nets repaired in the ECO). It has not been
+through sign-off, and its views are not committed.
