@@ -1,18 +1,18 @@
 name,figure,value
 iwb_port,bench_line_rate_pct,100
-iwb_port,cell_area_um2,2928.68
+iwb_port,cell_area_um2,2940.87
 iwb_port,core_area_um2,5715.36
 iwb_port,die_area_um2,6046.62
 iwb_port,excepted_endpoints,394
 iwb_port,exceptions,16
-iwb_port,hold_slack_ns,0.00883
+iwb_port,hold_slack_ns,0.010114
 iwb_port,max_delays_ns,12.1332
 iwb_port,period_ns,0.85333
-iwb_port,power_mw,8.61554
-iwb_port,setup_slack_ns,0.02577
-iwb_port,synth_cells,16775
+iwb_port,power_mw,8.61158
+iwb_port,setup_slack_ns,0.033398
+iwb_port,synth_cells,16822
 iwb_port,timed_endpoints,13775
-iwb_port,wire_length_um,116364
+iwb_port,wire_length_um,121089
 marlin_iwb,bench_line_rate_pct,100
 marlin_iwb,cell_area_um2,5392.35
 marlin_iwb,core_area_um2,212768
