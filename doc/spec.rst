@@ -685,13 +685,13 @@ path.
 
 The routed partition's trees are measured at its register clock pins, as given
 in the following table for SS. The figures are the flow's final report of the
-database that the partition's sign-off run checked.
+head's partition (record ``repair_run``), whose sign-off run passed.
 
 ============  ===================  ==========  ==========
 clock         insertion, max       mean        skew
 ============  ===================  ==========  ==========
-``clk_core``  164.0 ps             156.8 ps    16.2 ps
-``rx_clk``    228.5 ps             215.4 ps    57.2 ps
+``clk_core``  164.4 ps             155.6 ps    17.2 ps
+``rx_clk``    232.2 ps             210.7 ps    61.5 ps
 ============  ===================  ==========  ==========
 
 The block's ``clk_core`` tree on the signed-off layout, the closing run's

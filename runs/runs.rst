@@ -105,4 +105,10 @@ iwb_port           late slew, final     +40.9      0        +9.8       0        
 iwb_port           slew 10%, final      +28.8      0        +10.4      0         0      2,940        port_train.rst
 marlin_iwb         head trial, GR       -52.0      -82      -36.9      0                5,342        port_train.rst
 marlin_iwb         head trial, ECO 1    0.0        0        +10.0                                    port_train.rst
+iwb_port           slew 10%, sixth      +33.4      0        +10.1      0         0      2,941        repair_run.rst
+marlin_iwb         repair run, GR       -25.6      -119     -70.7      0                5,132        repair_run.rst
+marlin_iwb         repair run, routed   -60.0               -36.9                                    repair_run.rst
+marlin_iwb         repair run, ECO 1    0.0        0        -24.1                       5,352        repair_run.rst
+marlin_iwb         repair run, ECO 2    0.0        0        +4.0                        5,403        repair_run.rst
+marlin_iwb         repair run, final    0.0        0        +5.8       0         4      5,403        repair_run.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================

@@ -15,15 +15,35 @@ The picture is the routed top of the closing run's fourth build (record
 with its cells coloured by unit: eight partitions along the south and west
 edges, their SRAM groups on the inner side, the AHB-Lite slave and counters
 at the north end of the west leg, and bus pipelines running to the
-write-bus pins on the east edge of the south leg. The routed partition of
-commit `c669daf`, with the repaired RTL, is in `runs/iwb_port_routed.png`
-(drawn by `flow/iwb_port/route_image.tcl`).
+write-bus pins on the east edge of the south leg. The routed top and
+partition of the head's RTL are in `runs/repair_run_top.png` and
+`runs/iwb_port_routed.png` (record `runs/repair_run.rst`).
 
-**Status: the head of main is not signed off.** Release 1.0 (section
-Release 1.0) stands for the RTL before commit `35e2cde`. Since then the
-partition's RTL has been repaired twice and both levels' flows changed, so
-both levels need a new layout and one `make signoff` from a clean checkout
-of the head, which has not run (it takes about six hours):
+**Status: the head of main is signed off at the partition, not at the
+top.** Release 1.0 (section Release 1.0) stands for the RTL before commit
+`35e2cde`. Since then the partition's RTL has been repaired twice and both
+levels' flows changed. Record `runs/repair_run.rst` lays out both levels
+of the head's RTL and flow (commit `c75f581`) and signs them off:
+
+- Partition: SIGNOFF PASS on 28 checks (`make signoff-port` on commit
+  `31fac26`, recorded at `1afcc5b`), with its views committed: setup
+  +33.4 ps at SS, hold +10.1 ps at FF, no slew miss, IR drop 0.142%, 8.612
+  mW.
+- Top: built to GDS on those views (02:34 to 05:24 UTC on 2026-12-30),
+  setup 0.0 ps and hold +5.8 ps at FF in the flow's final report. Its
+  sign-off (28 checks passed, mutants 30 of 30 and 20 of 20) FAILS on
+  routing and electrical. Routing: four markers of two nets on M4 and V3
+  against the notch's obstruction at x 231.1 um. Electrical: 15 to 17
+  clock pins on the net of `clkbuf_4_1_0_clk_core_regs` (42 loads) read up
+  to 352.8 ps of slew at SS and 370.9 ps at FF against 320 ps. The flow's
+  final report also reads `clk_core` through the hierarchy at 132.2 ps at
+  SS and 145.7 ps at FF against 100 ps. The slew and the skew come from the
+  top's clock tree, and the flavour trim of the threshold stage cannot
+  reach either (record, sections 3 and 4).
+- No `make signoff` from a clean checkout of the head has run (it takes
+  about six hours).
+
+The head's changes since release 1.0:
 
 - RTL (record `runs/port_rate.rst`): the output queue's head refills in the
   cycle of a cell's second beat, so cells leave back to back; only a packer
@@ -40,20 +60,16 @@ of the head, which has not run (it takes about six hours):
   341 ps (design specification, section 6).
 - Partition flow: the pin plan clear of the M5 straps in the floorplan
   stage, a planned scan-enable tree, BUFx6f clock leaves, 40 ps of setup in
-  hand at repair, threshold swaps for setup in the area stage, and a slew
-  and load repair at the end of the global-route stage. Top flow: an M2
-  routing blockage along the notch, and the nets into the halfway buffers
-  held during timing repair (hold repair stopped there with RSZ-3009). All
-  stages run at 15 threads.
+  hand at repair, threshold swaps for setup in the area stage, a slew and
+  load repair at the end of the global-route stage, and a slew repair on the
+  routed extraction in the ECO stage. Top flow: an M2 routing blockage along
+  the notch, and the nets into the halfway buffers held during timing
+  repair (hold repair stopped there with RSZ-3009). All stages run at 15
+  threads.
 
-The clean run of commit `85ef7f9` (record `runs/clean_run_85ef7f9.rst`)
-rebuilt the partition of commit `c669daf` with the same figures and SIGNOFF
-PASS on 28 checks, and then stopped in the top's repair stage on RSZ-3009,
-so it signed off no top. The trials of the head's layouts are in
-`runs/port_train.rst`, sections 4 and 5.
-
-The figures below, and the documents' figures of layouts, come from the
-release 1.0 pair unless they name another run.
+The figures below, and the documents' figures of the top, come from the
+release 1.0 pair unless they name another run. The design specification's
+partition clock-tree table (section 6.7) is the head's partition.
 
 ## Targets and results
 
@@ -133,24 +149,26 @@ Closed:
 - The threshold stage's worst-slack figure: it read -401.9 to -642.6 ps after its setup swaps from a stale entry of the timer's incremental worst-slack list (a scan-enable pin with INF slack). The stage now reads every worst-slack figure on arrivals computed afresh; run again on the fourth top's database it wrote the same database byte for byte and read 0.0 ps (`runs/closing_run.rst`, section 10, commit `c1bae3a`).
 - Output hold, output setup, port buffers and port-register skew at the top.
 - The MAC inputs' budget between the levels (review table, C1).
-- Hand-off views of both levels (`make handoff`). The committed partition views are those of the end-count partition's second trial (commit `0e3b75c`), whose sign-off failed on slew alone; the committed top abstract and the pin order (`doc/pin_order.rst`) are release 1.0's, and the pin order does not yet show the partition's moved scan pin (`scan_out[14]` at 70.284 um).
-- CI: function checks, coverage and mutants of both levels, the partition through placement with its floorplan check, and early constraint checks of both levels. `.ci/run` with an empty HOME on a fresh clone of commit `340b110` passed, 8 of 8 steps (2026-12-29, 21:16 to 21:54 UTC). The commits after it change the records, the README, the partition's ECO stage (outside CI's reach) and the `pause` run's end-level phase, which CI's function steps have not run.
+- The head's partition: SIGNOFF PASS on 28 checks, with `lock` and `rebuilt` compared, on the sixth trial's layout of the end-count RTL (`runs/repair_run.rst`, section 2; `runs/signoff.csv` at commit `1afcc5b`).
+- Hand-off views of both levels (`make handoff`). The committed partition views are those of the head's signed-off partition (commit `31fac26`); the committed top abstract and the pin order (`doc/pin_order.rst`) are release 1.0's, and the pin order does not yet show the partition's moved scan pin (`scan_out[14]` at 70.284 um). The head's top abstract, written in `repair_run`, passed `rebuilt` against the committed one.
+- CI: function checks, coverage and mutants of both levels, the partition through placement with its floorplan check, and early constraint checks of both levels. `.ci/run` with an empty HOME on a fresh clone of commit `340b110` passed, 8 of 8 steps (2026-12-29, 21:16 to 21:54 UTC). CI at the landing of commit `c75f581` passed (1,241 s). The commits after it change the partition's committed views, the records and the documents.
 
 Open:
 
 - The clean run's partition sign-off in `make signoff` left `lock` not applicable, since the sign-off tool finds the locked limits beside the checkout and none stood beside the new clone; its release run on the same checkout and the top's run compared them and passed (`runs/clean_run.rst`, sections 3 and 5). A clean run takes about 6 hours 10 minutes (the partition 45 minutes, the top 3 hours 15 minutes to GDS, its sign-off 1 hour 40 minutes, the scripts 15 minutes).
-- The M2 spacing violation of the closing run's third top lay in the 0.43 um strip between the rows' end caps and the notch's inner edge. The top's floorplan stage now blocks M2 over that strip (commit `ab888e1`), but no top has been built with it.
+- The M2 spacing violation of the closing run's third top lay in the 0.43 um strip between the rows' end caps and the notch's inner edge. The top's floorplan stage now blocks M2 over that strip (commit `ab888e1`). The head's top, built with it, left four M4 and V3 markers of two nets at the same edge (x 231.1 um), which fail its sign-off's routing check (`runs/repair_run.rst`, section 4).
 - The flow's final report reads the skew through the hierarchy at 98.1 ps at SS and 102.3 ps at FF, since it takes a lockup latch on its falling edge and the partitions' flops at their mean insertion; the project's clock-tree script, which reads every sink on its rising edge and the partitions flat, gives the 93.1 and 89.4 ps that are judged.
 - The SRAM clock lead is 35.9 ps at SS and 38.7 ps at FF against the planned 60 and 30 ps; the specification now derives hold and the two SRAM paths from the built lead (section 6.3).
 - A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
-- At the top, the mutant draw on the end-count RTL left one survivor: the end bit of `u_port4`'s FIFO entry 12 stuck at 1, which makes pause rise with three ends held instead of four. The `pause` run now holds three ends among eleven entries at every entry of every port and fails on any pause; with that bit forced to 1 in a scratch bench it failed for every port and entry (`runs/port_train.rst`, section 5). The sign-off mutant check has not been run again with it.
+- At the top, the earlier mutant draw on the end-count RTL left one survivor: the end bit of `u_port4`'s FIFO entry 12 stuck at 1. The `pause` run now holds three ends among eleven entries at every entry of every port, and the top's sign-off run of `repair_run` caught that mutant with it: 30 of 30 and 20 of 20 (two drawn mutants set aside by the tool, one control mutant proved equivalent).
 - The end level leaves one entry to spare: in 448 seeds of `train_rate` trains the write side counted at most 14 entries, and a beat is refused at 15 (`runs/port_train.rst`, section 2).
 - The partition's pin plan now keeps every pin clear of the M5 straps in the floorplan stage, and the grid stage fails on a pin within two M5 spacings of a strap (seen to fail on the old plan's five scan pins). The clean run of commit `85ef7f9` signed off a partition built with it.
-- The head's pair of layouts: no `make signoff` of the head has run, and neither level of the head is signed off. The trials of the head's layouts and their results are in `runs/port_train.rst`, sections 4 and 5. Every partition trial of the end-count RTL left slew misses after routing that the global route's estimate had passed (up to 390.6 ps against 320); the ECO stage now repairs slew on the routed extraction with 10% kept, which is not yet seen through to sign-off. The top's trial reached its first ECO round, with `clk_core` at 145.6 ps through the hierarchy against 100. The next clean run must also renew the hand-off views of the top, the pin order, the hold table, the specification's section 10 and the integration figures.
+- The head's top is not signed off (`runs/repair_run.rst`, sections 3 and 4). Its sign-off failed on electrical: the net of `clkbuf_4_1_0_clk_core_regs` drives 42 loads (18 leaf buffers and the taps of the late lockup latches) across the west leg and leaves 15 to 17 of them at 322 to 371 ps of slew against 320 ps. The flow repairs no clock net's slew after the tree, and a faster flavour of the driver leaves 347 ps (a scratch trial on the final database). `clk_core` through the hierarchy reads 132.2 ps at SS and 145.7 ps at FF in the flow's final report against 100 ps: eight lockup latches and the leaf of `u_bus0.pipe_cell` arrive at 536 to 557 ps at SS, the SRAM pins of stages 6, 7 and 4 from 425 ps, against a register mean of 482 ps. Both need edits of the top's tree that move wires (a split of that net, the lockup taps and that leaf earlier), in the tree stage or an ECO round that reroutes, and a new top from there.
+- No `make signoff` of the head from a clean checkout has run. It must follow the top's closure, and then renew the top's hand-off views, the pin order, the hold table, the specification's sections 6.7, 8 and 10 and the integration notes' figures.
 - Synthesis of the partition is sensitive to text that does not change the logic: two builds of the same queue, differing only in comment lines and two unused declarations, synthesized to 16,749 and 16,775 cells and read +13.0 and -20.0 ps at global route (`runs/port_rate.rst`, section 3).
 - The top's abstract obstructs M8 and M9 over the whole 462.24 um square, while the integration notes (section 1) let the chip route over the block on M8. The abstract is written by `flow/common/handoff/views.tcl`; the cause (likely the notch's full-layer obstruction) is not checked.
 - The bench's `IWB_MERGE_ALIGN` define and the RTL's `MERGE_ALIGN` parameter are set apart and can disagree: built with the define alone at 2 or 4, `cell_rate` fails, since the RTL stays at 1. The case files of the workload, mixed and runts runs exist for alignment 1 only.
-- The design specification's figures of the top (sections 6.7, 8 and 10) and the integration notes' views, power and IR drop are those of release 1.0's pair.
+- The design specification's figures of the top (sections 6.7, 8 and 10) and the integration notes' views, power and IR drop are those of release 1.0's pair; the specification's partition clock-tree table (section 6.7) is the head's partition.
 - The top's port-register skew on `clk_core` reads 42.1 ps at SS against 42.7 ps, with 0.6 ps to spare: `u_free_ptr0.offer_row[3]` arrives 42 ps before the register mean. Any later change to the tree can break it.
 
 ## Release 1.0
