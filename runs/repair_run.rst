@@ -165,7 +165,29 @@ entry 12 stuck at 1, was caught by the ``pause`` run. ``runs/signoff.csv``
 keeps the partition's recorded figures; this failed run's top figures were
 not committed.
 
-5 Open
+5 Project scripts
+=================
+
+``make own-checks`` then ran on both layouts with the sign-off runs'
+parasitics (07:06 to 07:31 UTC): 6 passed, 1 failed::
+
+    own_flat_timing: PASS func_hold=4.5ps func_setup=0.0ps shift_hold=6.9ps
+    own_scan_shift: PASS iwb_port 16/16 chains, marlin_iwb 132/132 chains
+    own_reset_xcheck: PASS iwb_port 8/8, marlin_iwb 14/14
+    own_clock_tree: FAIL iwb_port_insertion=242.1ps iwb_port_skew=68.8ps
+      marlin_iwb_insertion=552.6ps marlin_iwb_skew=126.5ps
+    own_hold_table: PASS hold-buffer share iwb_port 4.76%, marlin_iwb 6.83%,
+      worst hold level alone 5.8 ps, worst hold flat 4.5 ps
+    own_slvt_share: PASS SLVT iwb_port=8.52% marlin_iwb=10.90% block=8.99%
+    own_floorplan_figures: PASS utilization=51.93% channels 10.800 to 11.664 um
+
+The clock-tree script reads ``clk_core`` through the hierarchy at 121.1 ps
+at SS (latest ``u_bus0.pipe_cell[19]``) and 126.5 ps at FF (latest
+``u_counters.counts[4][147]``), against 100 ps, with 552.6 ps of insertion
+(595). The partition's trees pass: 242.1 ps of insertion (350) and 68.8 ps
+of skew (80).
+
+6 Open
 ======
 
 The top of the head needs, before a clean ``make signoff``:

@@ -40,6 +40,10 @@ of the head's RTL and flow (commit `c75f581`) and signs them off:
   SS and 145.7 ps at FF against 100 ps. The slew and the skew come from the
   top's clock tree, and the flavour trim of the threshold stage cannot
   reach either (record, sections 3 and 4).
+- Project scripts on that pair (`make own-checks`): 6 of 7 pass; the
+  clock-tree script fails on the top's `clk_core` skew through the
+  hierarchy, 121.1 ps at SS and 126.5 ps at FF against 100 ps. Flat hold is
+  +4.5 ps, partition utilization 51.93%.
 - No `make signoff` from a clean checkout of the head has run (it takes
   about six hours).
 
