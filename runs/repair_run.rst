@@ -187,14 +187,23 @@ at SS (latest ``u_bus0.pipe_cell[19]``) and 126.5 ps at FF (latest
 (595). The partition's trees pass: 242.1 ps of insertion (350) and 68.8 ps
 of skew (80).
 
+The 42 loads of ``clkbuf_4_1_0_clk_core_regs`` come from the tree stage.
+A scratch count on the tree database (``4_cts.odb``) and on every later
+one finds 42 loads on that net, 15 of them ``*_tap`` buffers: the tree
+stage's ``tap_latches`` (``flow/marlin_iwb/clock.tcl``) gives each late
+lockup latch a tap on the tree input whose arrival comes nearest its
+target, and sets no bound on the taps that one net takes, so 15 of them
+chose this net. Its neighbours at that level carry 19, 7 and 6 loads.
+
 6 Open
 ======
 
 The top of the head needs, before a clean ``make signoff``:
 
-- a split of the net of ``clkbuf_4_1_0_clk_core_regs`` (or a tree stage
-  that keeps each tree net within the slew limit on routed wires), and a
-  slew check of clock nets in the flow's reports;
+- a bound on the taps that ``tap_latches`` puts on one tree net (or a
+  slew estimate of the tapped net), so that the net of
+  ``clkbuf_4_1_0_clk_core_regs`` keeps within the slew limit on routed
+  wires, and a slew check of clock nets in the flow's reports;
 - the late lockup latches and the leaf of ``u_bus0.pipe_cell`` brought
   earlier, so that ``clk_core`` lies within 100 ps through the hierarchy;
 - M4 kept off the notch's edge, as M2 is.
