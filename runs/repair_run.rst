@@ -126,9 +126,8 @@ and a new top from that stage. That has not been done.
 4 Top sign-off
 ==============
 
-``make signoff-top`` (views, then ``signoff run`` at 15 threads, recorded)
-started at 05:24 UTC.
-It ran from 05:31 to 07:05 UTC (views from 05:24)::
+``make signoff-top`` wrote the top's views from 05:24 UTC and ran
+``signoff run`` at 15 threads, recorded, from 05:31 to 07:05 UTC::
 
     SIGNOFF FAIL marlin_iwb (not signed off): 28 passed; failed: routing,
       electrical; not applicable: frozen, antenna, faults, record
@@ -140,8 +139,9 @@ failures:
 - ``electrical``: slew at every corner and mode, 15 pins over at SS and
   TT and 17 at FF, worst ``clkbuf_leaf_26_clk_core_regs/A`` at 352.8 ps at
   SS and 370.9 ps at FF (320). Every pin over is a load of
-  ``clkbuf_4_1_0_clk_core_regs`` (BUFx12, 42 loads: leaf buffers 51 to 68
-  and the taps of lockup latches 105, 108, 122 and 123). The flow's repairs
+  ``clkbuf_4_1_0_clk_core_regs`` (BUFx12, 42 loads: leaf buffers and 15
+  lockup-latch taps, among them those of latches 105, 108, 122 and 123
+  over the limit). The flow's repairs
   leave clock nets out, and its final report judges no clock net's slew.
   A scratch session on the final database with the driver one flavour
   faster still read 347.1 ps at SS, and with the three leaves that the
@@ -152,6 +152,14 @@ failures:
   at y 288.06 um (V3 cut spacing, M4 end-of-line and M4 spacing) and
   ``clock_feed_stage5_net_0`` at y 249.28 um (M4 spacing). The M2 blockage
   along the notch (commit ``ab888e1``) does not cover M4.
+
+The 42 loads of ``clkbuf_4_1_0_clk_core_regs`` come from the tree stage.
+A scratch count on the tree database (``4_cts.odb``) and on every later
+one finds 42 loads on that net, 15 of them ``*_tap`` buffers: the tree
+stage's ``tap_latches`` (``flow/marlin_iwb/clock.tcl``) gives each late
+lockup latch a tap on the tree input whose arrival comes nearest its
+target, and sets no bound on the taps that one net takes, so 15 of them
+chose this net. Its neighbours at that level carry 19, 7 and 6 loads.
 
 Every other check passed: setup 0.0 ps at SS with no negative slack (+22.4
 ps at TT), hold +17.0 / +12.9 / +5.8 ps at SS / TT / FF in ``func`` and
@@ -169,7 +177,8 @@ not committed.
 =================
 
 ``make own-checks`` then ran on both layouts with the sign-off runs'
-parasitics (07:06 to 07:31 UTC): 6 passed, 1 failed::
+parasitics (07:06 to 07:31 UTC): 6 passed, 1 failed (verdict lines, the
+scan-shift line shortened)::
 
     own_flat_timing: PASS func_hold=4.5ps func_setup=0.0ps shift_hold=6.9ps
     own_scan_shift: PASS iwb_port 16/16 chains, marlin_iwb 132/132 chains
@@ -186,14 +195,6 @@ at SS (latest ``u_bus0.pipe_cell[19]``) and 126.5 ps at FF (latest
 ``u_counters.counts[4][147]``), against 100 ps, with 552.6 ps of insertion
 (595). The partition's trees pass: 242.1 ps of insertion (350) and 68.8 ps
 of skew (80).
-
-The 42 loads of ``clkbuf_4_1_0_clk_core_regs`` come from the tree stage.
-A scratch count on the tree database (``4_cts.odb``) and on every later
-one finds 42 loads on that net, 15 of them ``*_tap`` buffers: the tree
-stage's ``tap_latches`` (``flow/marlin_iwb/clock.tcl``) gives each late
-lockup latch a tap on the tree input whose arrival comes nearest its
-target, and sets no bound on the taps that one net takes, so 15 of them
-chose this net. Its neighbours at that level carry 19, 7 and 6 loads.
 
 6 Open
 ======

@@ -167,7 +167,7 @@ Open:
 - At the top, the earlier mutant draw on the end-count RTL left one survivor: the end bit of `u_port4`'s FIFO entry 12 stuck at 1. The `pause` run now holds three ends among eleven entries at every entry of every port, and the top's sign-off run of `repair_run` caught that mutant with it: 30 of 30 and 20 of 20 (two drawn mutants set aside by the tool, one control mutant proved equivalent).
 - The end level leaves one entry to spare: in 448 seeds of `train_rate` trains the write side counted at most 14 entries, and a beat is refused at 15 (`runs/port_train.rst`, section 2).
 - The partition's pin plan now keeps every pin clear of the M5 straps in the floorplan stage, and the grid stage fails on a pin within two M5 spacings of a strap (seen to fail on the old plan's five scan pins). The clean run of commit `85ef7f9` signed off a partition built with it.
-- The head's top is not signed off (`runs/repair_run.rst`, sections 3 and 4). Its sign-off failed on electrical: the net of `clkbuf_4_1_0_clk_core_regs` drives 42 loads (18 leaf buffers and the taps of the late lockup latches) across the west leg and leaves 15 to 17 of them at 322 to 371 ps of slew against 320 ps. The flow repairs no clock net's slew after the tree, and a faster flavour of the driver leaves 347 ps (a scratch trial on the final database). `clk_core` through the hierarchy reads 132.2 ps at SS and 145.7 ps at FF in the flow's final report against 100 ps: eight lockup latches and the leaf of `u_bus0.pipe_cell` arrive at 536 to 557 ps at SS, the SRAM pins of stages 6, 7 and 4 from 425 ps, against a register mean of 482 ps. The 42 loads come from the tree stage: its `tap_latches` put 15 lockup-latch taps on that one net, with no bound on taps a net (record, section 5). Both need edits of the top's tree that move wires (a bound on the taps, the lockup latches and that leaf earlier), in the tree stage or an ECO round that reroutes, and a new top from there.
+- The head's top is not signed off (`runs/repair_run.rst`, sections 3 and 4). Its sign-off failed on electrical: the net of `clkbuf_4_1_0_clk_core_regs` drives 42 loads (18 leaf buffers and the taps of the late lockup latches) across the west leg and leaves 15 to 17 of them at 322 to 371 ps of slew against 320 ps. The flow repairs no clock net's slew after the tree, and a faster flavour of the driver leaves 347 ps (a scratch trial on the final database). `clk_core` through the hierarchy reads 132.2 ps at SS and 145.7 ps at FF in the flow's final report against 100 ps: eight lockup latches and the leaf of `u_bus0.pipe_cell` arrive at 536 to 557 ps at SS, the SRAM pins of stages 6, 7 and 4 from 425 ps, against a register mean of 482 ps. The 42 loads come from the tree stage: its `tap_latches` put 15 lockup-latch taps on that one net, with no bound on taps a net (record, section 4). Both need edits of the top's tree that move wires (a bound on the taps, the lockup latches and that leaf earlier), in the tree stage or an ECO round that reroutes, and a new top from there.
 - No `make signoff` of the head from a clean checkout has run. It must follow the top's closure, and then renew the top's hand-off views, the pin order, the hold table, the specification's sections 6.7, 8 and 10 and the integration notes' figures.
 - Synthesis of the partition is sensitive to text that does not change the logic: two builds of the same queue, differing only in comment lines and two unused declarations, synthesized to 16,749 and 16,775 cells and read +13.0 and -20.0 ps at global route (`runs/port_rate.rst`, section 3).
 - The top's abstract obstructs M8 and M9 over the whole 462.24 um square, while the integration notes (section 1) let the chip route over the block on M8. The abstract is written by `flow/common/handoff/views.tcl`; the cause (likely the notch's full-layer obstruction) is not checked.
