@@ -344,7 +344,13 @@ proc is_latch { inst } {
 # buffer of its own tree within the distance given, so that the tapped net
 # gains one pin where it already has one. The tap is the one whose arrival,
 # plus the latch's present offset from its leaf's input, comes nearest the
-# target without passing it by more than a few picoseconds.
+# target without passing it by more than a few picoseconds. A net takes at
+# most tap_limit taps, and none once it has tap_net_loads loads, so that
+# the input slew of the tapped nets' loads stays under the 320 ps limit on
+# routed wires; a latch that finds no tap stays on its leaf.
+set tap_limit      2
+set tap_net_loads  24
+
 proc tap_latches { block clock limit target distance } {
   lassign [::clock_arrival::measure $clock] name pins means
   set late {}
@@ -373,6 +379,7 @@ proc tap_latches { block clock limit target distance } {
     lappend taps [list $input [tree_top $inst] $tap_arrival {*}[pin_location $input]]
   }
   set tapped 0
+  set taps_on [dict create]
   foreach entry $late {
     lassign $entry inst driver arrival
     set top [tree_top $driver]
@@ -386,6 +393,13 @@ proc tap_latches { block clock limit target distance } {
       if { $tap_top != $top || $tap_arrival > $wanted + 5.0 || abs($cx - $x) + abs($cy - $y) > $distance } {
         continue
       }
+      set tap_net [$input getNet]
+      if { [dict exists $taps_on [$tap_net getName]] && [dict get $taps_on [$tap_net getName]] >= $::tap_limit } {
+        continue
+      }
+      if { [llength [$tap_net getITerms]] >= $::tap_net_loads + 1 } {
+        continue
+      }
       set error [expr { abs($tap_arrival - $wanted) }]
       if { $error < $best_error } {
         set best $tap
@@ -396,6 +410,7 @@ proc tap_latches { block clock limit target distance } {
       continue
     }
     lassign $best input tap_top tap_arrival cx cy
+    dict incr taps_on [[$input getNet] getName]
     set buffer [new_buffer $block $::delay_buffer "[$inst getName]_tap" $cx $cy]
     [$buffer findITerm A] connect [$input getNet]
     set net [odb::dbNet_create $block "[$inst getName]_tap_net"]
@@ -406,13 +421,54 @@ proc tap_latches { block clock limit target distance } {
     $iterm connect $net
     incr tapped
   }
-  utl::info FLW 60 [format "%s: %d of %d late latches on taps of their own." $clock $tapped [llength $late]]
+  utl::info FLW 60 [format "%s: %d of %d late latches on taps of their own, on %d nets." $clock $tapped [llength $late] [dict size $taps_on]]
   estimate_parasitics -placement
 }
 
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
+
+# Slew at the input pins of clock nets, against sign-off's 320 ps limit
+# The repairs leave leaf clock nets alone and read the other clock nets on
+# estimated wires, so the worst of them is reported at each stage that
+# reads the trees. The figure is the worst over the corners loaded.
+set clock_slew_limit 320.0
+
+proc report_clock_slew { stage } {
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set loads 0
+  set widest ""
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set count 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] ne "INPUT" } {
+        continue
+      }
+      incr count
+      set pin [get_pins [iterm_name $iterm]]
+      set slew [get_property $pin slew_max]
+      if { $slew > $::clock_slew_limit } {
+        incr over
+      }
+      if { $slew > $worst } {
+        set worst $slew
+        set worst_pin [iterm_name $iterm]
+      }
+    }
+    if { $count > $loads } {
+      set loads $count
+      set widest [$net getName]
+    }
+  }
+  utl::info FLW 61 [format "%s: clock-net input slew worst %.1f ps at %s, %d pins over %.0f ps; widest clock net %s, %d loads." \
+                      $stage $worst $worst_pin $over $::clock_slew_limit $widest $loads]
+}
 
 # Arrival of registers, SRAM pins and partition pins of clk_core, with the
 # partitions' flops estimated from their own insertion

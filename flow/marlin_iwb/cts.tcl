@@ -161,4 +161,5 @@ global_connect
 
 estimate_parasitics -placement
 report_clock_figures $::env(BUILD_DIR)/reports/cts_clock.rpt
+report_clock_slew "tree"
 write_db $::env(BUILD_DIR)/4_cts.odb

@@ -37,6 +37,7 @@ read_sdc $::eco_sdc
 free_scan_enable scan_en
 eco_parasitics $::env(BUILD_DIR)/$eco_in.spef $corners
 report_stage_figures "routed, before the ECO" $report_dir/${eco_out}_before_figures.rpt
+report_clock_slew "routed, before the ECO"
 eco_hold_figures "routed"
 lassign [eco_snapshot $block] cells_before nets_before
 
@@ -311,6 +312,7 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10
 unset_dont_touch $clock_nets
 report_stage_figures "ECO, functional mode" $report_dir/${eco_out}_figures.rpt
+report_clock_slew "ECO, functional mode"
 eco_hold_figures "ECO"
 
 # ----------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/figures.tcl
+source $::env(FLOW_DIR)/clock.tcl
 read_db $::env(BUILD_DIR)/5_fill.odb
 set_flow_options
 
@@ -27,6 +28,7 @@ read_sdc $::env(TOP_SDC)
 
 set report_dir $::env(BUILD_DIR)/reports
 report_stage_figures "final" $report_dir/final_figures.rpt
+report_clock_slew "final"
 report_checks -path_delay max -corner SS -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap input_pins fanout} -digits 1 > $report_dir/final_setup.rpt
 foreach corner $corners {

@@ -34,6 +34,26 @@ foreach strip [list \
   odb::dbObstruction_create $block $m2 {*}[lmap value $strip { expr { round($value * $dbu) } }]
 }
 
+# Keep-outs along the notch's edges, above M2
+# The detailed router and sign-off treat the notch as an obstruction, with
+# the spacing rules of every layer against its edges. A band of the layers
+# that run along an edge is blocked next to it, M3, M5 and M7 at the west
+# edge and M4 and M6 at the south edge, so that no wire runs along an edge
+# and no via lands at the outer end of an edge pin. The layer of the edge's
+# own pins stays free, and the band is half the pin depth, so that a pin is
+# reached through a via in its inner half.
+set notch_band 0.120
+set layer_bands [list \
+    [list {M3 M5 M7} [expr { $half - $notch_band }] [expr { $half - $notch_band }] $half $S] \
+    [list {M4 M6} [expr { $half - $notch_band }] [expr { $half - $notch_band }] $S $half]]
+foreach band $layer_bands {
+  lassign $band layers x0 y0 x1 y1
+  foreach name $layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+      {*}[lmap value [list $x0 $y0 $x1 $y1] { expr { round($value * $dbu) } }]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

@@ -4,7 +4,102 @@
 
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/figures.tcl
+source $::env(FLOW_DIR)/clock.tcl
 source flow/common/scan.tcl
+
+# ----------------------------------------------------------------------------
+# Upper tree nets on routed estimates
+# ----------------------------------------------------------------------------
+
+# Tree nets above the leaves whose loads see high slew
+# Such a net drives only buffer inputs. On the global routes its wire, not
+# its driver, sets the slew: one net of 27 leaf buffers across the west leg
+# reads up to 347 ps, where the placement estimate read under 240 ps. The
+# nets with a load over the threshold are found on the first routes and
+# split after the repair, before the design is routed again: each gets a
+# second driver of the same cell on the same input net, and its loads are
+# parted at the median along the longer side of their box. The half nearer
+# the first driver stays, the other moves to the new one, placed at that
+# half's centre. The loads keep their number of stages.
+proc upper_tree_loads { net } {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" } {
+      set driver [$iterm getInst]
+    } elseif { [[$iterm getMTerm] getName] ne "A" } {
+      return {}
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] < 4 || [llength [$net getBTerms]] ||
+       [[$driver getMaster] getName] ni [concat $::tree_buffers $::delay_buffer] } {
+    return {}
+  }
+  return [list $driver $loads]
+}
+
+proc slow_tree_nets { block threshold } {
+  set slow {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    lassign [upper_tree_loads $net] driver loads
+    if { $driver eq "" } {
+      continue
+    }
+    set worst 0.0
+    foreach iterm $loads {
+      set worst [expr { max($worst, [get_property [get_pins [iterm_name $iterm]] slew_max]) }]
+    }
+    if { $worst > $threshold } {
+      utl::info FLW 62 [format "%s: %d loads, %.1f ps worst on the first routes." [$net getName] [llength $loads] $worst]
+      lappend slow [$net getName]
+    }
+  }
+  return $slow
+}
+
+proc split_tree_nets { block names } {
+  foreach name $names {
+    set net [$block findNet $name]
+    lassign [upper_tree_loads $net] driver loads
+    if { $driver eq "" } {
+      utl::error FLW 64 "$name is no longer a tree net above the leaves."
+    }
+    set points [lmap iterm $loads { concat [list $iterm] [pin_location $iterm] }]
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+    set points [lsort -real -index $axis $points]
+    set middle [expr { [llength $points] / 2 }]
+    set halves [list [lrange $points 0 [expr { $middle - 1 }]] [lrange $points $middle end]]
+    set centres [lmap half $halves {
+      list [expr { [tcl::mathop::+ {*}[lmap point $half { lindex $point 1 }]] / [llength $half] }] \
+           [expr { [tcl::mathop::+ {*}[lmap point $half { lindex $point 2 }]] / [llength $half] }]
+    }]
+    lassign [pin_location [$driver findITerm Y]] dx dy
+    set distances [lmap centre $centres { expr { abs([lindex $centre 0] - $dx) + abs([lindex $centre 1] - $dy) } }]
+    set moving [expr { [lindex $distances 0] <= [lindex $distances 1] ? 1 : 0 }]
+    set buffer [new_buffer $block [[$driver getMaster] getName] "[$driver getName]_split" {*}[lindex $centres $moving]]
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    set new_net [odb::dbNet_create $block "[$driver getName]_split_net"]
+    $new_net setSigType CLOCK
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      $new_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$buffer findITerm Y] connect $new_net
+    foreach point [lindex $halves $moving] {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    utl::info FLW 63 [format "%s: %d of %d loads moved to %s." $name [llength [lindex $halves $moving]] [llength $loads] [$buffer getName]]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Constant outputs at their ports
@@ -103,14 +198,23 @@ global_route -congestion_iterations 20 -allow_congestion -verbose \
 # global routes the bus selects' long wires, from the SRAM groups of the
 # south row to the bus registers, missed by up to 180 ps, with slews of
 # 300 ps where a small driver met a detour. Slew and setup are repaired on
-# the routes here, and the changed nets are routed again. Hold is left as
+# the routes here, and the design is routed again. Hold is left as
 # the post-tree repair made it, since these estimates put the register tree
 # about 50 ps later than extraction does.
 estimate_parasitics -global_routing
 read_sdc $::env(TOP_SDC)
 free_scan_enable scan_en
 report_stage_figures "global route, before repair" $::env(BUILD_DIR)/reports/global_route_before_figures.rpt
-global_route -start_incremental
+report_clock_slew "global route, before repair"
+
+# Tree nets above the leaves where a load reads more than 290 ps, 30 ps
+# under the limit, on these routes
+set slow_nets [slow_tree_nets [ord::get_db_block] [expr { $clock_slew_limit - 30.0 }]]
+
+# The repair below runs on the estimates of these routes, and the design is
+# routed again after it. The router's incremental mode is not used: on this
+# design its first update after slew repair stops with GRT-0228 (an edge's
+# usage read below zero).
 
 # Clock nets stay out of this repair. On the second pass it put wire
 # buffers on clk_fab leaf nets, and on the closing build one on a clk_core
@@ -136,13 +240,15 @@ if { [llength $output_buffers] } {
   unset_dont_touch $output_buffers
 }
 unset_dont_touch $clock_nets
+split_tree_nets $block $slow_nets
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {400 80}
 check_placement -verbose
-global_route -end_incremental -allow_congestion
+global_route -congestion_iterations 20 -allow_congestion -verbose
 
 estimate_parasitics -global_routing
 report_stage_figures "global route" $::env(BUILD_DIR)/reports/global_route_figures.rpt
+report_clock_slew "global route"
 report_checks -path_delay max -corner SS -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(BUILD_DIR)/reports/global_route_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $::env(BUILD_DIR)/reports/global_route_hold.rpt
 write_db $::env(BUILD_DIR)/5_global_route.odb
