@@ -93,6 +93,12 @@ detailed route      09:05     75 minutes, 0 violations; routed and
                               SS and -54.9 ps at FF, 151.7 ps through the
                               hierarchy, clock-net slew 250.7 ps worst,
                               no pin over 320 ps
+ECO round 1         09:25     after: setup 0.0 ps, hold +14.1 / +13.6 /
+                              +10.0 ps at SS / TT / FF, +10.0 ps at FF in
+                              shift (13 hold buffers), 147.9 ps through
+                              the hierarchy, clock-net slew 169.8 ps worst
+                              on the edited nets' estimates, cell area
+                              5,342.4 um2, hold buffers 6.06%
 ==================  ========  =============================================
 
 ``runs/notch_slew_run_route.png`` is the first detailed route's database
@@ -124,7 +130,8 @@ across the west leg is.
 ======
 
 - The top of this run has no final database: its ECO rounds (two routing
-  rounds of the whole design) were running when the session stopped. Its
+  rounds of the whole design) were running when the session stopped; the
+  first round's reroute had started at 09:25 UTC. Its
   sign-off, and so the routing and electrical checks that failed on commit
   ``23618eb``, have not run. The evidence so far is the flow's: no router
   violation after the first detailed route, and no clock-net load over 320

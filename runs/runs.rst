@@ -114,4 +114,5 @@ marlin_iwb         repair run, final    0.0        0        +5.8       0        
 iwb_port           notch run, rebuilt   +33.4      0        +10.1      0         0      2,941        notch_slew_run.rst
 marlin_iwb         notch run, GR        -84.4      -1,343   -63.8      0                5,133        notch_slew_run.rst
 marlin_iwb         notch run, routed    -45.2               -58.0                0                    notch_slew_run.rst
+marlin_iwb         notch run, ECO 1     0.0        0        +10.0                       5,342        notch_slew_run.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================
