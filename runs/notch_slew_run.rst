@@ -99,6 +99,8 @@ ECO round 1         09:25     after: setup 0.0 ps, hold +14.1 / +13.6 /
                               the hierarchy, clock-net slew 169.8 ps worst
                               on the edited nets' estimates, cell area
                               5,342.4 um2, hold buffers 6.06%
+reroute, round 1    10:40     74 minutes, 0 violations (empty router
+                              report ``5_eco_route_drc.rpt``)
 ==================  ========  =============================================
 
 ``runs/notch_slew_run_route.png`` is the first detailed route's database
@@ -130,12 +132,15 @@ across the west leg is.
 ======
 
 - The top of this run has no final database: its ECO rounds (two routing
-  rounds of the whole design) were running when the session stopped; the
-  first round's reroute had started at 09:25 UTC. Its
+  rounds of the whole design) were running when the session stopped. The
+  first round's reroute ended at 10:40 UTC with 0 violations; the split
+  stage, the second round, its reroute, the threshold stage and the final
+  stage had not run. Its
   sign-off, and so the routing and electrical checks that failed on commit
   ``23618eb``, have not run. The evidence so far is the flow's: no router
   violation after the first detailed route, and no clock-net load over 320
-  ps on the first routed extraction.
+  ps on the first routed extraction; both detailed routes so far ended with
+  0 violations.
 - ``clk_core`` through the hierarchy reads 151.7 ps at SS on the routed
   tree before the ECO rounds (100 ps); nothing here aims at it, and the
   clock-tree script's miss stays listed.

@@ -51,7 +51,7 @@ of the head's RTL and flow (commit `c75f581`) and signs them off:
   a clock-net slew figure at each stage. Both levels were rebuilt with it
   from an empty build folder on 2026-12-31. The partition came out equal
   to the committed views and signed off again (SIGNOFF PASS, 28 checks,
-  same figures). The top's first detailed route had 0 violations, and its
+  same figures). The top's first detailed route and the first ECO round's reroute had 0 violations, and its
   routed, extracted tree read 250.7 ps of clock-net slew at worst, none
   over 320 ps (flow report). The session stopped during the top's ECO
   rounds, so this top has no final database and no sign-off: both failures
@@ -176,7 +176,7 @@ Closed:
 Open:
 
 - The clean run's partition sign-off in `make signoff` left `lock` not applicable, since the sign-off tool finds the locked limits beside the checkout and none stood beside the new clone; its release run on the same checkout and the top's run compared them and passed (`runs/clean_run.rst`, sections 3 and 5). A clean run takes about 6 hours 10 minutes (the partition 45 minutes, the top 3 hours 15 minutes to GDS, its sign-off 1 hour 40 minutes, the scripts 15 minutes).
-- Sign-off of commit `23618eb`'s top failed on routing: four markers of two nets (`net1230`, `clock_feed_stage5_net_0`: V3 cut spacing, M4 end of line, M4 spacing) against the notch's obstruction at x 231.1 um (`runs/repair_run.rst`, section 4). The floorplan stage blocks M2 over the strip between the rows' end and the notch's edges, and now also a 0.12 um band next to each notch edge on the layers that run along it (M3, M5, M7 at the west edge; M4, M6 at the south edge), leaving the layer of that edge's pins free (commit `d204e80`). The top of `runs/notch_slew_run.rst` built with it had 0 violations after its first detailed route; its ECO reroutes and its sign-off had not run when the session that made it stopped, so the routing check stays open.
+- Sign-off of commit `23618eb`'s top failed on routing: four markers of two nets (`net1230`, `clock_feed_stage5_net_0`: V3 cut spacing, M4 end of line, M4 spacing) against the notch's obstruction at x 231.1 um (`runs/repair_run.rst`, section 4). The floorplan stage blocks M2 over the strip between the rows' end and the notch's edges, and now also a 0.12 um band next to each notch edge on the layers that run along it (M3, M5, M7 at the west edge; M4, M6 at the south edge), leaving the layer of that edge's pins free (commit `d204e80`). The top of `runs/notch_slew_run.rst` built with it had 0 violations after its first detailed route and after the first ECO round's reroute; its second ECO reroute and its sign-off had not run when the session that made it stopped, so the routing check stays open.
 - The flow's final report reads the skew through the hierarchy at 98.1 ps at SS and 102.3 ps at FF, since it takes a lockup latch on its falling edge and the partitions' flops at their mean insertion; the project's clock-tree script, which reads every sink on its rising edge and the partitions flat, gives the 93.1 and 89.4 ps that are judged.
 - The SRAM clock lead is 35.9 ps at SS and 38.7 ps at FF against the planned 60 and 30 ps; the specification now derives hold and the two SRAM paths from the built lead (section 6.3).
 - A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
