@@ -15,9 +15,11 @@ Sign-off of commit ``23618eb`` failed at the top on two checks: routing
 and electrical (15 to 17 loads of ``clknet_4_1_0_clk_core_regs`` at 322 to
 371 ps of slew against 320 ps). This run rebuilds both levels from an empty
 build folder on 2026-12-31, at 15 threads a stage, with the flow of commit
-``d204e80``, which answers both (section 3). The session that made it
-stopped before the top reached its final database; what follows is what
-had run by then.
+``d204e80``, which answers both (section 3). The top's stages up to the
+split stage ran on 2026-12-31 from 05:15 to 10:45 UTC; the second ECO
+round, its reroute, the threshold, fill and final stages and the GDS ran
+from the same build folder from 13:14 to 15:00 UTC, and the top's sign-off
+from 15:34 to about 18:45 UTC (section 5).
 
 2 Partition
 ===========
@@ -101,8 +103,30 @@ ECO round 1         09:25     after: setup 0.0 ps, hold +14.1 / +13.6 /
                               5,342.4 um2, hold buffers 6.06%
 reroute, round 1    10:40     74 minutes, 0 violations (empty router
                               report ``5_eco_route_drc.rpt``)
+split               10:45     259 nets over 230 ps of extracted slew split
+                              by a buffer halfway
+ECO round 2         13:26     routed, before: setup -75.3 ps (TNS
+                              -2,127.3 ps), hold +11.3 ps at SS and -27.5
+                              ps at FF, clock-net slew 175.6 ps worst, no
+                              pin over 320 ps; after: setup 0.0 ps, hold
+                              +18.0 / +17.3 / +10.0 ps at SS / TT / FF
+                              (40 hold buffers), +10.1 ps at FF in shift,
+                              cell area 5,389.2 um2
+reroute, round 2    14:42     75 minutes, 0 violations (empty router
+                              report ``5_eco2_route_drc.rpt``)
+threshold stage     14:52     18 clock buffers changed flavour, 15 cells
+                              one flavour faster; setup 0.0 ps, hold
+                              +11.9 / +8.2 / +4.6 ps at SS / TT / FF
+fill, final, GDS    15:00     final report: setup 0.0 ps, hold +4.6 ps at
+                              FF, clock-net slew 166.0 ps worst, no pin
+                              over 320 ps; ``clk_core`` through the
+                              hierarchy 115.3 ps at SS and 124.4 ps at
+                              FF; 36,849 cells, cell area 5,389.6 um2,
+                              hold buffers 6.23%, SLVT 10.9%
 ==================  ========  =============================================
 
+``runs/marlin_iwb_routed.png`` is this run's final database
+(``6_final.odb``) drawn the same way (``make image-top``).
 ``runs/notch_slew_run_route.png`` is the first detailed route's database
 (``5_route.odb``) drawn by ``flow/marlin_iwb/image.tcl``, cells coloured by
 unit, in 64 colours.
@@ -128,25 +152,43 @@ the routed 352.8 ps on the net's 15 lockup taps; without any tap the net
 reads nearly as much, so the taps were not the main cause: the net's wire
 across the west leg is.
 
-5 Open
+5 Top sign-off
+==============
+
+``make signoff-top`` on the final database and GDS of section 4, all
+checks, 15 jobs (recorded; ``runs/signoff.csv`` restored, since it holds
+signed-off figures only)::
+
+    SIGNOFF FAIL marlin_iwb (not signed off): 29 passed; failed: clocks;
+      not applicable: frozen, antenna, faults, record
+
+- routing: PASS, 5 of 5. The four markers at the notch of commit
+  ``23618eb`` are gone.
+- electrical: PASS, 13 of 13; no clock pin over 320 ps (352.8 ps at SS and
+  370.9 ps at FF on commit ``23618eb``).
+- clocks: FAIL, 11 of 13: ``slew/func/TT`` and ``slew/shift/TT`` read
+  69.924 ps against 60 ps at ``u_ahb.hrdata[31]$_SDFFCE_PN0P_/CLK``, 10 of
+  5,897 clock pins over. This check passed on commit ``23618eb``; the
+  pins are AHB-Lite slave registers at the north end of the west leg, on
+  a tree that the flow of commit ``d204e80`` builds differently (fewer
+  lockup taps a net, the split tree net). Its cause is not yet read.
+- Figures: setup 0.0 ps, hold +4.59 ps, cell area 5,389.7 um2, 124.4 mW,
+  IR drop check passed; lock and rebuilt compared and passed; the
+  hand-off views built for it equal the committed ones.
+
+6 Open
 ======
 
-- The top of this run has no final database: its ECO rounds (two routing
-  rounds of the whole design) were running when the session stopped. The
-  first round's reroute ended at 10:40 UTC with 0 violations; the split
-  stage, the second round, its reroute, the threshold stage and the final
-  stage had not run. Its
-  sign-off, and so the routing and electrical checks that failed on commit
-  ``23618eb``, have not run. The evidence so far is the flow's: no router
-  violation after the first detailed route, and no clock-net load over 320
-  ps on the first routed extraction; both detailed routes so far ended with
-  0 violations.
-- ``clk_core`` through the hierarchy reads 151.7 ps at SS on the routed
-  tree before the ECO rounds (100 ps); nothing here aims at it, and the
-  clock-tree script's miss stays listed.
+- The top is not signed off: the clock-slew item at TT (section 5) fails
+  on 10 pins.
+- ``clk_core`` through the hierarchy reads 115.3 ps at SS and 124.4 ps at
+  FF in the final report (100 ps); nothing here aims at it, and the
+  clock-tree script's miss stays listed. The project scripts have not run
+  on this top.
 - The global-route stage's second full route costs about 15 minutes and
   its setup after the stage (-84.4 ps) is worse than with the incremental
   mode on the previous top (-25.6 ps); the ECO rounds start further from
   closure.
 - The ECO stages still use the router's incremental mode, which may stop
-  with GRT-0228 as the global-route stage did.
+  with GRT-0228 as the global-route stage did; in this run both rounds ran
+  through.

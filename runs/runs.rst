@@ -116,4 +116,5 @@ marlin_iwb         notch run, GR        -84.4      -1,343   -63.8      0        
 marlin_iwb         notch run, routed    -45.2               -58.0                0                    notch_slew_run.rst
 marlin_iwb         notch run, ECO 1     0.0        0        +10.0                       5,342        notch_slew_run.rst
 marlin_iwb         notch run, reroute                                            0                    notch_slew_run.rst
+marlin_iwb         notch run, final     0.0        0        +4.6       0         0      5,390        notch_slew_run.rst
 =================  ===================  =========  =======  =========  ========  =====  ===========  ==============================

@@ -10,8 +10,8 @@ partitions (`iwb_port`) and a top (`marlin_iwb`).
 
 ![Top routed on its L-shaped floorplan](runs/marlin_iwb_routed.png)
 
-The picture is the routed top of the closing run's fourth build (record
-`runs/closing_run.rst`, section 7, drawn by `flow/marlin_iwb/image.tcl`)
+The picture is the routed top of record `runs/notch_slew_run.rst` (its
+final database, drawn by `flow/marlin_iwb/image.tcl`)
 with its cells coloured by unit: eight partitions along the south and west
 edges, their SRAM groups on the inner side, the AHB-Lite slave and counters
 at the north end of the west leg, and bus pipelines running to the
@@ -51,11 +51,13 @@ of the head's RTL and flow (commit `c75f581`) and signs them off:
   a clock-net slew figure at each stage. Both levels were rebuilt with it
   from an empty build folder on 2026-12-31. The partition came out equal
   to the committed views and signed off again (SIGNOFF PASS, 28 checks,
-  same figures). The top's first detailed route and the first ECO round's reroute had 0 violations, and its
-  routed, extracted tree read 250.7 ps of clock-net slew at worst, none
-  over 320 ps (flow report). The session stopped during the top's ECO
-  rounds, so this top has no final database and no sign-off: both failures
-  stay open until `make signoff-top` reads it.
+  same figures). The top reached GDS (flow's final report: setup 0.0 ps,
+  hold +4.6 ps at FF, clock-net slew 166.0 ps worst). Its sign-off
+  (`make signoff-top`, record section 5) passes routing and electrical and
+  28 other checks, and FAILS on clocks: clock slew at TT reads 69.924 ps
+  against 60 ps at `u_ahb.hrdata[31]$_SDFFCE_PN0P_/CLK`, 10 of 5,897
+  clock pins over, in both modes. That item passed on commit `23618eb`;
+  its cause on the new tree is not yet read.
 - No `make signoff` from a clean checkout of the head has run (it takes
   about six hours; on the machine of 2026-12-31 the top's first detailed
   route alone took 75 minutes, against 38 before).
@@ -176,14 +178,15 @@ Closed:
 Open:
 
 - The clean run's partition sign-off in `make signoff` left `lock` not applicable, since the sign-off tool finds the locked limits beside the checkout and none stood beside the new clone; its release run on the same checkout and the top's run compared them and passed (`runs/clean_run.rst`, sections 3 and 5). A clean run takes about 6 hours 10 minutes (the partition 45 minutes, the top 3 hours 15 minutes to GDS, its sign-off 1 hour 40 minutes, the scripts 15 minutes).
-- Sign-off of commit `23618eb`'s top failed on routing: four markers of two nets (`net1230`, `clock_feed_stage5_net_0`: V3 cut spacing, M4 end of line, M4 spacing) against the notch's obstruction at x 231.1 um (`runs/repair_run.rst`, section 4). The floorplan stage blocks M2 over the strip between the rows' end and the notch's edges, and now also a 0.12 um band next to each notch edge on the layers that run along it (M3, M5, M7 at the west edge; M4, M6 at the south edge), leaving the layer of that edge's pins free (commit `d204e80`). The top of `runs/notch_slew_run.rst` built with it had 0 violations after its first detailed route and after the first ECO round's reroute; its second ECO reroute and its sign-off had not run when the session that made it stopped, so the routing check stays open.
+- Sign-off of commit `23618eb`'s top failed on routing: four markers of two nets against the notch's obstruction at x 231.1 um (`runs/repair_run.rst`, section 4). The floorplan stage blocks M2 over the strip between the rows' end and the notch's edges, and a 0.12 um band next to each notch edge on the layers that run along it (M3, M5, M7 at the west edge; M4, M6 at the south edge), leaving the layer of that edge's pins free (commit `d204e80`). The top built with it passes the routing check (`runs/notch_slew_run.rst`, section 5); the top as a whole is not signed off (next items).
 - The flow's final report reads the skew through the hierarchy at 98.1 ps at SS and 102.3 ps at FF, since it takes a lockup latch on its falling edge and the partitions' flops at their mean insertion; the project's clock-tree script, which reads every sink on its rising edge and the partitions flat, gives the 93.1 and 89.4 ps that are judged.
 - The SRAM clock lead is 35.9 ps at SS and 38.7 ps at FF against the planned 60 and 30 ps; the specification now derives hold and the two SRAM paths from the built lead (section 6.3).
 - A mutant that inverts one FIFO entry's clock gate survives, because the entry then takes the same word half a cycle early. The reasoning is in `runs/bench_mutants.rst`.
 - At the top, the earlier mutant draw on the end-count RTL left one survivor: the end bit of `u_port4`'s FIFO entry 12 stuck at 1. The `pause` run now holds three ends among eleven entries at every entry of every port, and the top's sign-off run of `repair_run` caught that mutant with it: 30 of 30 and 20 of 20 (two drawn mutants set aside by the tool, one control mutant proved equivalent).
 - The end level leaves one entry to spare: in 448 seeds of `train_rate` trains the write side counted at most 14 entries, and a beat is refused at 15 (`runs/port_train.rst`, section 2).
 - The partition's pin plan now keeps every pin clear of the M5 straps in the floorplan stage, and the grid stage fails on a pin within two M5 spacings of a strap (seen to fail on the old plan's five scan pins). The clean run of commit `85ef7f9` signed off a partition built with it.
-- The head's top is not signed off. Sign-off of commit `23618eb`'s top failed on electrical: 15 to 17 loads of `clknet_4_1_0_clk_core_regs` at 322 to 371 ps of slew against 320 ps (`runs/repair_run.rst`, section 4). That net's 27 tree loads alone, leaf buffers across the west leg, read 346.9 ps on the global routes where the placement estimate read under 240 ps; the 15 lockup-latch taps that the tree stage had added to it were not the main cause (`runs/notch_slew_run.rst`, section 4). The flow (commit `d204e80`) now puts at most two taps on a tree net and none on a net of 24 loads or more, splits each tree net above the leaves whose loads read over 290 ps on the first global routes (a second driver takes the farther half of its loads), and writes a clock-net slew figure at each stage that reads the trees. On the rebuilt top the one such net was split, and the first routed and extracted tree read 250.7 ps worst with no clock-net load over 320 ps (flow report, before the first ECO round); sign-off has not read it yet. `clk_core` through the hierarchy read 151.7 ps at SS on that routed tree before the ECO rounds, against 100 ps; the previous top's final report read 132.2 ps at SS and 145.7 ps at FF, and the clock-tree script 121.1 and 126.5 ps. No change here aims at that skew, which stays a listed miss of the clock-tree script.
+- The head's top is not signed off. Its sign-off (`runs/notch_slew_run.rst`, section 5) fails on clocks: clock slew at TT reads 69.924 ps against 60 ps at `u_ahb.hrdata[31]$_SDFFCE_PN0P_/CLK`, 10 of 5,897 clock pins over, in the functional and the shift mode. The item passed on commit `23618eb`; the AHB-Lite slave's registers at the north end of the west leg sit on a tree that the flow of commit `d204e80` builds differently, and the cause is not yet read.
+- Sign-off of commit `23618eb`'s top failed on electrical: 15 to 17 loads of `clknet_4_1_0_clk_core_regs` at 322 to 371 ps of slew against 320 ps (`runs/repair_run.rst`, section 4). That net's 27 tree loads alone read 346.9 ps on the global routes; the flow (commit `d204e80`) now puts at most two taps on a tree net and none on a net of 24 loads or more, splits each tree net above the leaves whose loads read over 290 ps on the first global routes, and writes a clock-net slew figure at each stage that reads the trees. The top built with it passes the electrical check (`runs/notch_slew_run.rst`, section 5). `clk_core` through the hierarchy reads 115.3 ps at SS and 124.4 ps at FF in that top's final report, against 100 ps; no change here aims at that skew, which stays a listed miss of the clock-tree script, and the project scripts have not run on that top.
 - The global-route stage of the top no longer uses the router's incremental mode: at the first incremental update after slew repair it stopped with GRT-0228 (an edge's usage read below zero) on the rebuilt top, with or without a legalization before it. The repair now reads the first routes' estimates and the whole design is routed again, about 15 minutes more, and setup after the stage read -84.4 ps at SS against -25.6 ps on the previous top, left to the ECO rounds. The ECO stages still use the incremental mode.
 - No `make signoff` of the head from a clean checkout has run. It must follow the top's closure, and then renew the top's hand-off views, the pin order, the hold table, the specification's sections 6.7, 8 and 10 and the integration notes' figures.
 - Synthesis of the partition is sensitive to text that does not change the logic: two builds of the same queue, differing only in comment lines and two unused declarations, synthesized to 16,749 and 16,775 cells and read +13.0 and -20.0 ps at global route (`runs/port_rate.rst`, section 3).
